@@ -231,7 +231,8 @@ Frame setup and job release
 
 Each core has a *next* setup and an *active* setup. The host writes the next setup, ending with ``NEXT_FRAME``,
 which marks it pending. When a core's reported frame equals the frame number of its pending next setup, the next
-setup becomes active and is no longer pending.
+setup becomes active and is no longer pending. This is checked in every cycle, so a setup written for a frame that
+the core has already reported becomes active at once.
 
 The block projects core ``k``'s regions while core ``k`` has an active setup whose frame number equals its
 reported frame. It goes through the frame's regions in decode order and releases region ``T = (R, C)`` when all of
@@ -296,6 +297,8 @@ frame. Requests of one core are served in order, and a waiting request holds bac
   round-robin.
 - ``rd_rsp_data[32i+31:32i]`` is entry ``i`` (block column ``i``) of the requested row. An entry is valid when a pass
   of the region's job wrote it.
+- A request carries no frame number, so a core makes a request only after its progress report for the current
+  frame has been taken, that is from the second rising edge after the edge that samples ``prog_valid``.
 - A request for a region that is not done waits. This includes a region that core ``k`` has already passed, whose
   slot is freed: such a request is served in a later frame, when that region is done again. A request for a
   region outside the frame is never served. Cores must not make either.

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reading concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards.
+Each finding below was shown with a failing case. The plan was fixed before the RTL was written, and no requirement
+was eased by a fix. A second reading of the plan added S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An 8K frame has at least two tile columns, and 128x128 superblocks interleave two 64-row bands. With
+       frame-raster jobs and a raster progress index, a core that decodes tile by tile deadlocks on slots after a
+       few rows, and a raster compare releases source regions that are not written yet.
+     - high
+     - Cores decode in frame-raster superblock order across tile columns and report progress in that order. With
+       128x128 superblocks the four regions are projected top left, top right, bottom left, bottom right, and a
+       source region counts as finished with its whole superblock.
+     - bench ``review``: 7680x4320 at both superblock sizes; protocol model with 128x128 order
+   * - R2
+     - With fetch one job ahead, a source-major design has four open target regions per core, not three, and
+       clearing a reused order-key set lets an earlier AV1 write win.
+     - high
+     - Target-major jobs run in AV1 order, so no order key is stored.
+     - bench ``review``: converging and crossing vectors from three sources; pipeline model
+   * - R3
+     - Order-key slices of 960 registers per bank pair fill 83% to 130% of a 10 um SRAM pin channel before the port
+       logic.
+     - high
+     - Key store removed (R2). A channel holds only port registers, muxes and hold registers.
+     - floorplan check after global placement: channel density and routing overflow at the channel mouths
+   * - R4
+     - A bank conflict is known at the crossbar two cycles after the lanes have moved on, because both wire ends
+       are registered, so rows in flight overwrite the losing lane's result.
+     - medium
+     - Skid buffer at the crossbar input, sized for the round trip of the stall, and row issue against credits.
+     - bench ``review``: all eight lanes of a row aimed at one bank while four cores read
+   * - R5
+     - ``rd_req_ready`` depended on ``rd_req_*`` in the same cycle (162 ps pin to pin), and from idle gates a read
+       took eight cycles.
+     - high
+     - Registered ready with a two-entry buffer per core, capture and look-up on the free clock, gate enables from
+       the capture, SRAM row beside the read-out strip. Fixed latency of six.
+     - timing: no path from ``rd_req_*`` to ``rd_req_ready``; bench ``review``: latency from idle, during
+       projection and during a scrub
+   * - R6
+     - Every 3-bit tag is a live generation, so scrubbed entries read back as valid in one of every eight
+       allocations.
+     - medium
+     - Generations 1 to 7. A scrub writes tag 0 and distance 0, and valid needs a matching tag and a nonzero
+       distance.
+     - bench ``review``: one slot allocated 16 times with zero- and half-covering sources
+   * - R7
+     - Frame setup was not tied to a frame number, so jobs at a frame change used the wrong frame's sources and
+       distances whatever the host's timing.
+     - high
+     - Active and next setup per core, each with a frame number. Jobs run only while the active frame number equals
+       the reported frame.
+     - bench ``review``: next setup written mid-frame and a frame change in the cycle of a release
+   * - R8
+     - A ready register with synchronous reset stays high in the cycle in which its reset asserts, and
+       ``fab_rsp_ready`` stayed high for two fabric cycles after ``rst_core_n``.
+     - high
+     - Ready and acknowledge outputs forced low at once by their own domain's reset. Changed by S4 for resets of
+       other domains.
+     - bench ``resets``: each reset at several offsets with transfers pending on every port
+   * - R9
+     - After ``rst_fab_n`` alone, beats still in the fabric arrive untagged and shift every later region.
+     - high
+     - ``rst_fab_n`` also resets the fabric's side of the channel (interface contract), and the job's current pass
+       restarts from its first request.
+     - bench ``resets``: ``rst_fab_n`` in each cycle of a pass with a fabric that drops its outstanding beats
+   * - R10
+     - Source rows and columns beyond the frame (2160 and 4320 are not multiples of 64) were projected.
+     - medium
+     - Lanes drop source blocks outside the frame.
+     - bench ``review``: frames that are not multiples of 64 in either direction, with random non-zero padding
+   * - R11
+     - Enable registers clocked at the trunk tap sit 125 to 180 ps before the gated leaves, which breaks the 80 ps
+       skew.
+     - high
+     - Enable registers are balanced leaves of the ungated tree, placed beside their gates.
+     - own scripts: skew per region including the enable registers, enable slack per gate at the slow corner
+   * - R12
+     - With one 512-bit capture register, ``fab_rsp_ready`` cannot react to a core-side stall in time, so a beat is
+       overwritten.
+     - medium
+     - Six-beat response buffer in ``fetch_fab``, ready high only while two entries are free.
+     - bench ``random``: back-to-back beats with a forced stall in every row
+   * - R13
+     - Clock tree synthesis below a scripted trunk does not balance gated subtrees. ``gate_fetch`` spans the fetch
+       and read-out strips and lands about 100 ps after a lane pair.
+     - medium
+     - Taps padded after clock tree synthesis to the deepest subtree, ``config_regs`` near the hub, insertion budget
+       of 325 ps against 350.
+     - own scripts: insertion and skew per region at the slow and fast corners
+   * - R14
+     - Chains stitched by location cross the ``clk_reg`` and ``clk_core`` trees, whose insertion differs by about
+       200 ps, so shift-mode hold fails.
+     - medium
+     - Chains never mix clock domains.
+     - scan shift simulation through every chain; shift-mode hold in sign-off timing
+   * - R15
+     - The register table summed to 10,190, not 11,000, and at 11,000 the gated share was 81%.
+     - low
+     - Table recounted (87.5% gated at eight lanes), and a script counts the share at every synthesis.
+     - own script: gated share from the synthesized netlist
+   * - S1
+     - A region whose superblock the consumer passes without reading it frees its slot while its job still runs.
+       The next region takes the slot, the old job marks it done, and a waiting read returns missing vectors. After
+       a generation wrap the old job's late writes can also survive the scrub.
+     - high
+     - A slot is freed only when its job is no longer in flight. A job cut off by a frame change runs to its end
+       and does not make its region done for the new frame.
+     - bench ``review``; protocol and pipeline models
+   * - S2
+     - A producer reports a superblock whose last motion-field write is still queued in the fabric, and the fetch
+       can pass the write, so stale vectors are projected.
+     - high
+     - Integration requirement on the cores: a superblock counts in ``prog_sb`` only when its saved motion-field
+       writes are visible to reads on the fetch channel.
+     - interface note, section Progress reports; protocol model
+   * - S3
+     - After ``rst_core_n`` alone, the responses owed by the fabric, which is not reset, are taken as the first beats
+       of the next job, and every later region is projected from the wrong beats.
+     - high
+     - ``fetch_fab`` counts outstanding requests (cleared only by ``rst_fab_n``) and discards the responses owed at a
+       core reset before it passes any on.
+     - bench ``resets``: core reset with six requests outstanding
+   * - S4
+     - An asynchronous core reset pulled ``fab_rsp_ready`` and ``reg_ack`` low between the edges of their own clocks
+       while a handshake was live, so the fabric could drop a beat that the block did not count.
+     - high
+     - A reset of another domain reaches a ready or acknowledge output only through registers of its own clock.
+       The minimum reset lengths include those cycles.
+     - bench ``resets``: core reset during a live fetch transfer and a live register access

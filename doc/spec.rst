@@ -1,0 +1,225 @@
+Specification
+=============
+
+Bojnurd-MVP is the motion-vector projection synchronizer of a four-core, frame-parallel AV1 decoder for an 8K
+television SoC. The cores decode different frames at once, so the temporal motion field of one core's frame is
+built from saved motion fields that other cores are still writing. The block tracks each core's progress, projects
+a 64x64 region of a consumer's frame as soon as every source region that can reach it is finished, keeps the result
+in eight SRAM banks, and answers the consumer's reads of that region. It is one flat block in ASAP7, level and top
+``bojnurd``, clocked at 1.1 GHz.
+
+The ports, the entry formats, the register map and the behaviour at the ports are in the interface note. This
+document gives the structure behind them, the clocking, the floorplan and the budgets.
+
+Data flow
+---------
+
+A *job* is one target region ``T = (R, C)`` of one consumer core. It makes one pass per source, up to three, in AV1
+projection order. A pass fetches the twelve beats of source regions ``C-1``, ``C`` and ``C+1`` in band ``R`` and
+feeds their 192 saved entries to the lanes, eight per cycle, in AV1 order. Only these regions can reach ``T``,
+because AV1 bounds a projected position to the source block's own 64-row band and to eight block columns either side
+of its 64-column group.
+
+- The scoreboard releases jobs per core in decode order and among cores round-robin.
+- ``fetch_core`` turns a job into fetch requests, three beats per beat group and four groups per pass, and starts the
+  next job's requests while the current one is still being fed. ``fetch_fab`` issues them on ``clk_fab`` and keeps
+  the responses in a six-beat buffer.
+- Each lane projects one entry per cycle: distance look-up, scaling through the reciprocal table, block offset,
+  bound check and region check.
+- The crossbar routes each kept result to bank ``tx mod 8`` at row ``ty mod 8`` of the job's slot. Lanes that hit
+  one bank at different rows are served one per cycle, highest lane first, and a lower lane that hits the same
+  position as a higher one in that cycle is dropped.
+- Bank ``b`` holds column ``b`` of every region. The address is ``{core, slot, row}``: eight slots per core, eight
+  rows per slot.
+- ``readout`` checks each entry's generation tag and distance and formats the 256-bit return.
+
+Results are written in AV1 order, so the last write to a position is the last in AV1 order and no order key is
+stored. The crossbar keeps groups in order: a group with a bank conflict holds the groups behind it.
+
+Job order and slots
+-------------------
+
+Cores decode in frame-raster superblock order across tile columns and count finished superblocks in that order.
+With 128x128 superblocks the four regions of a superblock are projected top left, top right, bottom left, bottom
+right, and a source region counts as finished only when its whole superblock is. The scoreboard walks each core's
+regions in that order by incrementing region coordinates, so it needs no divider.
+
+Each core has eight slots. A slot holds the region's raster index, its superblock number, a generation from 1 to 7,
+and done and in-flight flags.
+
+- At allocation the generation is incremented. On the wrap from 7 to 1 the slot's 64 entries are scrubbed (tag 0,
+  distance 0) on all eight banks in eight cycles, and the job is handed to ``fetch_core`` only after that.
+- A read returns an entry as valid only when its tag equals the slot's generation and its distance is not 0. Entries
+  left from an earlier use of the slot therefore read as not valid without a scrub on every allocation.
+- A slot is freed when its job is no longer in flight and the consumer has passed the region's superblock or
+  changed frame. Freeing a slot while its job still runs would let the next region take the slot, be marked done
+  by the old job and return its entries, or let the old job's late writes survive a generation wrap.
+- After a ``clk_core`` reset all 256 entries of every bank are scrubbed before any port becomes ready.
+
+Read pipeline
+-------------
+
+Each core has a two-entry request buffer, and ``rd_req_ready`` is the registered "buffer not full". A read takes all
+eight banks for one cycle and has priority over scrubs and projection writes. A projection write that meets a read
+at the bank waits one cycle in the bank's hold register, and the crossbar holds back its next writes while a bank
+operation is scheduled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - clock
+   * - 1
+     - request captured in the core's buffer
+     - free
+   * - 2
+     - slot look-up and round-robin arbitration registered as the bank operation, ``gate_xbar`` and ``gate_fetch``
+       enables set from edge 1
+     - free
+   * - 3
+     - bank-end address register
+     - ``gate_xbar``
+   * - 4
+     - SRAM clocked
+     - ``gate_xbar``
+   * - 5
+     - read-out data register, in the strip under the banks
+     - ``gate_fetch``
+   * - 6
+     - tag check and format, ``rd_rsp`` registers beside the pins
+     - ``gate_fetch``
+
+The latency from an accepted request for a done region to ``rd_rsp_valid`` is therefore six cycles, whether or not
+the gates were open, because capture and arbitration run on the free clock and open the gates two edges ahead.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - use
+   * - ``clk_core``
+     - 909 ps
+     - decoder PLL
+     - everything but the two below, on a gated trunk
+   * - ``clk_fab``
+     - 1818 ps
+     - the same PLL divided by two at the top, rising edges aligned with ``clk_core``
+     - ``fetch_fab``
+   * - ``clk_reg``
+     - 10 ns
+     - register host, asynchronous
+     - ``reg_port``
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - every tree in scan shift mode, through a clock mux at each root
+
+``clk_fab`` and ``clk_core`` are timed together with no exception. The core side finds the phase of ``clk_fab`` by
+sampling a toggle register of ``fetch_fab``. ``clk_reg`` crosses by a four-phase handshake: the request is
+synchronized into ``clk_core``, address and data are captured while it is held, and the acknowledge is synchronized
+back. Read data is captured into ``clk_reg`` registers when the synchronized acknowledge arrives, while the core side
+holds it.
+
+Clock gating
+------------
+
+``clk_core`` runs as a trunk from the west pin to a hub near the inner corner of the L, then north into the west arm
+and east under the notch to the far end of the south arm. Regional gates sit at trunk taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - serves
+     - enable
+   * - ``gate_lane0`` to ``gate_lane3``
+     - one lane pair each
+     - a job released and not done
+   * - ``gate_xbar``
+     - crossbar, bank control, SRAM clocks
+     - a job in flight, a bank operation pending or in flight, or the scrub after reset
+   * - ``gate_fetch``
+     - ``fetch_core``, ``readout``, ``config_regs``
+     - a job in flight, a read buffered or in the pipeline, a register access or a setup activation pending
+   * - none
+     - scoreboard, request capture, enable registers, synchronizers
+     -
+
+Each enable is a register placed beside its gate and clocked as a balanced leaf of the ungated tree. Its input is
+computed in the previous cycle from registered state, and its only load is the gate's enable pin. The gate's clock
+pin sits at the trunk tap, ahead of the leaves by the depth of its subtree, so the enable path gets a full period
+less that difference, about 560 ps at the slow corner. A gated unit that takes work from a free one qualifies its
+acceptance with its own enable register, because its clock ticks only at the edge after that register is set.
+
+After clock tree synthesis the taps are padded so that every subtree arrives together. The insertion budget is
+35 ps for the mux, 50 ps for the trunk and 240 ps for the deepest subtree (``gate_fetch``), 325 ps against the limit of
+350 ps. ``config_regs`` sits near the hub to keep that subtree short. SRAM clock pins are hung on the register tree
+after clock tree synthesis, so that the tool does not build a separate macro tree for them.
+
+Resets
+------
+
+``rst_core_n``, ``rst_fab_n`` and ``rst_reg_n`` assert asynchronously and release through a ``reset_sync`` in their
+own clock. Every other register resets synchronously, because no ASAP7 scan flop has an asynchronous reset. Reset
+synchronizer registers are not on scan chains.
+
+A ready or acknowledge output is forced low at once by its own domain's reset. A reset of another domain reaches it
+only through registers of its own clock. Forcing it asynchronously from another domain would change it between that
+clock's edges while a handshake is live, so the fabric or the register host could take a beat or an acknowledge that
+the block does not count. The minimum reset lengths in the interface note include the three cycles that these
+registers need.
+
+Responses carry no tag and return in request order. ``fetch_fab`` therefore counts outstanding requests, and only
+``rst_fab_n`` clears the count. After a core reset it empties its buffer and discards as many responses as were
+owed before it passes any on. Without that, the beats of the old job would be taken as the first beats of the new
+one and every later region would be projected from the wrong vectors.
+
+Modes and scan
+--------------
+
+Functional mode has ``test_mode`` and ``scan_en`` at 0. Scan shift mode has both at 1, every tree driven from
+``scan_clk`` and every clock gate open through its test enable. Every register except the reset synchronizers' is a
+scan flop. Sixteen chains are stitched by placement, balanced, and never mix clock domains, because the trees of
+``clk_reg`` and ``clk_core`` differ in insertion by about 200 ps and a mixed chain fails hold in shift. No chain ends on
+a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is an L: a 4:3 box, ``W`` by ``H``, whose north-east corner (``x > 0.6W``, ``y > 0.55H``) is left for
+the decoder's loop-filter buffer. The notch holds no cell, pin, signal wire or grid, and the hand-off LEF describes
+the block as the L. Its size follows from the synthesized cell area at 52% utilization of the L.
+
+- West edge: the fetch channel, grouped by the lane pair that takes each entry and placed level with it, and the
+  clocks. ``clk_core`` enters at about 35% of the height, so the trunk reaches the north end of the west arm and the
+  east end of the south arm over similar lengths. ``fetch_fab`` and ``fetch_core`` form a strip along the edge.
+- West arm: the lane pairs, stacked north to south between the fetch strip and the inner corner. ``reg_port`` and its
+  pins on the arm's north edge, ``config_regs`` near the hub.
+- Inner corner: the crossbar, on the way from every lane pair to the banks.
+- South arm: the eight SRAMs in one row under the notch's south edge, from about ``0.4W`` to the east end, in four
+  facing pairs (one of each pair mirrored) that share a pin channel. A channel holds only its two ``bank_ctrl`` port
+  registers, muxes and hold registers.
+- South strip below the banks: ``readout`` and the ``rd_rsp`` registers, with the ``rd_`` pins under them. The
+  scoreboard west of the banks, with the ``prog_`` pins below it.
+
+Signals use M1 to M7. M8 and M9 carry the grid.
+
+Power
+-----
+
+Followpin rails run on M1 and M2, with straps on M8 (horizontal, over the rails) and M9 (vertical) and via stacks
+down to the rails and to the SRAMs' M4 supply pins. The M9 straps are the block's supply pins. Strap pitch and width
+follow from the static IR budget of 3% per rail, with 2 mW per SRAM.
+
+Verification
+------------
+
+The testbench is written from the interface note against a transaction-level reference model in SystemVerilog. Two
+Murphi models check the synchronization protocol and the job pipeline against the slot table (see the section
+Protocol models).
