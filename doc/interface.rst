@@ -208,6 +208,9 @@ one without a gap.
 - ``fab_rsp_ready`` comes from a ``clk_fab`` register. It is high while at least two entries of the six-beat
   response buffer are free, so a fabric that sees it low in the cycle after a transfer cannot overrun the buffer.
 - The fabric must accept ``fab_rsp_ready`` low for any number of cycles, and it may hold ``fab_req_ready`` low.
+- The fetch rate of one beat per ``clk_fab`` cycle, which keeps eight lanes busy, needs a fabric round trip (from
+  the request transfer to the response transfer) of at most 16 ``clk_fab`` cycles. A longer round trip is served
+  correctly but more slowly, because the block keeps at most 16 requests outstanding.
 
 Progress reports
 ----------------
@@ -376,7 +379,8 @@ read and write, and its active setup has the same layout at offset ``0x80`` to `
      - 4:0 ``DIST[7]``
 
 Reading ``NEXT_FRAME`` returns bit 31 set while the next setup is pending. In the active copy bit 31 is set while the
-active setup is valid.
+active setup is valid. The setup registers have no reset value: after ``rst_core_n`` a setup register reads
+an undefined value until it is written, while the pending and valid bits read 0.
 
 Resets
 ------
