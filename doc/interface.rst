@@ -218,7 +218,9 @@ Progress reports
 A core reports progress by raising ``prog_valid[k]`` for one or more ``clk_core`` cycles with its current frame
 number and the number of superblocks of that frame that it has finished, in decode order. The last report is
 the core's *reported frame* and *reported progress*. Until its first report after ``rst_core_n`` a core has no
-reported frame.
+reported frame. Reports are taken from the third rising edge of ``clk_core`` after ``rst_core_n`` rises, since the
+release passes through a two-stage synchronizer. A report made earlier is lost, and cores report again after a core
+reset.
 
 Integration requirements on the cores:
 
