@@ -62,21 +62,28 @@ module fetch_core #(
     localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
     typedef struct packed {
-        logic [1:0]  core;
-        logic [2:0]  slot;
-        logic [2:0]  gen;
-        logic [6:0]  row;
-        logic [6:0]  col;
-        logic [12:0] region;
-        logic [1:0]  sources;
-        logic        left;          // region column C-1 in the frame
-        logic        right;         // region column C+1 in the frame
+        logic [1:0]       core;
+        logic [2:0]       slot;
+        logic [2:0]       gen;
+        logic [6:0]       row;
+        logic [6:0]       col;
+        logic [12:0]      region;
+        logic [1:0]       sources;
+        logic             left;     // region column C-1 in the frame
+        logic             right;    // region column C+1 in the frame
+        logic [9:0]       cols8;
+        logic [9:0]       rows8;
+        logic [2:0][5:0]  num;
+        logic [2:0]       sub;
+        logic [2:0][31:0] base;
+        logic [2:0][34:0] distance;
     } job_t;
 
     // JOBS
     // The current job feeds rows. The next one is taken early, so that its requests
-    // follow the current job's without a gap. The request count of a job is fixed
-    // when it is taken.
+    // follow the current job's without a gap. A job keeps a copy of its core's setup
+    // from when it is taken, because the core's next setup can become active while the
+    // job runs.
     job_t current;
     job_t next;
     logic current_valid;
@@ -91,22 +98,27 @@ module fetch_core #(
     assign shift    = fab_alive & next_valid & (!current_valid | current_finish);
 
     always_comb begin
-        taken.core    = job_core;
-        taken.slot    = job_slot;
-        taken.gen     = job_gen;
-        taken.row     = job_row;
-        taken.col     = job_col;
-        taken.region  = job_region;
-        taken.sources = active_sources[job_core];
-        taken.left    = (job_col != 7'd0);
-        taken.right   = (job_col != active_last_col[job_core]);
+        taken.core     = job_core;
+        taken.slot     = job_slot;
+        taken.gen      = job_gen;
+        taken.row      = job_row;
+        taken.col      = job_col;
+        taken.region   = job_region;
+        taken.sources  = active_sources[job_core];
+        taken.left     = (job_col != 7'd0);
+        taken.right    = (job_col != active_last_col[job_core]);
+        taken.cols8    = active_cols8[job_core];
+        taken.rows8    = active_rows8[job_core];
+        taken.num      = active_num[job_core];
+        taken.sub      = active_sub[job_core];
+        taken.base     = active_base[job_core];
+        taken.distance = active_dist[job_core];
     end
 
     // REQUEST SEQUENCE
     // Beat b of regions C-1, C and C+1 for b = 0 to 3, for each source in turn.
     logic        sequence_on_current;
     logic        sequence_active;
-    logic [1:0]  sequence_core;
     logic [12:0] sequence_first;
     logic [1:0]  sequence_sources;
     logic [1:0]  sequence_last_region;
@@ -122,14 +134,13 @@ module fetch_core #(
 
     assign sequence_on_current  = current_valid & !current_requested;
     assign sequence_active      = sequence_on_current | (next_valid & !next_requested);
-    assign sequence_core        = sequence_on_current ? current.core : next.core;
     assign sequence_first       = sequence_on_current ? current.region - 13'(current.left) : next.region - 13'(next.left);
     assign sequence_sources     = sequence_on_current ? current.sources : next.sources;
     assign sequence_last_region = sequence_on_current ? 2'(current.left) + 2'(current.right) : 2'(next.left) + 2'(next.right);
     assign sequence_region_last = (sequence_region == sequence_last_region);
     assign sequence_job_done    = sequence_region_last & (sequence_group == 2'd3) & (sequence_pass == sequence_sources - 2'd1);
     assign sequence_index       = sequence_first + 13'(sequence_region);
-    assign sequence_bases       = active_base[sequence_core];
+    assign sequence_bases       = sequence_on_current ? current.base : next.base;
     assign push_free            = !push_valid | (taken_toggle == push_toggle);
     assign push_now             = fab_alive & sequence_active & push_free;
 
@@ -291,15 +302,9 @@ module fetch_core #(
     end
 
     // ROW REGISTER
-    logic [511:0]     feed_beat;
-    logic [2:0][5:0]  current_num;
-    logic [2:0]       current_sub;
-    logic [2:0][34:0] current_dist;
+    logic [511:0] feed_beat;
 
-    assign feed_beat    = beat[beat_index];
-    assign current_num  = active_num[current.core];
-    assign current_sub  = active_sub[current.core];
-    assign current_dist = active_dist[current.core];
+    assign feed_beat = beat[beat_index];
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -316,11 +321,11 @@ module fetch_core #(
             row_entry    <= feed_parity ? feed_beat[511:256] : feed_beat[255:0];
             row_y        <= {current.row, feed_group, feed_parity};
             row_x        <= {current.col - 7'(current.left) + 7'(feed_region), 3'd0};
-            row_num      <= current_num[feed_pass];
-            row_sub      <= current_sub[feed_pass];
-            row_dist     <= current_dist[feed_pass];
-            row_rows8    <= active_rows8[current.core];
-            row_cols8    <= active_cols8[current.core];
+            row_num      <= current.num[feed_pass];
+            row_sub      <= current.sub[feed_pass];
+            row_dist     <= current.distance[feed_pass];
+            row_rows8    <= current.rows8;
+            row_cols8    <= current.cols8;
             row_target_c <= current.col;
             row_core     <= current.core;
             row_slot     <= current.slot;

@@ -68,44 +68,28 @@ module scoreboard #(
     endfunction
 
     // PROGRESS CAPTURE
-    logic [3:0]       capture_valid;
-    logic [3:0][7:0]  capture_frame;
-    logic [3:0][12:0] capture_sb;
+    // A report is taken at the edge that samples it. The frame change is registered at
+    // the same edge, so it is seen in the cycle after, with the new frame already taken.
     logic [3:0][12:0] reported_sb;
     logic [3:0]       frame_change;
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            capture_valid <= '0;
-        end else begin
-            capture_valid <= prog_valid;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        capture_frame <= prog_frame;
-        capture_sb    <= prog_sb;
-    end
-
-    always_comb begin
-        for (int core = 0; core < 4; core++) begin
-            frame_change[core] = capture_valid[core] & (!reported_valid[core] | (capture_frame[core] != reported_frame[core]));
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (reset) begin
             reported_valid <= '0;
+            frame_change   <= '0;
         end else begin
-            reported_valid <= reported_valid | capture_valid;
+            reported_valid <= reported_valid | prog_valid;
+            for (int core = 0; core < 4; core++) begin
+                frame_change[core] <= prog_valid[core] & (!reported_valid[core] | (prog_frame[core] != reported_frame[core]));
+            end
         end
     end
 
     always_ff @(posedge clock) begin
         for (int core = 0; core < 4; core++) begin
-            if (capture_valid[core]) begin
-                reported_frame[core] <= capture_frame[core];
-                reported_sb[core]    <= capture_sb[core];
+            if (prog_valid[core]) begin
+                reported_frame[core] <= prog_frame[core];
+                reported_sb[core]    <= prog_sb[core];
             end
         end
     end
@@ -140,7 +124,6 @@ module scoreboard #(
     // SLOT TABLE
     logic [3:0][7:0]        slot_valid;
     logic [3:0][7:0]        slot_in_flight;
-    logic [3:0][7:0]        slot_done;
     logic [3:0][7:0]        slot_stale;         // reported frame changed since allocation
     logic [3:0][7:0][12:0]  slot_region;
     logic [3:0][7:0][12:0]  slot_superblock;
@@ -192,6 +175,8 @@ module scoreboard #(
     // RELEASE
     logic       job_pending;
     logic       job_scrub;
+    logic       job_stale;
+    logic       job_cancel;
     logic [2:0] scrub_row;
     logic       release_valid;
     logic [1:0] release_core;
@@ -244,7 +229,6 @@ module scoreboard #(
             if (reset) begin
                 slot_valid[core]     <= '0;
                 slot_in_flight[core] <= '0;
-                slot_done[core]      <= '0;
                 slot_stale[core]     <= '0;
                 slot_gen[core]       <= '0;
             end else begin
@@ -257,12 +241,13 @@ module scoreboard #(
                     end
                     if (job_done_valid & (job_done_core == 2'(core)) & (job_done_slot == 3'(slot))) begin
                         slot_in_flight[core][slot] <= 1'b0;
-                        slot_done[core][slot]      <= 1'b1;
+                    end
+                    if (job_cancel & (job_core == 2'(core)) & (job_slot == 3'(slot))) begin
+                        slot_in_flight[core][slot] <= 1'b0;
                     end
                     if (advance[core] & (release_slot == 3'(slot))) begin
                         slot_valid[core][slot]     <= 1'b1;
                         slot_in_flight[core][slot] <= 1'b1;
-                        slot_done[core][slot]      <= 1'b0;
                         slot_stale[core][slot]     <= frame_change[core];
                         slot_gen[core][slot]       <= release_gen;
                     end
@@ -282,22 +267,31 @@ module scoreboard #(
 
     // JOB REGISTER
     // A job whose slot generation wraps has its slot scrubbed before fetch sees it.
+    // Fetch copies the active setup when it takes a job. A job still waiting here when
+    // its core's frame changes is dropped, because the new frame's setup can become
+    // active before fetch takes it. Its region is stale and is never read.
     logic scrub_job_issue;
 
-    assign job_valid = job_pending & !job_scrub;
+    assign job_valid  = job_pending & !job_scrub & !job_stale;
+    assign job_cancel = job_pending & !job_scrub & job_stale;
 
     always_ff @(posedge clock) begin
         if (reset) begin
             job_pending <= 1'b0;
             job_scrub   <= 1'b0;
+            job_stale   <= 1'b0;
             scrub_row   <= '0;
         end else if (release_valid) begin
             job_pending <= 1'b1;
             job_scrub   <= release_wrap;
+            job_stale   <= frame_change[release_core];
             scrub_row   <= '0;
         end else begin
-            if (job_take & job_valid) begin
+            if ((job_take & job_valid) | job_cancel) begin
                 job_pending <= 1'b0;
+            end
+            if (frame_change[job_core]) begin
+                job_stale <= 1'b1;
             end
             if (scrub_job_issue) begin
                 scrub_row <= scrub_row + 3'd1;
@@ -378,7 +372,7 @@ module scoreboard #(
             hit_slot[core] = '0;
             hit_gen[core]  = '0;
             for (int slot = 0; slot < 8; slot++) begin
-                if (slot_valid[core][slot] & slot_done[core][slot] & !slot_stale[core][slot] & (slot_region[core][slot] == head_region)) begin
+                if (slot_valid[core][slot] & !slot_in_flight[core][slot] & !slot_stale[core][slot] & (slot_region[core][slot] == head_region)) begin
                     servable[core] = buffer_count[core] != 2'd0;
                     hit_slot[core] = hit_slot[core] | 3'(slot);
                     hit_gen[core]  = hit_gen[core] | slot_gen[core][slot];
