@@ -237,7 +237,8 @@ Frame setup and job release
 Each core has a *next* setup and an *active* setup. The host writes the next setup, ending with ``NEXT_FRAME``,
 which marks it pending. When a core's reported frame equals the frame number of its pending next setup, the next
 setup becomes active and is no longer pending. This is checked in every cycle, so a setup written for a frame that
-the core has already reported becomes active at once.
+the core has already reported becomes active at once. A setup for the frame that is already active replaces the active one for the
+jobs released after it, and the walk through the frame's regions does not restart.
 
 The block projects core ``k``'s regions while core ``k`` has an active setup whose frame number equals its
 reported frame. It goes through the frame's regions in decode order and releases region ``T = (R, C)`` when all of
@@ -253,8 +254,9 @@ the following hold:
 Among cores with a region ready for release the block picks round-robin, so a core that waits on a producer never
 blocks another. A released region is projected (its *job*) and then *done*. A slot is freed when its region's job
 is no longer in flight and either core ``k``'s reported progress counts the superblock that holds the region or core
-``k``'s reported frame has changed. A job in flight at a frame change runs to its end and does not make its region
-done for the new frame. When the reported frame changes, the block starts again at the first region of the new
+``k``'s reported frame has changed. A job whose fetch has started runs to its end at a frame change and does
+not make its region done for the new frame. A released job whose fetch has not started is dropped at the frame
+change, and its slot is freed. When the reported frame changes, the block starts again at the first region of the new
 frame once the new frame's setup is active.
 
 Projection
