@@ -23,13 +23,15 @@ was eased by a fix. A second reading of the plan added S1 to S4.
      - Cores decode in frame-raster superblock order across tile columns and report progress in that order. With
        128x128 superblocks the four regions are projected top left, top right, bottom left, bottom right, and a
        source region counts as finished with its whole superblock.
-     - bench ``review``: 7680x4320 at both superblock sizes; protocol model with 128x128 order
+     - bench runs ``order`` (7680x4320 at both superblock sizes, decode order held by the fetch checker) and ``random``
+       with seed 4 (several rows of 128x128 superblocks); protocol model
    * - R2
      - With fetch one job ahead, a source-major design has four open target regions per core, not three, and
        clearing a reused order-key set lets an earlier AV1 write win.
      - high
      - Target-major jobs run in AV1 order, so no order key is stored.
-     - bench ``review``: converging and crossing vectors from three sources; pipeline model
+     - bench runs ``order`` and ``random``: converging and crossing vectors from three sources on four cores; pipeline
+       model
    * - R3
      - Order-key slices of 960 registers per bank pair fill 83% to 130% of a 10 um SRAM pin channel before the port
        logic.
@@ -41,47 +43,50 @@ was eased by a fix. A second reading of the plan added S1 to S4.
        are registered, so rows in flight overwrite the losing lane's result.
      - medium
      - Skid buffer at the crossbar input, sized for the round trip of the stall, and row issue against credits.
-     - bench ``review``: all eight lanes of a row aimed at one bank while four cores read
+     - bench runs ``order`` (whole rows aimed at one bank while four cores read) and ``fabric`` (two lanes on one bank in
+       every row)
    * - R5
      - ``rd_req_ready`` depended on ``rd_req_*`` in the same cycle (162 ps pin to pin), and from idle gates a read
        took eight cycles.
      - high
      - Registered ready with a two-entry buffer per core, capture and look-up on the free clock, gate enables from
        the capture, SRAM row beside the read-out strip. Fixed latency of six.
-     - timing: no path from ``rd_req_*`` to ``rd_req_ready``; bench ``review``: latency from idle, during
-       projection and during a scrub
+     - timing: no path from ``rd_req_*`` to ``rd_req_ready``; bench run ``slots``: latency exactly six from idle and
+       during 64 projections with generation wraps (a read inside a wrap scrub is likely, not confirmed)
    * - R6
      - Every 3-bit tag is a live generation, so scrubbed entries read back as valid in one of every eight
        allocations.
      - medium
      - Generations 1 to 7. A scrub writes tag 0 and distance 0, and valid needs a matching tag and a nonzero
        distance.
-     - bench ``review``: one slot allocated 16 times with zero- and half-covering sources
+     - bench run ``slots``: 128 regions on eight slots, sixteen allocations each, fully, half or not covered
    * - R7
      - Frame setup was not tied to a frame number, so jobs at a frame change used the wrong frame's sources and
        distances whatever the host's timing.
      - high
      - Active and next setup per core, each with a frame number. Jobs run only while the active frame number equals
        the reported frame.
-     - bench ``review``: next setup written mid-frame and a frame change in the cycle of a release
+     - bench run ``frames``: next setup written mid-frame, and a frame change 0 to 5 cycles after a release
    * - R8
      - A ready register with synchronous reset stays high in the cycle in which its reset asserts, and
        ``fab_rsp_ready`` stayed high for two fabric cycles after ``rst_core_n``.
      - high
      - Ready and acknowledge outputs forced low at once by their own domain's reset. Changed by S4 for resets of
        other domains.
-     - bench ``resets``: each reset at several offsets with transfers pending on every port
+     - bench runs ``resets`` and ``corner``: the port checker holds every ready and acknowledge to its reset
    * - R9
      - After ``rst_fab_n`` alone, beats still in the fabric arrive untagged and shift every later region.
      - high
      - ``rst_fab_n`` also resets the fabric's side of the channel (interface contract), and the job's current pass
        restarts from its first request.
-     - bench ``resets``: ``rst_fab_n`` in each cycle of a pass with a fabric that drops its outstanding beats
+     - bench runs ``fabric`` and ``resets``: ``rst_fab_n`` at 30 offsets into a pass, with a fabric that drops its
+       outstanding beats
    * - R10
      - Source rows and columns beyond the frame (2160 and 4320 are not multiples of 64) were projected.
      - medium
      - Lanes drop source blocks outside the frame.
-     - bench ``review``: frames that are not multiples of 64 in either direction, with random non-zero padding
+     - bench runs ``order`` and ``random``: frames of 37x21 and 35x19 blocks and random sizes, with random non-zero
+       padding entries
    * - R11
      - Enable registers clocked at the trunk tap sit 125 to 180 ps before the gated leaves, which breaks the 80 ps
        skew.
@@ -93,7 +98,7 @@ was eased by a fix. A second reading of the plan added S1 to S4.
        overwritten.
      - medium
      - Six-beat response buffer in ``fetch_fab``, ready high only while two entries are free.
-     - bench ``random``: back-to-back beats with a forced stall in every row
+     - bench run ``fabric``: back-to-back beats with a stall in every row
    * - R13
      - Clock tree synthesis below a scripted trunk does not balance gated subtrees. ``gate_fetch`` spans the fetch
        and read-out strips and lands about 100 ps after a lane pair.
@@ -119,7 +124,8 @@ was eased by a fix. A second reading of the plan added S1 to S4.
      - high
      - A slot is freed only when its job is no longer in flight. A job cut off by a frame change runs to its end
        and does not make its region done for the new frame.
-     - bench ``review``; protocol and pipeline models
+     - bench runs ``corner`` (a region passed unread while its job runs, whose slot the next region takes) and
+       ``frames``; protocol and pipeline models
    * - S2
      - A producer reports a superblock whose last motion-field write is still queued in the fabric, and the fetch
        can pass the write, so stale vectors are projected.
@@ -133,11 +139,11 @@ was eased by a fix. A second reading of the plan added S1 to S4.
      - high
      - ``fetch_fab`` counts outstanding requests (cleared only by ``rst_fab_n``) and discards the responses owed at a
        core reset before it passes any on.
-     - bench ``resets``: core reset with six requests outstanding
+     - bench run ``corner``: a core reset with six responses owed
    * - S4
      - An asynchronous core reset pulled ``fab_rsp_ready`` and ``reg_ack`` low between the edges of their own clocks
        while a handshake was live, so the fabric could drop a beat that the block did not count.
      - high
      - A reset of another domain reaches a ready or acknowledge output only through registers of its own clock.
        The minimum reset lengths include those cycles.
-     - bench ``resets``: core reset during a live fetch transfer and a live register access
+     - bench run ``corner``: a core reset during a response transfer and in three phases of a register access

@@ -877,17 +877,14 @@ module bojnurd_tb;
     read_expect(setup_index(3, 1), value, 32'h03ff_03ff);
   endtask
 
-  // Core reset alone or with the others; the core model reports a producer frame at the first edge after it.
+  // Core reset alone or with the others. Every core model repeats its last report at the first edge that takes it.
   task automatic core_reset_event(int index, bit all);
-    setup_t      shape;
     logic [31:0] status;
     realtime     release_time;
-    shape = make_setup(0, 1'b0, 0, session_cols8, session_rows8);
     reset_offset(index);
     set_abort(1'b1);
     rst_core_n = 1'b0;
     release_time = $realtime + 50.0;
-    core3.report_after(release_time, period, 8'd30, superblock_count(shape));
     if (all) begin
       #0.3;
       rst_fab_n = 1'b0;
@@ -917,10 +914,16 @@ module bojnurd_tb;
     forget_all();
     wait_scrub(release_time);
     read_expect(16'h0001, 32'h1);
+
+    // pending and valid bits of the lost setups
+    for (int core = 0; core < 2; core++) begin
+      read_expect(setup_index(core, 0), 32'h0, 32'h8000_0000);
+      read_expect(setup_index(core, 16'h80), 32'h0, 32'h8000_0000);
+    end
   endtask
 
-  // After a core reset, core 3's only report is the one in the first cycle after the reset. Without it no job of
-  // the session can start, which is checked before core 3 reports again.
+  // After a core reset, core 3's only report is its repeated one at the third edge after the release. Without it no
+  // job of the session can start, which is checked before core 3 reports again.
   task automatic session_restart(bit core3_too);
     longint requests;
     int     waited;
@@ -937,7 +940,7 @@ module bojnurd_tb;
         waited++;
       end
       if (fabric.requests == requests) begin
-        fail("no job started: the progress report in the first cycle after rst_core_n was not taken");
+        fail("no job started: the progress report at the third clk_core edge after rst_core_n was not taken");
         session_producers(1'b1);
       end
     end
@@ -1077,6 +1080,7 @@ module bojnurd_tb;
     setup.source[0] = make_source(3, 89, base, 0, 1'b0, 1'b0);
     write_setup(1, setup);
     report(1, 90, 0);
+    cycles(3);
     for (int row = 0; row < 8; row++)
       request(1, 0, row, 90);
     wait_returns(1);
@@ -1148,7 +1152,7 @@ module bojnurd_tb;
     read_expect(setup_index(1, 16'h10), 32'h0);
     read_expect(16'h1400, 32'h0);
     read_expect(16'hffff, 32'h0);
-    read_expect(setup_index(1, 16'h80), 32'h0);
+    read_expect(setup_index(1, 16'h80), 32'h0, 32'h8000_0000);
 
     // next setup registers, unused bits read 0
     host_write(setup_index(2, 1), 32'hffff_ffff);
@@ -1192,6 +1196,8 @@ module bojnurd_tb;
       read_expect(setup_index(2, 16'h86 + 4 * s), distance_a(setup.source[s]));
       read_expect(setup_index(2, 16'h87 + 4 * s), {27'b0, setup.source[s].distance[7]});
     end
+    host_write(setup_index(2, 16'h81), 32'hffff_ffff);
+    read_expect(setup_index(2, 16'h81), size_value(setup));
 
     // next setup written mid-frame; the frame keeps its own
     core_settings(0, 0, 40);
@@ -1247,6 +1253,41 @@ module bojnurd_tb;
       cycles(delay);
       report(0, frame + 4, 0);
       run_frame(0, frame + 4);
+    end
+
+    // a read before its region is released, then the same region at once in the next frame
+    begin
+      setup_t first;
+      setup_t second;
+      int     returned;
+      base = new_base();
+      fill_frame(base, 16, 8, FULL);
+      first = make_setup(180, 1'b0, 1, 16, 8);
+      first.source[0] = make_source(1, 177, base, 1, 1'b0, 1'b1);
+      write_setup(0, first);
+      report(1, 177, 1);
+      cycles(1);
+      report(0, 180, 0);
+      cycles(3);
+      returned = core0.returned;
+      for (int row = 0; row < 8; row++)
+        request(0, 0, row, 180);
+      cycles(150);
+      if (core0.returned != returned)
+        fail("a read returned before source region 1 was finished");
+      report(1, 177, 2);
+      wait_returns(0);
+      base = new_base();
+      fill_frame(base, 16, 8, RANDOM);
+      second = make_setup(184, 1'b0, 1, 16, 8);
+      second.source[0] = make_source(3, 98, base, 0, 1'b1, 1'b0);
+      write_setup(0, second);
+      report(0, 184, 0);
+      cycles(3);
+      for (int row = 0; row < 8; row++)
+        request(0, 0, row, 184);
+      wait_returns(0);
+      report(0, 184, 2);
     end
   endtask
 
@@ -1328,9 +1369,12 @@ module bojnurd_tb;
     write_setup(0, setup);
   endtask
 
+  bit acknowledged_at_reset = 1'b0;
+
   task automatic corner_core_reset();
     realtime release_time;
     #(period * 0.3);
+    acknowledged_at_reset = reg_ack || host.acknowledged;
     set_abort(1'b1);
     rst_core_n = 1'b0;
     #50.0;
@@ -1387,10 +1431,15 @@ module bojnurd_tb;
     if (fabric.outstanding() != 0)
       fail($sformatf("%0d fetch responses still owed after the core reset", fabric.outstanding()));
 
-    // a setup register written before a core reset reads 0 after it
+    // a pending setup is lost in a core reset, and a register written after it reads back
     host_write(setup_index(3, 1), 32'h0010_0010);
+    host_write(setup_index(3, 0), 32'h0000_00c8);
+    read_expect(16'h0001, 32'h0000_0800, 32'h0000_0800);
     corner_core_reset();
-    read_expect(setup_index(3, 1), 32'h0);
+    read_expect(16'h0001, 32'h0000_0001);
+    read_expect(setup_index(3, 0), 32'h0, 32'h8000_0000);
+    host_write(setup_index(3, 1), 32'h0155_02aa);
+    read_expect(setup_index(3, 1), 32'h0155_02aa);
 
     // core reset during a response transfer and a register access
     fabric.latency = 4;
@@ -1419,14 +1468,16 @@ module bojnurd_tb;
             @(negedge clk_core);
             waited++;
           end
-          acknowledged = reg_ack || host.acknowledged;
           corner_core_reset();
+          acknowledged = acknowledged_at_reset;
           while (host.busy)
             @(negedge clk_core);
+
+          // A write acknowledged before the reset leaves the register undefined. One that was not acknowledged is
+          // carried out after the reset.
           host_read(setup_index(3, 13), value);
-          if (value != (acknowledged ? 32'h0 : written_value))
-            fail($sformatf("register written across rst_core_n (acknowledged %0d) reads %h, expected %h", acknowledged,
-                           value, acknowledged ? 32'h0 : written_value));
+          if (!acknowledged && value != written_value)
+            fail($sformatf("register write cut by rst_core_n reads %h, expected %h", value, written_value));
         end
       join
       corner_session(frame + 2, 48, 16, 3);

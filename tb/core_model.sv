@@ -47,10 +47,8 @@ module core_model #(
   logic [12:0] progress_now = '0;
   realtime     last_return_time = 0.0;
   bit          abort = 0;
-  realtime     once_time = -1.0;     // report once at the first edge after this time
-  realtime     once_period = 1.0;
-  logic [7:0]  once_frame = '0;
-  logic [12:0] once_progress = '0;
+  bit          has_reported = 0;
+  int          edges_after_reset = 0;
   int          latency_sum = 0;
   int          latency_count = 0;
   int          errors = 0;
@@ -70,6 +68,7 @@ module core_model #(
     progress_now = 13'(progress);
     report_hold = hold;
     reporting = 1'b1;
+    has_reported = 1'b1;
   endfunction
 
   function automatic void request(int region, int row, logic [7:0] frame, bit exact = 1'b0, bit check = 1'b1);
@@ -96,14 +95,6 @@ module core_model #(
     while (returned < pushed && !abort)
       @(negedge clk_core);
   endtask
-
-  // Reports at the first clk_core edge after time, for that edge only.
-  function automatic void report_after(realtime time_ns, realtime period_ns, logic [7:0] frame, int progress);
-    once_time = time_ns;
-    once_period = period_ns;
-    once_frame = frame;
-    once_progress = 13'(progress);
-  endfunction
 
   task automatic request_region(int region, logic [7:0] frame);
     int rows [8];
@@ -149,7 +140,11 @@ module core_model #(
       count = superblock_count(setup);
       if (command.superblock_limit > 0 && int'(command.superblock_limit) < count)
         count = int'(command.superblock_limit);
+      @(negedge clk_core);
       report(command.frame, 0);
+
+      // The first request is sampled at the second edge after the edge that takes the report.
+      repeat (2) @(negedge clk_core);
       index = 0;
       for (int superblock = 0; superblock < count && !abort; superblock++) begin
         while (index < order.size() && superblock_of(setup, order[index]) == superblock) begin
@@ -244,11 +239,16 @@ module core_model #(
     end else begin
       report_now = reporting && ($urandom_range(99) < report_percent);
     end
-    if (once_time >= 0 && $realtime < once_time && $realtime + once_period >= once_time) begin
+    // After a core reset the last report is repeated once, for the third edge after the release, the first that
+    // takes reports.
+    if (!rst_core_n)
+      edges_after_reset = 0;
+    else if (edges_after_reset < 3)
+      edges_after_reset++;
+    if (edges_after_reset == 2 && has_reported) begin
       prog_valid <= 1'b1;
-      prog_frame <= once_frame;
-      prog_sb <= once_progress;
-      once_time = -1.0;
+      prog_frame <= frame_now;
+      prog_sb <= progress_now;
     end else begin
       prog_valid <= report_now;
       prog_frame <= report_now ? frame_now : 8'($urandom);

@@ -58,12 +58,14 @@ module fetch_checker (
     frames[core].push_back(frame);
   endfunction
 
-  // Next job of a core that makes requests: its region, or -1.
+  // Next job of a core that makes requests: its region, or -1 when there is none or its frame has no setup yet.
   function automatic int next_region(int core, output int frame);
     frame = 0;
     while (frame_position[core] < frames[core].size()) begin
       setup_t setup;
       frame = frames[core][frame_position[core]];
+      if (!has_setup(core, frame))
+        return -1;
       setup = setup_of(core, frame);
       if (order_frame[core] != frame) begin
         orders[core] = decode_order(setup);
