@@ -49,7 +49,7 @@ module bojnurd #(
 );
 
     localparam int LANE_PAIRS = LANES / 2;
-    localparam int SKID       = 8;
+    localparam int SKID       = 9;     // one credit per cycle of the row feed round trip
 
     if (LANES != 8) begin : lanes_check
         $error("the row feed carries eight entries, so LANES must be 8");
@@ -422,6 +422,56 @@ module bojnurd #(
         .row_gen       (row_gen)
     );
 
+    // SCALE TABLE
+    logic                   entry_valid;
+    logic [LANES-1:0]       entry_inside;
+    logic [LANES-1:0][28:0] entry_data;
+    logic [6:0][20:0]       entry_scale;
+    logic [34:0]            entry_dist;
+    logic [2:0]             entry_row_start;
+    logic [1:0]             entry_region_step;
+    logic [3:0]             entry_row_limit;
+    logic [3:0]             entry_col_limit;
+    logic                   entry_last;
+    logic [1:0]             entry_core;
+    logic [2:0]             entry_slot;
+    logic [2:0]             entry_gen;
+
+    scale_table #(
+        .LANES(LANES)
+    ) scale_table (
+        .clock            (fetch_clock),
+        .reset            (core_reset),
+        .row_valid        (row_valid),
+        .row_empty        (row_empty),
+        .row_last         (row_last),
+        .row_entry        (row_entry),
+        .row_y            (row_y),
+        .row_x            (row_x),
+        .row_num          (row_num),
+        .row_sub          (row_sub),
+        .row_dist         (row_dist),
+        .row_rows8        (row_rows8),
+        .row_cols8        (row_cols8),
+        .row_target_c     (row_target_c),
+        .row_core         (row_core),
+        .row_slot         (row_slot),
+        .row_gen          (row_gen),
+        .entry_valid      (entry_valid),
+        .entry_inside     (entry_inside),
+        .entry_data       (entry_data),
+        .entry_scale      (entry_scale),
+        .entry_dist       (entry_dist),
+        .entry_row_start  (entry_row_start),
+        .entry_region_step(entry_region_step),
+        .entry_row_limit  (entry_row_limit),
+        .entry_col_limit  (entry_col_limit),
+        .entry_last       (entry_last),
+        .entry_core       (entry_core),
+        .entry_slot       (entry_slot),
+        .entry_gen        (entry_gen)
+    );
+
     // LANES
     logic [LANES-1:0]       result_valid;
     logic [LANES-1:0][2:0]  result_row;
@@ -437,32 +487,30 @@ module bojnurd #(
         lane #(
             .COLUMN(index)
         ) lane (
-            .clock          (lane_clock[index / 2]),
-            .reset          (core_reset),
-            .row_valid      (row_valid),
-            .row_empty      (row_empty),
-            .row_last       (row_last),
-            .row_entry      (row_entry[32*index +: 32]),
-            .row_y          (row_y),
-            .row_x          (row_x),
-            .row_num        (row_num),
-            .row_sub        (row_sub),
-            .row_dist       (row_dist),
-            .row_rows8      (row_rows8),
-            .row_cols8      (row_cols8),
-            .row_target_c   (row_target_c),
-            .row_core       (row_core),
-            .row_slot       (row_slot),
-            .row_gen        (row_gen),
-            .out_valid      (result_valid[index]),
-            .out_row        (result_row[index]),
-            .out_col        (result_col[index]),
-            .out_data       (result_data[index]),
-            .out_group_valid(result_group_valid[index]),
-            .out_last       (result_last[index]),
-            .out_core       (result_core[index]),
-            .out_slot       (result_slot[index]),
-            .out_gen        (result_gen[index])
+            .clock            (lane_clock[index / 2]),
+            .reset            (core_reset),
+            .entry_valid      (entry_valid),
+            .entry_inside     (entry_inside[index]),
+            .entry_data       (entry_data[index]),
+            .entry_scale      (entry_scale),
+            .entry_dist       (entry_dist),
+            .entry_row_start  (entry_row_start),
+            .entry_region_step(entry_region_step),
+            .entry_row_limit  (entry_row_limit),
+            .entry_col_limit  (entry_col_limit),
+            .entry_last       (entry_last),
+            .entry_core       (entry_core),
+            .entry_slot       (entry_slot),
+            .entry_gen        (entry_gen),
+            .out_valid        (result_valid[index]),
+            .out_row          (result_row[index]),
+            .out_col          (result_col[index]),
+            .out_data         (result_data[index]),
+            .out_group_valid  (result_group_valid[index]),
+            .out_last         (result_last[index]),
+            .out_core         (result_core[index]),
+            .out_slot         (result_slot[index]),
+            .out_gen          (result_gen[index])
         );
     end
 

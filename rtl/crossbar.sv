@@ -1,7 +1,7 @@
 // Routes lane results to the eight banks through a skid buffer of row groups.
 module crossbar #(
     parameter int LANES = 8,
-    parameter int SKID  = 8     // groups, one per credit of the row feed
+    parameter int SKID  = 9     // groups, one per credit of the row feed
 ) (
     input  logic                   clock,
     input  logic                   reset,
@@ -88,60 +88,73 @@ module crossbar #(
 
     // RANKS
     // A lane's rank is the number of higher lanes of its group that target the same bank,
-    // so the lane is written in launch number rank of its group. Ranks go into the
-    // buffer with the group. A group that arrives to an empty buffer is served straight
-    // from the input register, where only rank zero matters, and the cheaper test for it
-    // keeps the count off that path.
+    // so the lane is written in launch number rank of its group, and the group retires
+    // with its highest rank. Both go into the buffer with the group.
     logic [LANES-1:0][2:0]  arrival_rank;
-    logic [LANES-1:0]       arrival_first;
+    logic [7:1]             round_needed;       // some kept lane has this rank or more
+    logic [2:0]             arrival_last_round;
 
     always_comb begin
         for (int lower = 0; lower < LANES; lower++) begin
-            arrival_rank[lower]  = '0;
-            arrival_first[lower] = arrival_kept.valid[lower];
+            arrival_rank[lower] = '0;
             for (int higher = lower + 1; higher < LANES; higher++) begin
                 if (arrival_kept.valid[higher] & (arrival_kept.col[higher] == arrival_kept.col[lower])) begin
-                    arrival_rank[lower]  = arrival_rank[lower] + 1'b1;
-                    arrival_first[lower] = 1'b0;
+                    arrival_rank[lower] = arrival_rank[lower] + 1'b1;
                 end
+            end
+        end
+        round_needed = '0;
+        for (int round_index = 1; round_index < 8; round_index++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (arrival_kept.valid[lane] & (arrival_rank[lane] >= 3'(round_index))) begin
+                    round_needed[round_index] = 1'b1;
+                end
+            end
+        end
+        arrival_last_round = '0;
+        for (int round_index = 1; round_index < 8; round_index++) begin
+            if (round_needed[round_index]) begin
+                arrival_last_round = 3'(round_index);
             end
         end
     end
 
     // SKID BUFFER
-    // Every arriving group is written, and a group that retires straight from the input
-    // register is popped at the same edge. The feed holds SKID credits, so a write never
+    // Every group waits one cycle or more here, so that the drop and the ranks are
+    // registered before bank selection. The feed holds SKID credits, so a write never
     // finds the buffer full.
     group_t                 buffer [SKID];
     logic [LANES-1:0][2:0]  buffer_rank [SKID];
+    logic [2:0]             buffer_last_round [SKID];
     logic [SKID-1:0]        write_select;       // one-hot
     logic [SKID-1:0]        read_select;        // one-hot
     logic [POINTER:0]       count;
-    logic                   buffer_empty;
-    group_t                 stored;
-    logic [LANES-1:0][2:0]  stored_rank;
+    logic                   head_valid;
     group_t                 head;
+    logic [LANES-1:0][2:0]  head_rank;
+    logic [2:0]             head_last_round;
     logic [2:0]             round;
     logic                   retire;
 
-    assign buffer_empty = (count == '0);
+    assign head_valid = (count != '0);
 
     always_comb begin
-        stored      = '0;
-        stored_rank = '0;
+        head            = '0;
+        head_rank       = '0;
+        head_last_round = '0;
         for (int entry = 0; entry < SKID; entry++) begin
-            stored      = stored | ({$bits(group_t){read_select[entry]}} & buffer[entry]);
-            stored_rank = stored_rank | ({(3 * LANES){read_select[entry]}} & buffer_rank[entry]);
+            head            = head | ({$bits(group_t){read_select[entry]}} & buffer[entry]);
+            head_rank       = head_rank | ({(3 * LANES){read_select[entry]}} & buffer_rank[entry]);
+            head_last_round = head_last_round | ({3{read_select[entry]}} & buffer_last_round[entry]);
         end
     end
-
-    assign head = buffer_empty ? arrival_kept : stored;
 
     always_ff @(posedge clock) begin
         for (int entry = 0; entry < SKID; entry++) begin
             if (arrival_valid & write_select[entry]) begin
-                buffer[entry]      <= arrival_kept;
-                buffer_rank[entry] <= arrival_rank;
+                buffer[entry]            <= arrival_kept;
+                buffer_rank[entry]       <= arrival_rank;
+                buffer_last_round[entry] <= arrival_last_round;
             end
         end
     end
@@ -172,26 +185,16 @@ module crossbar #(
     // Lanes are launched only when no bank operation was scheduled in this cycle, so
     // that a bank's hold register is never asked to take two writes.
     logic [LANES-1:0]       launched;
-    logic [LANES-1:0]       later;
     logic [7:0]             bank_hit;
     logic [7:0][LANES-1:0]  bank_winner;
 
+    assign launch = head_valid & ~op_valid;
+    assign retire = launch & (round == head_last_round);
+
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
-            if (buffer_empty) begin
-                launched[lane] = arrival_first[lane];
-                later[lane]    = arrival_kept.valid[lane] & ~arrival_first[lane];
-            end else begin
-                launched[lane] = stored.valid[lane] & (stored_rank[lane] == round);
-                later[lane]    = stored.valid[lane] & (stored_rank[lane] > round);
-            end
+            launched[lane] = head.valid[lane] & (head_rank[lane] == round);
         end
-    end
-
-    assign launch = (~buffer_empty | arrival_valid) & ~op_valid;
-    assign retire = launch & (later == '0);
-
-    always_comb begin
         for (int bank = 0; bank < 8; bank++) begin
             for (int lane = 0; lane < LANES; lane++) begin
                 bank_winner[bank][lane] = launched[lane] & (head.col[lane] == 3'(bank));

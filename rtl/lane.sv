@@ -1,37 +1,35 @@
-// One projection lane: distance look-up, scaling, block offset and bound checks.
+// One projection lane: scaling, block offset and region check of one entry per cycle.
 module lane #(
     parameter int COLUMN = 0    // entry of the row taken by this lane
 ) (
-    input  logic        clock,
-    input  logic        reset,
+    input  logic              clock,
+    input  logic              reset,
 
-    // ROW BUS
-    input  logic        row_valid,
-    input  logic        row_empty,
-    input  logic        row_last,
-    input  logic [31:0] row_entry,
-    input  logic [9:0]  row_y,
-    input  logic [9:0]  row_x,
-    input  logic [5:0]  row_num,
-    input  logic        row_sub,
-    input  logic [34:0] row_dist,
-    input  logic [9:0]  row_rows8,
-    input  logic [9:0]  row_cols8,
-    input  logic [6:0]  row_target_c,
-    input  logic [1:0]  row_core,
-    input  logic [2:0]  row_slot,
-    input  logic [2:0]  row_gen,
+    // ENTRY BUS
+    input  logic              entry_valid,
+    input  logic              entry_inside,
+    input  logic [28:0]       entry_data,       // {reference, column, row}
+    input  logic [6:0][20:0]  entry_scale,      // signed, references 1 to 7
+    input  logic [34:0]       entry_dist,
+    input  logic [2:0]        entry_row_start,
+    input  logic [1:0]        entry_region_step,
+    input  logic [3:0]        entry_row_limit,
+    input  logic [3:0]        entry_col_limit,
+    input  logic              entry_last,
+    input  logic [1:0]        entry_core,
+    input  logic [2:0]        entry_slot,
+    input  logic [2:0]        entry_gen,
 
     // RESULT
-    output logic        out_valid,
-    output logic [2:0]  out_row,
-    output logic [2:0]  out_col,
-    output logic [30:0] out_data,
-    output logic        out_group_valid,
-    output logic        out_last,
-    output logic [1:0]  out_core,
-    output logic [2:0]  out_slot,
-    output logic [2:0]  out_gen
+    output logic              out_valid,
+    output logic [2:0]        out_row,
+    output logic [2:0]        out_col,
+    output logic [30:0]       out_data,
+    output logic              out_group_valid,
+    output logic              out_last,
+    output logic [1:0]        out_core,
+    output logic [2:0]        out_slot,
+    output logic [2:0]        out_gen
 );
 
     // Rows arrive only from the target's own 64-row band and from region columns C-1 to
@@ -39,61 +37,76 @@ module lane #(
     // Inside those regions the region check implies the AV1 window, and a row offset of 8
     // or more blocks, or a column offset of 16 or more, always leaves the region.
 
+    // REFERENCE SELECTION
+    // The entry's reference picks its distance and scale from the scale table on the
+    // way into the input register.
+    logic [2:0]  reference;
+    logic [4:0]  distance;
+    logic [20:0] scale;
+
+    assign reference = entry_data[28:26];
+
+    always_comb begin
+        distance = '0;
+        scale    = '0;
+        for (int index = 1; index < 8; index++) begin
+            distance = distance | ({5{reference == 3'(index)}} & entry_dist[5*index-5 +: 5]);
+            scale    = scale | ({21{reference == 3'(index)}} & entry_scale[index - 1]);
+        end
+    end
+
     // INPUT REGISTER
     logic        in_valid;
-    logic        in_empty;
+    logic        in_candidate;
+    logic [25:0] in_vector;
+    logic [4:0]  in_dist;
+    logic [20:0] in_scale;
+    logic [2:0]  in_row_start;
+    logic [1:0]  in_region_step;
+    logic [3:0]  in_row_limit;
+    logic [3:0]  in_col_limit;
     logic        in_last;
-    logic [28:0] in_entry;
-    logic [9:0]  in_y;
-    logic [9:3]  in_x;
-    logic [5:0]  in_num;
-    logic        in_sub;
-    logic [34:0] in_dist;
-    logic [9:0]  in_rows8;
-    logic [9:0]  in_cols8;
-    logic [6:0]  in_target_c;
     logic [1:0]  in_core;
     logic [2:0]  in_slot;
     logic [2:0]  in_gen;
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            in_valid <= 1'b0;
+            in_valid     <= 1'b0;
+            in_candidate <= 1'b0;
         end else begin
-            in_valid <= row_valid;
+            in_valid     <= entry_valid;
+            in_candidate <= entry_inside & (distance != 5'd0);
         end
     end
 
     always_ff @(posedge clock) begin
-        in_empty    <= row_empty;
-        in_last     <= row_last;
-        in_entry    <= row_entry[28:0];
-        in_y        <= row_y;
-        in_x        <= row_x[9:3];
-        in_num      <= row_num;
-        in_sub      <= row_sub;
-        in_dist     <= row_dist;
-        in_rows8    <= row_rows8;
-        in_cols8    <= row_cols8;
-        in_target_c <= row_target_c;
-        in_core     <= row_core;
-        in_slot     <= row_slot;
-        in_gen      <= row_gen;
+        in_vector      <= entry_data[25:0];
+        in_dist        <= distance;
+        in_scale       <= scale;
+        in_row_start   <= entry_row_start;
+        in_region_step <= entry_region_step;
+        in_row_limit   <= entry_row_limit;
+        in_col_limit   <= entry_col_limit;
+        in_last        <= entry_last;
+        in_core        <= entry_core;
+        in_slot        <= entry_slot;
+        in_gen         <= entry_gen;
     end
 
-    // CARRY-SAVE ARITHMETIC
-    // Products are formed as Baugh-Wooley partial products, in which the sign bit of each
-    // is inverted and a constant makes up for it, and reduced by rows of full adders.
-    function automatic logic [1:0][33:0] carry_save(logic [33:0] first, logic [33:0] second, logic [33:0] third);
+    // ARITHMETIC
+    // Products are formed in carry-save form and added by a parallel-prefix adder, so
+    // that the adder's depth does not follow its width.
+    function automatic logic [1:0][32:0] carry_save(logic [32:0] first, logic [32:0] second, logic [32:0] third);
         carry_save[0] = first ^ second ^ third;
         carry_save[1] = ((first & second) | (first & third) | (second & third)) << 1;
     endfunction
 
-    function automatic logic [1:0][33:0] reduce(logic [15:0][33:0] operand, int count);
-        logic [15:0][33:0] word;
-        logic [1:0][33:0]  pair;
-        int                remaining;
-        int                next;
+    function automatic logic [1:0][32:0] reduce(logic [9:0][32:0] operand, int count);
+        logic [9:0][32:0] word;
+        logic [1:0][32:0] pair;
+        int               remaining;
+        int               next;
         word = operand;
         remaining = count;
         while (remaining > 2) begin
@@ -113,274 +126,162 @@ module lane #(
         return {word[1], word[0]};
     endfunction
 
-    // Vector times numerator, both signed. The numerator's sign row is added as the
-    // inverted vector plus one.
-    function automatic logic signed [18:0] weigh(logic [12:0] vector, logic [5:0] numerator);
-        logic [15:0][33:0] word;
-        logic [1:0][33:0]  pair;
-        logic [12:0]       inverted;
-        word = '0;
-        for (int bit_index = 0; bit_index < 5; bit_index++) begin
-            word[bit_index] = 34'({~(numerator[bit_index] & vector[12]), vector[11:0] & {12{numerator[bit_index]}}}) << bit_index;
-        end
-        inverted = ~vector;
-        word[5] = 34'({~(numerator[5] & inverted[12]), inverted[11:0] & {12{numerator[5]}}}) << 5;
-        word[6] = 34'h0_0004_1000 | (34'(numerator[5]) << 5);
-        pair = reduce(word, 7);
-        return 19'(pair[0] + pair[1]);
-    endfunction
-
-    // Product times divisor, left as a sum and a carry word for stage 3 to add. The
-    // last word holds the sign constant 2^33 + 2^18 and the rounding addend.
-    function automatic logic [1:0][33:0] scale(logic signed [18:0] value, logic [14:0] divisor_value);
-        logic [15:0][33:0] word;
-        for (int bit_index = 0; bit_index < 15; bit_index++) begin
-            word[bit_index] = 34'({~(divisor_value[bit_index] & value[18]), value[17:0] & {18{divisor_value[bit_index]}}}) << bit_index;
-        end
-        word[15] = value[18] ? 34'h2_0013_DFFF : 34'h2_0004_2000;
-        return reduce(word, 16);
-    endfunction
-
-    // STAGE 1: DROP RULES, DIVISOR LOOK-UP, VECTOR TIMES NUMERATOR
-    logic [2:0]  reference;
-    logic [4:0]  distance;
-    logic [14:0] divisor;
-    logic [12:0] vector_row;
-    logic [12:0] vector_col;
-    logic [9:0]  source_x;
-    logic [1:0]  region_step;
-    logic        source_inside;
-
-    assign reference  = in_entry[28:26];
-    assign vector_row = in_entry[12:0];
-    assign vector_col = in_entry[25:13];
-    assign source_x   = {in_x[9:3], 3'(COLUMN)};
-
-    always_comb begin
-        distance = 5'd0;
-        for (int index = 1; index < 8; index++) begin
-            if (reference == 3'(index)) begin
-                distance = in_dist[5*index-5 +: 5];
+    // Returns {carry out, sum}.
+    function automatic logic [20:0] prefix_add(logic [19:0] first, logic [19:0] second, logic carry_in);
+        logic [19:0] propagate;
+        logic [19:0] carry_generate;
+        logic [19:0] carry_propagate;
+        logic [19:0] sum;
+        propagate       = first ^ second;
+        carry_generate  = first & second;
+        carry_propagate = propagate;
+        carry_generate[0] = carry_generate[0] | (propagate[0] & carry_in);
+        for (int span = 1; span < 20; span *= 2) begin
+            for (int index = 19; index >= span; index--) begin
+                carry_generate[index]  = carry_generate[index] | (carry_propagate[index] & carry_generate[index - span]);
+                carry_propagate[index] = carry_propagate[index] & carry_propagate[index - span];
             end
         end
-    end
-
-    always_comb begin
-        case (distance)
-            5'd1:    divisor = 15'd16384;
-            5'd2:    divisor = 15'd8192;
-            5'd3:    divisor = 15'd5461;
-            5'd4:    divisor = 15'd4096;
-            5'd5:    divisor = 15'd3276;
-            5'd6:    divisor = 15'd2730;
-            5'd7:    divisor = 15'd2340;
-            5'd8:    divisor = 15'd2048;
-            5'd9:    divisor = 15'd1820;
-            5'd10:   divisor = 15'd1638;
-            5'd11:   divisor = 15'd1489;
-            5'd12:   divisor = 15'd1365;
-            5'd13:   divisor = 15'd1260;
-            5'd14:   divisor = 15'd1170;
-            5'd15:   divisor = 15'd1092;
-            5'd16:   divisor = 15'd1024;
-            5'd17:   divisor = 15'd963;
-            5'd18:   divisor = 15'd910;
-            5'd19:   divisor = 15'd862;
-            5'd20:   divisor = 15'd819;
-            5'd21:   divisor = 15'd780;
-            5'd22:   divisor = 15'd744;
-            5'd23:   divisor = 15'd712;
-            5'd24:   divisor = 15'd682;
-            5'd25:   divisor = 15'd655;
-            5'd26:   divisor = 15'd630;
-            5'd27:   divisor = 15'd606;
-            5'd28:   divisor = 15'd585;
-            5'd29:   divisor = 15'd564;
-            5'd30:   divisor = 15'd546;
-            5'd31:   divisor = 15'd528;
-            default: divisor = 15'd0;
-        endcase
-    end
-
-    assign source_inside = (in_y < in_rows8) & (source_x < in_cols8);
-    assign region_step   = in_x[4:3] - in_target_c[1:0];
-
-    logic               stage1_valid;
-    logic               stage1_keep;
-    logic signed [18:0] stage1_row_scaled;
-    logic signed [18:0] stage1_col_scaled;
-    logic [14:0]        stage1_divisor;
-    logic               stage1_sub;
-    logic [2:0]         stage1_row_start;
-    logic [4:0]         stage1_col_start;   // signed, -8 to 15
-    logic [3:0]         stage1_row_limit;
-    logic [3:0]         stage1_col_limit;
-    logic [30:0]        stage1_data;
-    logic               stage1_last;
-    logic [1:0]         stage1_core;
-    logic [2:0]         stage1_slot;
-    logic [2:0]         stage1_gen;
-
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            stage1_valid <= 1'b0;
-            stage1_keep  <= 1'b0;
-        end else begin
-            stage1_valid <= in_valid;
-            stage1_keep  <= in_valid & ~in_empty & (distance != 5'd0) & source_inside;
+        sum[0] = propagate[0] ^ carry_in;
+        for (int index = 1; index < 20; index++) begin
+            sum[index] = propagate[index] ^ carry_generate[index - 1];
         end
-    end
+        return {carry_generate[19], sum};
+    endfunction
 
-    always_ff @(posedge clock) begin
-        stage1_row_scaled <= weigh(vector_row, in_num);
-        stage1_col_scaled <= weigh(vector_col, in_num);
-        stage1_divisor    <= divisor;
-        stage1_sub        <= in_sub;
-        stage1_row_start  <= in_y[2:0];
-        stage1_col_start  <= {region_step, 3'(COLUMN)};
-        stage1_row_limit  <= (in_rows8[9:3] == in_y[9:3]) ? {1'b0, in_rows8[2:0]} : 4'd8;
-        stage1_col_limit  <= (in_cols8[9:3] == in_target_c) ? {1'b0, in_cols8[2:0]} : 4'd8;
-        stage1_data       <= {distance, vector_col, vector_row};
-        stage1_last       <= in_last;
-        stage1_core       <= in_core;
-        stage1_slot       <= in_slot;
-        stage1_gen        <= in_gen;
-    end
-
-    // STAGE 2: TIMES DIVISOR, IN CARRY-SAVE FORM
-    // The rounding of AV1's round2signed and of the block offset's shift is folded into
-    // one addend, which depends only on the product's sign:
+    // Vector times scale plus the rounding addend, as a sum and a carry word. Radix-4
+    // Booth digits of the vector select the scale or twice it. Each partial product's
+    // sign bit is inverted and the constant -5461 * 2^21 makes up for all seven.
+    // AV1's round2signed and the block offset's shift fold into one addend, which
+    // depends only on the product's sign:
     //   offset = (product + 8192) >> 20             for product >= 0
     //   offset = (product + 2^20 - 8193) >>> 20     for product < 0
-    // The clamp to 16383 acts only beyond 255 blocks, where the result is dropped anyway.
-    logic               stage2_valid;
-    logic               stage2_keep;
-    logic [1:0][33:0]   stage2_row_product;
-    logic [1:0][33:0]   stage2_col_product;
-    logic               stage2_sub;
-    logic [2:0]         stage2_row_start;
-    logic [4:0]         stage2_col_start;
-    logic [3:0]         stage2_row_limit;
-    logic [3:0]         stage2_col_limit;
-    logic [30:0]        stage2_data;
-    logic               stage2_last;
-    logic [1:0]         stage2_core;
-    logic [2:0]         stage2_slot;
-    logic [2:0]         stage2_gen;
+    // A zero product gives offset 0 with either addend.
+    localparam logic [32:0] SIGN_CORRECTION = -(33'd5461 << 21);
+
+    function automatic logic [1:0][32:0] scale_product(logic [12:0] vector, logic [20:0] factor);
+        logic [9:0][32:0] word;
+        logic [14:0]      window;
+        logic [2:0]       digit;
+        logic             one;
+        logic             two;
+        logic [21:0]      multiple;
+        logic [21:0]      partial;
+        window = {vector[12], vector, 1'b0};
+        word = '0;
+        for (int index = 0; index < 7; index++) begin
+            digit    = window[2*index +: 3];
+            one      = digit[1] ^ digit[0];
+            two      = (digit == 3'b100) | (digit == 3'b011);
+            multiple = one ? {factor[20], factor} : (two ? {factor, 1'b0} : 22'd0);
+            partial  = digit[2] ? ~multiple : multiple;
+            word[index] = 33'({~partial[21], partial[20:0]}) << (2 * index);
+            word[7][2*index] = digit[2];
+        end
+        word[8] = SIGN_CORRECTION + ((vector[12] ^ factor[20]) ? 33'd1040383 : 33'd8192);
+        return reduce(word, 9);
+    endfunction
+
+    // STAGE 1: PRODUCTS
+    // Above bit 12 each product is kept as a sum and a carry word, with the carry out of
+    // bits 12:0.
+    logic [1:0][32:0] row_product;
+    logic [1:0][32:0] col_product;
+    logic [20:0]      row_low;
+    logic [20:0]      col_low;
+
+    assign row_product = scale_product(in_vector[12:0], in_scale);
+    assign col_product = scale_product(in_vector[25:13], in_scale);
+    assign row_low     = prefix_add(20'(row_product[0][12:0]), 20'(row_product[1][12:0]), 1'b0);
+    assign col_low     = prefix_add(20'(col_product[0][12:0]), 20'(col_product[1][12:0]), 1'b0);
+
+    logic         scaled_valid;
+    logic         scaled_keep;
+    logic [32:13] scaled_row_sum;
+    logic [32:13] scaled_row_carry;
+    logic         scaled_row_low;
+    logic [32:13] scaled_col_sum;
+    logic [32:13] scaled_col_carry;
+    logic         scaled_col_low;
+    logic [30:0]  scaled_data;
+    logic [2:0]   scaled_row_start;
+    logic [4:0]   scaled_col_start;     // signed, -8 to 15
+    logic [3:0]   scaled_row_limit;
+    logic [3:0]   scaled_col_limit;
+    logic         scaled_last;
+    logic [1:0]   scaled_core;
+    logic [2:0]   scaled_slot;
+    logic [2:0]   scaled_gen;
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            stage2_valid <= 1'b0;
-            stage2_keep  <= 1'b0;
+            scaled_valid <= 1'b0;
+            scaled_keep  <= 1'b0;
         end else begin
-            stage2_valid <= stage1_valid;
-            stage2_keep  <= stage1_keep;
+            scaled_valid <= in_valid;
+            scaled_keep  <= in_candidate;
         end
     end
 
     always_ff @(posedge clock) begin
-        stage2_row_product <= scale(stage1_row_scaled, stage1_divisor);
-        stage2_col_product <= scale(stage1_col_scaled, stage1_divisor);
-        stage2_sub         <= stage1_sub;
-        stage2_row_start   <= stage1_row_start;
-        stage2_col_start   <= stage1_col_start;
-        stage2_row_limit   <= stage1_row_limit;
-        stage2_col_limit   <= stage1_col_limit;
-        stage2_data        <= stage1_data;
-        stage2_last        <= stage1_last;
-        stage2_core        <= stage1_core;
-        stage2_slot        <= stage1_slot;
-        stage2_gen         <= stage1_gen;
+        scaled_row_sum   <= row_product[0][32:13];
+        scaled_row_carry <= row_product[1][32:13];
+        scaled_row_low   <= row_low[13];
+        scaled_col_sum   <= col_product[0][32:13];
+        scaled_col_carry <= col_product[1][32:13];
+        scaled_col_low   <= col_low[13];
+        scaled_data      <= {in_dist, in_vector};
+        scaled_row_start <= in_row_start;
+        scaled_col_start <= {in_region_step, 3'(COLUMN)};
+        scaled_row_limit <= in_row_limit;
+        scaled_col_limit <= in_col_limit;
+        scaled_last      <= in_last;
+        scaled_core      <= in_core;
+        scaled_slot      <= in_slot;
+        scaled_gen       <= in_gen;
     end
 
-    // STAGE 3: BLOCK OFFSET
-    // An offset of -8 rows or -16 columns passes here and fails the range check.
-    logic [33:0] row_rounded;
-    logic [33:0] col_rounded;
-    logic        row_near;
-    logic        col_near;
-
-    assign row_rounded = stage2_row_product[0] + stage2_row_product[1];
-    assign col_rounded = stage2_col_product[0] + stage2_col_product[1];
-    assign row_near    = (row_rounded[33:23] == '0) | (row_rounded[33:23] == '1);
-    assign col_near    = (col_rounded[33:24] == '0) | (col_rounded[33:24] == '1);
-
-    logic               stage3_valid;
-    logic               stage3_keep;
-    logic signed [3:0]  stage3_row_offset;
-    logic signed [4:0]  stage3_col_offset;
-    logic               stage3_sub;
-    logic [2:0]         stage3_row_start;
-    logic [4:0]         stage3_col_start;
-    logic [3:0]         stage3_row_limit;
-    logic [3:0]         stage3_col_limit;
-    logic [30:0]        stage3_data;
-    logic               stage3_last;
-    logic [1:0]         stage3_core;
-    logic [2:0]         stage3_slot;
-    logic [2:0]         stage3_gen;
-
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            stage3_valid <= 1'b0;
-            stage3_keep  <= 1'b0;
-        end else begin
-            stage3_valid <= stage2_valid;
-            stage3_keep  <= stage2_keep & row_near & col_near;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        stage3_row_offset <= row_rounded[23:20];
-        stage3_col_offset <= col_rounded[24:20];
-        stage3_sub        <= stage2_sub;
-        stage3_row_start  <= stage2_row_start;
-        stage3_col_start  <= stage2_col_start;
-        stage3_row_limit  <= stage2_row_limit;
-        stage3_col_limit  <= stage2_col_limit;
-        stage3_data       <= stage2_data;
-        stage3_last       <= stage2_last;
-        stage3_core       <= stage2_core;
-        stage3_slot       <= stage2_slot;
-        stage3_gen        <= stage2_gen;
-    end
-
-    // STAGE 4: TARGET POSITION AND REGION CHECK
-    logic signed [4:0] target_row;     // -7 to 15
-    logic signed [5:0] target_col;     // -24 to 31
+    // STAGE 2: BLOCK OFFSET AND REGION CHECK
+    // Bits 32:20 of the rounded product are the offset. The clamp to 16383 acts only
+    // beyond 255 blocks, where the result is dropped anyway. An offset of -8 rows or
+    // -16 columns fails the range check.
+    logic [20:0]       row_rounded;
+    logic [20:0]       col_rounded;
+    logic              row_near;
+    logic              col_near;
+    logic signed [4:0] target_row;     // -8 to 14
+    logic signed [5:0] target_col;     // -24 to 30
     logic              target_inside;
 
-    always_comb begin
-        if (stage3_sub) begin
-            target_row = $signed({2'b00, stage3_row_start}) - 5'(stage3_row_offset);
-            target_col = 6'($signed(stage3_col_start)) - 6'(stage3_col_offset);
-        end else begin
-            target_row = $signed({2'b00, stage3_row_start}) + 5'(stage3_row_offset);
-            target_col = 6'($signed(stage3_col_start)) + 6'(stage3_col_offset);
-        end
-    end
+    assign row_rounded = prefix_add(scaled_row_sum, scaled_row_carry, scaled_row_low);
+    assign col_rounded = prefix_add(scaled_col_sum, scaled_col_carry, scaled_col_low);
+    assign row_near    = (row_rounded[19:10] == '0) | (row_rounded[19:10] == '1);
+    assign col_near    = (col_rounded[19:11] == '0) | (col_rounded[19:11] == '1);
+    assign target_row  = $signed({2'b00, scaled_row_start}) + 5'($signed(row_rounded[10:7]));
+    assign target_col  = 6'($signed(scaled_col_start)) + 6'($signed(col_rounded[11:7]));
 
-    assign target_inside = (target_row >= 0) & (target_row < $signed({1'b0, stage3_row_limit}))
-                         & (target_col >= 0) & (target_col < $signed({2'b00, stage3_col_limit}));
+    assign target_inside = row_near & col_near
+                         & (target_row >= 0) & (target_row < $signed({1'b0, scaled_row_limit}))
+                         & (target_col >= 0) & (target_col < $signed({2'b00, scaled_col_limit}));
 
     always_ff @(posedge clock) begin
         if (reset) begin
             out_group_valid <= 1'b0;
             out_valid       <= 1'b0;
         end else begin
-            out_group_valid <= stage3_valid;
-            out_valid       <= stage3_keep & target_inside;
+            out_group_valid <= scaled_valid;
+            out_valid       <= scaled_keep & target_inside;
         end
     end
 
     always_ff @(posedge clock) begin
         out_row  <= target_row[2:0];
         out_col  <= target_col[2:0];
-        out_data <= stage3_data;
-        out_last <= stage3_last;
-        out_core <= stage3_core;
-        out_slot <= stage3_slot;
-        out_gen  <= stage3_gen;
+        out_data <= scaled_data;
+        out_last <= scaled_last;
+        out_core <= scaled_core;
+        out_slot <= scaled_slot;
+        out_gen  <= scaled_gen;
     end
 
 endmodule

@@ -2,8 +2,8 @@
 module crossbar_bench;
 
     localparam int LANES = 8;
-    localparam int SKID = 8;
-    localparam int LANE_LATENCY = 5;
+    localparam int SKID = 9;
+    localparam int LANE_LATENCY = 5;    // row, scale table, lane input, product and result registers
     localparam int JOBS = 3000;
 
     logic clock = 1'b0;
@@ -88,6 +88,7 @@ module crossbar_bench;
     int          jobs_made;
     int          mode;
     int          last_op_cycle;
+    int          last_conflict_cycle;  // issue of the last group with two lanes on one bank
     int          expect_cycle [$];
     logic [1:0]  expect_core [$];
     logic [255:0] expect_data [$];
@@ -209,11 +210,20 @@ module crossbar_bench;
             if (waiting.size() != 0 && scrubs_queued[8 * waiting[0].core + waiting[0].slot] == 0
                 && (mode == 2 || $urandom_range(0, 9) != 0)) begin
                 if (credits > 0) begin
+                    for (int lower = 0; lower < LANES; lower++) begin
+                        for (int higher = lower + 1; higher < LANES; higher++) begin
+                            if (waiting[0].valid[lower] && waiting[0].valid[higher]
+                                && waiting[0].col[lower] == waiting[0].col[higher]) begin
+                                last_conflict_cycle = cycle;
+                            end
+                        end
+                    end
                     flight.push_back(waiting.pop_front());
                     flight_cycle.push_back(cycle);
                     credits--;
                     groups_issued++;
-                end else if (mode == 2 && op_queue_addr.size() == 0 && cycle > last_op_cycle + 12) begin
+                end else if (mode == 2 && op_queue_addr.size() == 0 && cycle > last_op_cycle + 12
+                             && cycle > last_conflict_cycle + 2 * SKID + LANE_LATENCY) begin
                     starved++;
                 end
             end
@@ -343,6 +353,8 @@ module crossbar_bench;
         credits = SKID;
         jobs_made = 0;
         mode = 0;
+        last_op_cycle = 0;
+        last_conflict_cycle = 0;
         group_valid = 1'b0;
         result_valid = '0;
         op_valid = 1'b0;

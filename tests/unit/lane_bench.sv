@@ -1,8 +1,8 @@
-// Unit bench of the projection lanes against the interface note's projection steps.
+// Unit bench of the scale table and the projection lanes against the interface note's projection steps.
 module lane_bench;
 
     localparam int ROWS = 40000;
-    localparam int LATENCY = 5;
+    localparam int LATENCY = 4;
 
     localparam int DIVISOR [32] = '{0, 16384, 8192, 5461, 4096, 3276, 2730, 2340, 2048, 1820, 1638, 1489,
                                     1365, 1260, 1170, 1092, 1024, 963, 910, 862, 819, 780, 744, 712, 682,
@@ -41,34 +41,79 @@ module lane_bench;
     logic [7:0][2:0]   out_slot;
     logic [7:0][2:0]   out_gen;
 
+    logic                  entry_valid;
+    logic [7:0]            entry_inside;
+    logic [7:0][28:0]      entry_data;
+    logic [6:0][20:0]      entry_scale;
+    logic [34:0]           entry_dist;
+    logic [2:0]            entry_row_start;
+    logic [1:0]            entry_region_step;
+    logic [3:0]            entry_row_limit;
+    logic [3:0]            entry_col_limit;
+    logic                  entry_last;
+    logic [1:0]            entry_core;
+    logic [2:0]            entry_slot;
+    logic [2:0]            entry_gen;
+
+    scale_table #(.LANES(8)) table_unit (
+        .clock            (clock),
+        .reset            (reset),
+        .row_valid        (row_valid),
+        .row_empty        (row_empty),
+        .row_last         (row_last),
+        .row_entry        (row_entry),
+        .row_y            (row_y),
+        .row_x            (row_x),
+        .row_num          (row_num),
+        .row_sub          (row_sub),
+        .row_dist         (row_dist),
+        .row_rows8        (row_rows8),
+        .row_cols8        (row_cols8),
+        .row_target_c     (row_target_c),
+        .row_core         (row_core),
+        .row_slot         (row_slot),
+        .row_gen          (row_gen),
+        .entry_valid      (entry_valid),
+        .entry_inside     (entry_inside),
+        .entry_data       (entry_data),
+        .entry_scale      (entry_scale),
+        .entry_dist       (entry_dist),
+        .entry_row_start  (entry_row_start),
+        .entry_region_step(entry_region_step),
+        .entry_row_limit  (entry_row_limit),
+        .entry_col_limit  (entry_col_limit),
+        .entry_last       (entry_last),
+        .entry_core       (entry_core),
+        .entry_slot       (entry_slot),
+        .entry_gen        (entry_gen)
+    );
+
     for (genvar column = 0; column < 8; column++) begin : lanes
         lane #(.COLUMN(column)) unit (
-            .clock           (clock),
-            .reset           (reset),
-            .row_valid       (row_valid),
-            .row_empty       (row_empty),
-            .row_last        (row_last),
-            .row_entry       (row_entry[32*column +: 32]),
-            .row_y           (row_y),
-            .row_x           (row_x),
-            .row_num         (row_num),
-            .row_sub         (row_sub),
-            .row_dist        (row_dist),
-            .row_rows8       (row_rows8),
-            .row_cols8       (row_cols8),
-            .row_target_c    (row_target_c),
-            .row_core        (row_core),
-            .row_slot        (row_slot),
-            .row_gen         (row_gen),
-            .out_valid       (out_valid[column]),
-            .out_row         (out_row[column]),
-            .out_col         (out_col[column]),
-            .out_data        (out_data[column]),
-            .out_group_valid (out_group_valid[column]),
-            .out_last        (out_last[column]),
-            .out_core        (out_core[column]),
-            .out_slot        (out_slot[column]),
-            .out_gen         (out_gen[column])
+            .clock            (clock),
+            .reset            (reset),
+            .entry_valid      (entry_valid),
+            .entry_inside     (entry_inside[column]),
+            .entry_data       (entry_data[column]),
+            .entry_scale      (entry_scale),
+            .entry_dist       (entry_dist),
+            .entry_row_start  (entry_row_start),
+            .entry_region_step(entry_region_step),
+            .entry_row_limit  (entry_row_limit),
+            .entry_col_limit  (entry_col_limit),
+            .entry_last       (entry_last),
+            .entry_core       (entry_core),
+            .entry_slot       (entry_slot),
+            .entry_gen        (entry_gen),
+            .out_valid        (out_valid[column]),
+            .out_row          (out_row[column]),
+            .out_col          (out_col[column]),
+            .out_data         (out_data[column]),
+            .out_group_valid  (out_group_valid[column]),
+            .out_last         (out_last[column]),
+            .out_core         (out_core[column]),
+            .out_slot         (out_slot[column]),
+            .out_gen          (out_gen[column])
         );
     end
 
