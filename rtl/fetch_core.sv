@@ -67,7 +67,7 @@ module fetch_core #(
         logic [2:0]       gen;
         logic [6:0]       row;
         logic [6:0]       col;
-        logic [12:0]      region;
+        logic [12:0]      first;    // raster index of region C-1, or C at the left edge
         logic [1:0]       sources;
         logic             left;     // region column C-1 in the frame
         logic             right;    // region column C+1 in the frame
@@ -103,7 +103,7 @@ module fetch_core #(
         taken.gen      = job_gen;
         taken.row      = job_row;
         taken.col      = job_col;
-        taken.region   = job_region;
+        taken.first    = job_region - 13'(job_col != 7'd0);
         taken.sources  = active_sources[job_core];
         taken.left     = (job_col != 7'd0);
         taken.right    = (job_col != active_last_col[job_core]);
@@ -127,22 +127,53 @@ module fetch_core #(
     logic [1:0]  sequence_region;
     logic        sequence_region_last;
     logic        sequence_job_done;
-    logic [12:0] sequence_index;
     logic [2:0][31:0] sequence_bases;
     logic        push_free;
     logic        push_now;
 
     assign sequence_on_current  = current_valid & !current_requested;
     assign sequence_active      = sequence_on_current | (next_valid & !next_requested);
-    assign sequence_first       = sequence_on_current ? current.region - 13'(current.left) : next.region - 13'(next.left);
+    assign sequence_first       = sequence_on_current ? current.first : next.first;
     assign sequence_sources     = sequence_on_current ? current.sources : next.sources;
     assign sequence_last_region = sequence_on_current ? 2'(current.left) + 2'(current.right) : 2'(next.left) + 2'(next.right);
     assign sequence_region_last = (sequence_region == sequence_last_region);
     assign sequence_job_done    = sequence_region_last & (sequence_group == 2'd3) & (sequence_pass == sequence_sources - 2'd1);
-    assign sequence_index       = sequence_first + 13'(sequence_region);
     assign sequence_bases       = sequence_on_current ? current.base : next.base;
     assign push_free            = !push_valid | (taken_toggle == push_toggle);
-    assign push_now             = fab_alive & sequence_active & push_free;
+
+    // ADDRESS STAGE
+    // The next request's base and region index are registered a cycle ahead, and a push
+    // waits one cycle after any change of the sequence so that they are current. The
+    // fabric side takes at most one request every second cycle, so no bandwidth is lost.
+    // The upper base bits are held with and without the carry of the low sum.
+    logic [31:0] sequence_base;
+    logic [12:0] address_low;
+    logic [12:0] address_index;
+    logic [18:0] address_high;
+    logic [18:0] address_high_carry;
+    logic [1:0]  address_group;
+    logic        address_ready;
+    logic [13:0] push_low;
+
+    assign sequence_base = sequence_bases[sequence_pass];
+
+    always_ff @(posedge clock) begin
+        address_low        <= sequence_base[12:0];
+        address_high       <= sequence_base[31:13];
+        address_high_carry <= sequence_base[31:13] + 19'd1;
+        address_index      <= sequence_first + 13'(sequence_region);
+        address_group      <= sequence_group;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            address_ready <= 1'b0;
+        end else begin
+            address_ready <= fab_alive & !push_now & !(job_take & !sequence_on_current);
+        end
+    end
+
+    assign push_now = fab_alive & sequence_active & push_free & address_ready;
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -157,9 +188,11 @@ module fetch_core #(
         end
     end
 
+    assign push_low = 14'(address_low) + 14'(address_index);
+
     always_ff @(posedge clock) begin
         if (push_now) begin
-            push_addr <= {sequence_bases[sequence_pass] + 32'(sequence_index), sequence_group};
+            push_addr <= {push_low[13] ? address_high_carry : address_high, push_low[12:0], address_group};
         end
     end
 

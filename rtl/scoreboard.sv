@@ -68,29 +68,40 @@ module scoreboard #(
     endfunction
 
     // PROGRESS CAPTURE
-    // A report is taken at the edge that samples it. The frame change is registered at
-    // the same edge, so it is seen in the cycle after, with the new frame already taken.
+    // A report is taken at the edge that samples it, and the frame change is seen in the
+    // cycle after. The frame compare works on the captured report and the frame held
+    // before it, so that the report inputs go straight into registers.
     logic [3:0][12:0] reported_sb;
+    logic [3:0]       report_taken;
+    logic [3:0]       previous_valid;
+    logic [3:0][7:0]  previous_frame;
     logic [3:0]       frame_change;
 
     always_ff @(posedge clock) begin
         if (reset) begin
             reported_valid <= '0;
-            frame_change   <= '0;
+            report_taken   <= '0;
+            previous_valid <= '0;
         end else begin
             reported_valid <= reported_valid | prog_valid;
-            for (int core = 0; core < 4; core++) begin
-                frame_change[core] <= prog_valid[core] & (!reported_valid[core] | (prog_frame[core] != reported_frame[core]));
-            end
+            report_taken   <= prog_valid;
+            previous_valid <= reported_valid;
         end
     end
 
     always_ff @(posedge clock) begin
+        previous_frame <= reported_frame;
         for (int core = 0; core < 4; core++) begin
             if (prog_valid[core]) begin
                 reported_frame[core] <= prog_frame[core];
                 reported_sb[core]    <= prog_sb[core];
             end
+        end
+    end
+
+    always_comb begin
+        for (int core = 0; core < 4; core++) begin
+            frame_change[core] = report_taken[core] & (!previous_valid[core] | (reported_frame[core] != previous_frame[core]));
         end
     end
 
@@ -324,6 +335,7 @@ module scoreboard #(
 
     assign accept = rd_req_valid & request_ready;
 
+    // Serve arrives last, so it selects between two counts
     always_ff @(posedge clock) begin
         if (reset) begin
             buffer_head   <= '0;
@@ -332,10 +344,10 @@ module scoreboard #(
             request_ready <= '0;
         end else begin
             for (int core = 0; core < 4; core++) begin
-                logic [1:0] count_next;
-                count_next = buffer_count[core] + 2'(accept[core]) - 2'(serve[core]);
-                buffer_count[core]  <= count_next;
-                request_ready[core] <= scrub_done & (count_next != 2'd2);
+                logic [1:0] count_kept;
+                count_kept = buffer_count[core] + 2'(accept[core]);
+                buffer_count[core]  <= serve[core] ? count_kept - 2'd1 : count_kept;
+                request_ready[core] <= scrub_done & (serve[core] ? (count_kept != 2'd3) : (count_kept != 2'd2));
                 if (accept[core]) begin
                     buffer_tail[core] <= !buffer_tail[core];
                 end
@@ -355,6 +367,44 @@ module scoreboard #(
         end
     end
 
+    // REGION MATCHES
+    // Each buffer entry keeps one bit per slot that says whether the slot holds the
+    // entry's region. The bits are written with the entry, from the request inputs, and
+    // with the slot when it is allocated, so the look-up needs no compare.
+    logic [3:0][1:0][7:0] entry_match;
+
+    for (genvar core = 0; core < 4; core++) begin : region_match
+        logic [7:0] allocate;
+        logic [7:0] request_match;
+        logic       request_match_new;
+        logic [1:0] entry_match_new;
+
+        always_comb begin
+            for (int slot = 0; slot < 8; slot++) begin
+                allocate[slot]      = advance[core] & (release_slot == 3'(slot));
+                request_match[slot] = (rd_req_region[core] == slot_region[core][slot]);
+            end
+        end
+
+        assign request_match_new = (rd_req_region[core] == region_index[core]);
+
+        for (genvar entry = 0; entry < 2; entry++) begin : entry_check
+            assign entry_match_new[entry] = (buffer_region[core][entry] == region_index[core]);
+        end
+
+        always_ff @(posedge clock) begin
+            for (int entry = 0; entry < 2; entry++) begin
+                for (int slot = 0; slot < 8; slot++) begin
+                    if (accept[core] & (buffer_tail[core] == 1'(entry))) begin
+                        entry_match[core][entry][slot] <= allocate[slot] ? request_match_new : request_match[slot];
+                    end else if (allocate[slot]) begin
+                        entry_match[core][entry][slot] <= entry_match_new[entry];
+                    end
+                end
+            end
+        end
+    end
+
     // SLOT LOOK-UP
     logic [3:0]      servable;
     logic [3:0][2:0] hit_slot;
@@ -362,9 +412,9 @@ module scoreboard #(
     logic [3:0][2:0] head_row;
 
     for (genvar core = 0; core < 4; core++) begin : look_up
-        logic [12:0] head_region;
+        logic [7:0] head_match;
 
-        assign head_region    = buffer_region[core][buffer_head[core]];
+        assign head_match     = entry_match[core][buffer_head[core]];
         assign head_row[core] = buffer_row[core][buffer_head[core]];
 
         always_comb begin
@@ -372,7 +422,7 @@ module scoreboard #(
             hit_slot[core] = '0;
             hit_gen[core]  = '0;
             for (int slot = 0; slot < 8; slot++) begin
-                if (slot_valid[core][slot] & !slot_in_flight[core][slot] & !slot_stale[core][slot] & (slot_region[core][slot] == head_region)) begin
+                if (slot_valid[core][slot] & !slot_in_flight[core][slot] & !slot_stale[core][slot] & head_match[slot]) begin
                     servable[core] = buffer_count[core] != 2'd0;
                     hit_slot[core] = hit_slot[core] | 3'(slot);
                     hit_gen[core]  = hit_gen[core] | slot_gen[core][slot];
