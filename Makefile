@@ -1,0 +1,92 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+BUILD := build/flow
+export BUILD_DIR := $(BUILD)
+THREADS := 8
+export THREADS
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+COMMON := flow/settings.tcl flow/read_design.tcl
+
+.PHONY: all synth floorplan tapcell pdn global_place scan place cts route finish \
+	ci-flow ci-checks check-floorplan early clean-flow
+
+all: place
+
+# A stage runs when the hash of its inputs differs from the one stored with its
+# checkpoint, so that a touched but unchanged file rebuilds nothing.
+# $(1) stage, $(2) inputs, $(3) checkpoint, $(4) command
+define stage
+	@mkdir -p $(BUILD)
+	@hash=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(3) ] && [ "$$(cat $(BUILD)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(BUILD)/$(1).hash $(3); \
+		echo "$(1): running, log in $(BUILD)/$(1).log"; \
+		$(4) > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }; \
+		test -s $(3); \
+		echo $$hash > $(BUILD)/$(1).hash; \
+	fi
+endef
+
+# FLOW
+synth:
+	$(call stage,synth,flow/synth.tcl flow/settings.tcl design.json $(RTL_FILES),$(BUILD)/synth.v,yosys -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,flow/floorplan.tcl $(COMMON) $(BUILD)/synth.v,$(BUILD)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+tapcell: floorplan
+	$(call stage,tapcell,flow/tapcell.tcl $(COMMON) $(BUILD)/floorplan.odb,$(BUILD)/tapcell.odb,$(OPENROAD) flow/tapcell.tcl)
+
+pdn: tapcell
+	$(call stage,pdn,flow/pdn.tcl $(COMMON) $(BUILD)/tapcell.odb,$(BUILD)/pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+global_place: pdn
+	$(call stage,global_place,flow/global_place.tcl $(COMMON) constraints/func.sdc $(BUILD)/pdn.odb,$(BUILD)/global_place.odb,$(OPENROAD) flow/global_place.tcl)
+
+scan: global_place
+	$(call stage,scan,flow/scan.tcl $(COMMON) $(BUILD)/global_place.odb,$(BUILD)/scan.odb,$(OPENROAD) flow/scan.tcl)
+
+place: scan
+	$(call stage,place,flow/detail_place.tcl $(COMMON) constraints/func.sdc $(BUILD)/scan.odb,$(BUILD)/place.odb,$(OPENROAD) flow/detail_place.tcl)
+
+cts route finish:
+	@echo "$@: not yet part of the flow"
+	@exit 1
+
+# CHECKS
+# CI runs the flow through global placement and scan stitching, whose scan
+# inputs would otherwise read as unconstrained endpoints. It stops on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply, then holds the layout to the floorplan targets.
+ci-flow: scan
+	$(MAKE) ci-checks DATABASE=$(BUILD)/scan.odb
+	$(MAKE) check-floorplan DATABASE=$(BUILD)/scan.odb
+
+DATABASE ?= $(BUILD)/place.odb
+
+ci-checks:
+	@for mode in func shift; do \
+		log=$(BUILD)/ci_checks_$$mode.log; \
+		MODE=$$mode DATABASE=$(DATABASE) $(OPENROAD) scripts/ci_checks.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+		if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects|not allowed)' $$log; then \
+			echo "ci-checks: $$mode constraints name objects that do not exist (see $$log)"; exit 1; \
+		fi; \
+		grep -q '^CI CHECKS PASS' $$log || { tail -30 $$log; exit 1; }; \
+		echo "ci-checks: $$mode passed"; \
+	done
+
+check-floorplan:
+	@DATABASE=$(DATABASE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log | grep -E '^(FLOORPLAN|  )' ; \
+	grep -q '^FLOORPLAN PASS' $(BUILD)/check_floorplan.log
+
+early: place
+	signoff run signoff/bojnurd.toml --early $(BUILD)/place.odb -j $(THREADS) --out build/signoff-early
+
+clean-flow:
+	rm -rf $(BUILD)

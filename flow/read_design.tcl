@@ -1,0 +1,24 @@
+set_thread_count $threads
+
+# LIBRARIES
+# Slow and fast corners are loaded together so that repair sees both. SLVT is
+# there for repair only; synthesis maps to LVT.
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+    foreach vt {L SL} {
+        foreach lib [cell_libs $kit_corner $vt] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_liberty -corner $corner $ram_lib
+}
+
+if {![info exists checkpoint]} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs [list $ram_lef]] {
+        read_lef $lef
+    }
+} else {
+    read_db $checkpoint
+}

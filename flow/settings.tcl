@@ -1,0 +1,83 @@
+# PATHS
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/flow
+if {[info exists ::env(BUILD_DIR)]} {
+    set build $::env(BUILD_DIR)
+}
+set threads 8
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+
+# LIBRARIES
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set ram_lef $platform/lef/fakeram7_256x34.lef
+set ram_lib $platform/lib/NLDM/fakeram7_256x34.lib
+set ram_master fakeram7_256x34
+
+proc cell_libs {corner vt} {
+    set dir $::platform/lib/NLDM
+    return [list \
+        $dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+        $dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
+}
+
+# Fractional-drive cells are barred as in the platform; scan flops and clock
+# gates are placed by the flow and by the wrappers only. DFFHQx4 has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+
+# SYNTHESIS
+set clock_period_ps 909
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# FLOORPLAN
+set site asap7sc7p5t
+set row_height 0.270
+set utilization 0.52
+set aspect 0.75
+set notch_x 0.60
+set notch_y 0.55
+set core_margin 1.08
+set sram_start 0.40
+set sram_channel 10.0
+set sram_halo 1.0
+set scan_master_of {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# PINS
+set pin_layer_west M4
+set pin_layer_south M5
+set clk_core_height 0.35
+set lane_pairs 4
+set entries_per_beat 16
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m8_width 0.096
+set m8_pitch 10.80
+set m9_width 0.480
+set m9_pitch 8.00
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set scan_chains 16
+set synchronizer_first *.first_stage$*

@@ -1,0 +1,6 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+place-1,global placement,-1053,-58442,,0.0995,,15278
+place-1,detailed placement,-709,-37952,-14.6,,,16981
+place-2,power grid (failed),,,,,,
+place-3,global placement,-143,-3883,,0.0995,,13862
+place-3,detailed placement,-2.4,-23,-14.5,,,15701
