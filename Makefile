@@ -90,3 +90,36 @@ early: place
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# OWN CHECKS
+# What signoff does not measure: the gated share is counted at every synthesis.
+gated-share: synth
+	@mkdir -p build/own
+	NETLIST=$(BUILD)/synth.v SDC=constraints/func.sdc REPORT=build/own/gated_share.txt \
+		sta -no_init -exit scripts/gated_share.tcl > build/own/gated_share.log 2>&1 || { tail -5 build/own/gated_share.log; exit 1; }
+	@grep '^gated_share' build/own/gated_share.log
+
+# Four-state reset simulation of the synthesized netlist in Icarus.
+reset-sim: synth
+	scripts/reset_sim.sh $(BUILD)/synth.v
+
+# CONTINUOUS INTEGRATION
+# The README's test command: bench and mutants, the flow through global
+# placement and scan, the early sign-off run on that database, the floorplan
+# and scan targets, and the gated share.
+ci:
+	signoff run signoff/bojnurd.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci
+	$(MAKE) ci-flow
+	$(MAKE) gated-share
+	signoff run signoff/bojnurd.toml --early $(BUILD)/scan.odb -j $(THREADS) --out build/signoff-early-ci
+
+# SIGN-OFF
+# Rebuilds every stage to GDS and runs the whole sign-off with the own checks.
+# The stages after placement are not written yet, so this target fails at cts.
+signoff: place cts route finish gated-share reset-sim
+	signoff run signoff/bojnurd.toml -j $(THREADS)
+
+.PHONY: gated-share reset-sim ci signoff model
+
+# PROTOCOL MODELS
+include model/Makefile.inc

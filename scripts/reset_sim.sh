@@ -19,7 +19,7 @@ done > "$cells"
 if [ -n "$netlist" ]; then
     sources=("$netlist")
 else
-    mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    echo "usage: scripts/reset_sim.sh NETLIST (Icarus cannot read the RTL's packed struct arrays)"; exit 1
 fi
 
 iverilog -g2012 -o "$out/sim.vvp" -s reset_sim_tb \

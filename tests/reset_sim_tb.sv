@@ -93,7 +93,7 @@ module reset_sim_tb;
     always @(negedge clk_core) begin
         if (checking) begin
             cycles = cycles + 1;
-            if ($isunknown({fab_req_valid, fab_rsp_ready, rd_req_ready, rd_rsp_valid, rd_rsp_core, reg_ack})) begin
+            if ((^{fab_req_valid, fab_rsp_ready, rd_req_ready, rd_rsp_valid, rd_rsp_core, reg_ack}) === 1'bx) begin
                 errors = errors + 1;
                 if (errors <= 10) begin
                     $display("unknown at %0t: fab_req_valid=%b fab_rsp_ready=%b rd_req_ready=%b rd_rsp_valid=%b rd_rsp_core=%b reg_ack=%b",

@@ -1,0 +1,71 @@
+# Share of clk_core registers behind a regional clock gate, from a netlist.
+# Usage: sta -no_init -exit scripts/gated_share.tcl  (NETLIST and SDC from the environment)
+source flow/settings.tcl
+
+foreach lib [concat [cell_libs SS L] [cell_libs SS SL] [list $ram_lib]] {
+    read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design bojnurd
+read_sdc $::env(SDC)
+
+# Walk from a clock pin up through buffers and inverters to the first other driver.
+proc behind_gate {pin} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -of_objects $pin]
+        set drivers [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            return 0
+        }
+        set cell [get_cells -of_objects $drivers]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return 0
+        }
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    return 0
+}
+
+set gated 0
+set free 0
+set free_names {}
+foreach register [all_registers -clock clk_core -edge_triggered -cells] {
+    if {[string match fakeram* [get_property [get_lib_cells -of_objects $register] name]]} {
+        continue
+    }
+    set clock_pins [get_pins -of_objects $register -filter "is_clock == 1"]
+    if {[llength $clock_pins] != 1} {
+        puts "gated_share: [get_full_name $register] has [llength $clock_pins] clock pins"
+        exit 1
+    }
+    set behind_gate [behind_gate $clock_pins]
+    if {$behind_gate} {
+        incr gated
+    } else {
+        incr free
+        lappend free_names [get_full_name $register]
+    }
+}
+
+set total [expr {$gated + $free}]
+if {$total == 0} {
+    puts "gated_share: no clk_core register found"
+    exit 1
+}
+set share [expr {100.0 * $gated / $total}]
+puts [format "gated_share_pct %.1f (gated %d, free %d)" $share $gated $free]
+set report [open $::env(REPORT) w]
+puts $report [format "gated_share_pct %.1f\ngated %d\nfree %d" $share $gated $free]
+foreach name $free_names {
+    puts $report "free $name"
+}
+close $report
+if {$share < 85.0} {
+    puts "gated_share: FAIL, below 85%"
+    exit 1
+}
+puts "gated_share: PASS"

@@ -1,0 +1,66 @@
+# Bojnurd-MVP
+
+Bojnurd-MVP is the motion-vector projection synchronizer of a four-core, frame-parallel AV1 decoder. It tracks
+each core's decoding progress, projects the saved motion fields of up to three source frames into a consumer's
+64x64 region as soon as every source region within reach is finished, keeps the results in eight 256x34 SRAM banks
+and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
+`bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
+
+![Placement of bojnurd (run place-3)](doc/images/placement.png)
+
+The picture is the detailed placement of run place-3: the L with its north-east notch kept free, the eight SRAMs
+in back-to-back pairs under the notch, and the logic in the west arm and the south strip.
+
+## Status
+
+The block is not signed off. The RTL, the testbench, the protocol models and the flow through detailed placement
+are in place. Clock tree synthesis, routing, finishing, the hand-off views and a whole `signoff run` are not written
+yet, so `make signoff` stops at the clock tree stage.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_core setup at SS, placed | WNS no worse than -45 ps | -2.4 ps (TNS -23 ps) | place-3 |
+| clk_fab and clk_reg setup at SS, placed | met | +298 ps and +616 ps | place-3 |
+| cycles per pass, workload | at most 30 | 25.15 | bench `workload` |
+| utilization of the L | 52% at the start | 54.6% after taps and repair | place-3 |
+| SLVT share | at most 25% of cells | 0.3% | place-3 |
+| clk_core registers behind regional gates | at least 85% | 86.4% | `make gated-share` on the place-3 netlist |
+| placed cells | about 52,000 | about 77,000 (open) | place-3 |
+| mutants caught, general draw | 26 of 30 | 24 of 30 (open) | `signoff run --only bench,mutants` |
+| insertion, skew, enable slack, hold, IR, DRC, LVS | see the specification | not measured yet | |
+
+Figures from place-3 come from the RTL of commit e674c64 and rest on the SRAM's single typical timing view, so
+they are estimates. The bench figures come from commit a88e176. The record of each run is in `runs/`.
+
+Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every
+unit, the self-checking testbench (ten runs, all passing), placed setup timing within 5% of the period, the floorplan
+and scan targets in CI. Open: the cell count over the plan, two mutants short of the bar, and everything from the
+clock tree on. The open items and their figures are in `signoff/pending` and `tb/pending`.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, together with Yosys (with `read_slang`),
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` needs Debian's `rumur`. The project writes no sign-off check of
+its own. Its scripts cover only what `signoff` does not measure: the gated-register share (`make gated-share`), a
+four-state reset simulation of the synthesized netlist in Icarus (`make reset-sim`), and the floorplan and scan
+targets (`make check-floorplan`). Flat timing across a hierarchy does not apply, since the block is flat.
+
+## Use
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs `signoff run signoff/bojnurd.toml --only lock,design,bench,mutants`, the flow through global placement
+and scan stitching with its constraint and supply checks, the floorplan and scan check, the gated share, and
+`signoff run --early` on the placed database. `make place` builds through detailed placement, `make model` runs the
+Murphi models, and `make signoff` is the whole rebuild and sign-off once the later stages exist. Builds go to
+`build/`.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with clocking, floorplan and budgets.
+- `doc/interface.rst`: what is seen at the ports and registers.
+- `doc/design_review.rst`: the review table and the test or run behind each finding.
+- `doc/models.rst`: the protocol models and what they found.
