@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
 
 BUILD := build/flow
 export BUILD_DIR := $(BUILD)
