@@ -24,8 +24,13 @@ of its 64-column group.
 - ``fetch_core`` turns a job into fetch requests, three beats per beat group and four groups per pass, and starts the
   next job's requests while the current one is still being fed. ``fetch_fab`` issues them on ``clk_fab`` and keeps
   the responses in a six-beat buffer.
-- Each lane projects one entry per cycle: distance look-up, scaling through the reciprocal table, block offset,
-  bound check and region check.
+- The scale table computes, for each row, the seven scales ``k = num * DIV[DIST[r]]`` of the pass's source,
+  one per reference, with ``SUB`` folded in as a negated scale. Each lane then needs one 13 x 21 multiply per
+  vector component instead of two multiplies and its own table.
+- Each lane projects one entry per cycle: scale select by reference, product in carry-save form, exact rounding,
+  block offset, bound check and region check, in four registers from the row bus to its output.
+- fetch_core keeps a copy of each job's setup, taken when it takes the job, so a frame change never lends a job
+  the next frame's bases or distances.
 - The crossbar routes each kept result to bank ``tx mod 8`` at row ``ty mod 8`` of the job's slot. Lanes that hit
   one bank at different rows are served one per cycle, highest lane first, and a lower lane that hits the same
   position as a higher one in that cycle is dropped.
@@ -35,6 +40,60 @@ of its 64-column group.
 
 Results are written in AV1 order, so the last write to a position is the last in AV1 order and no order key is
 stored. The crossbar keeps groups in order: a group with a bank conflict holds the groups behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``fetch_fab``
+     - ``clk_fab``
+     - request issue, six-beat response buffer, outstanding count, discard after a core reset
+   * - ``fetch_core``
+     - ``gate_fetch``
+     - job setup copy, requests for the current and next job, row feed against credits, pass restart
+   * - ``scale_table``
+     - ``gate_fetch``
+     - seven scales per row, shared by all lanes
+   * - ``lane`` (eight)
+     - ``gate_lane0`` to ``gate_lane3``
+     - projection of one entry per cycle
+   * - ``crossbar``
+     - ``gate_xbar``
+     - nine-group skid buffer, same-position drop, bank routing, in-order retirement, job done
+   * - ``bank_ctrl`` (eight)
+     - ``gate_xbar``
+     - bank-end register, hold register, SRAM wrapper
+   * - ``readout``
+     - ``gate_fetch``
+     - tag check, zeroing and the ``rd_rsp`` registers
+   * - ``scoreboard``
+     - free
+     - progress, decode-order walk, release, slots and generations, scrub, read buffers and arbitration, enables
+   * - ``config_regs``
+     - ``gate_fetch``
+     - next and active setup per core, core side of the register handshake
+   * - ``reg_port``
+     - ``clk_reg``
+     - register port and its handshake
+
+Sizes
+-----
+
+- A pass is 192 entries, so eight lanes take 24 cycles. Twelve beats arrive at one per ``clk_fab`` cycle, also 24
+  ``clk_core`` cycles, so fetch and lanes are matched and the goal of 30 cycles per pass leaves 25% for stalls. Six
+  lanes would need 32 cycles per pass, so eight is the fewest that meets the goal.
+- Fetch traffic is 12 beats of 64 bytes per pass, 2.3 KB per region with three sources. At 7680x4320 and 60
+  frames a second that is 8160 regions, about 1.1 GB/s, and about 35 million ``clk_core`` cycles of projection per
+  second, 3% of the clock.
+- The banks hold 8 x 256 entries: four cores, eight slots of 64 entries each.
+- Sixteen outstanding requests cover a fabric round trip of 16 ``clk_fab`` cycles at the full fetch rate.
+- The crossbar's skid buffer holds nine groups, one per cycle of the credit round trip from the feed through the
+  scale table, the lanes and the crossbar's input register and back.
 
 Job order and slots
 -------------------
@@ -210,6 +269,42 @@ the block as the L. Its size follows from the synthesized cell area at 52% utili
 
 Signals use M1 to M7. M8 and M9 carry the grid.
 
+The first placement (run place-3) has a die of 218.6 x 164.2 um and 54.6% utilization of the L after taps and
+repair. The SRAM pairs stand back to back from 0.49W to the east end. A gap narrower than the M9 strap pitch plus the
+halos between two pairs left the power grid without a strap over it, so the floorplan closes such gaps rather than
+starting the row at 0.4W.
+
+Port drivers and loads
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - driver
+     - load (fF)
+     - reason
+   * - ``fab_*``
+     - BUFx4 (LVT)
+     - 4
+     - the fabric's port registers sit beside the west edge behind a x4 buffer
+   * - ``prog_*``, ``rd_*``
+     - BUFx4 (LVT)
+     - 6
+     - the cores' candidate pipelines register both directions at the south edge, across the top
+   * - ``reg_*``
+     - BUFx2 (LVT)
+     - 3
+     - the register host is slow logic with small drivers
+   * - resets, ``test_mode``, ``scan_en``, ``scan_in``
+     - BUFx4 (LVT)
+     - 4 on ``scan_out``
+     - the top's reset and test logic
+   * - clocks
+     - BUFx8 (LVT)
+     -
+     - the last buffers of the top's clock tree
+
 Power
 -----
 
@@ -221,5 +316,5 @@ Verification
 ------------
 
 The testbench is written from the interface note against a transaction-level reference model in SystemVerilog. Two
-Murphi models check the synchronization protocol and the job pipeline against the slot table (see the section
+Murphi models check the synchronization protocol and the job pipeline against the slot table (see the document
 Protocol models).
