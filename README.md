@@ -35,7 +35,7 @@ they are estimates. The bench figures come from commit a88e176. The record of ea
 Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every
 unit, the self-checking testbench (ten runs, all passing), placed setup timing within 5% of the period, the floorplan
 and scan targets in CI. Open: the cell count over the plan, two mutants short of the bar, and everything from the
-clock tree on. The open items and their figures are in `signoff/pending` and `tb/pending`.
+clock tree on. The open items and their figures are in `signoff/pending`.
 
 ## Tools
 
