@@ -310,7 +310,9 @@ frame. Requests of one core are served in order, and a waiting request holds bac
   slot is freed: such a request is served in a later frame, when that region is done again. A request for a
   region outside the frame is never served. Cores must not make either.
 - ``rd_rsp_valid`` is high for one cycle per return. ``rd_rsp_core`` and ``rd_rsp_data`` are zero when
-  ``rd_rsp_valid`` is low.
+  ``rd_rsp_valid`` is low, except in the first ``clk_core`` cycle of a core reset: the return registers reset
+  synchronously, so ``rd_rsp_valid`` is low from the first edge of the reset and the other two are zero from the
+  second.
 
 Requests meeting on one resource
 --------------------------------

@@ -45,6 +45,8 @@ module bojnurd_tb;
   logic [31:0]  reg_wdata;
   logic [31:0]  reg_rdata;
   logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
 
   // DESIGN
   bojnurd dut (
@@ -55,8 +57,8 @@ module bojnurd_tb;
     .rst_core_n    (rst_core_n),
     .rst_fab_n     (rst_fab_n),
     .rst_reg_n     (rst_reg_n),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .scan_in       (16'b0),
     .scan_out      (scan_out),
     .fab_req_valid (fab_req_valid),
@@ -296,6 +298,38 @@ module bojnurd_tb;
       2: core2.wait_returns();
       default: core3.wait_returns();
     endcase
+  endtask
+
+  function automatic int pending_returns(int core);
+    case (core)
+      0: return core0.pushed - core0.returned;
+      1: return core1.pushed - core1.returned;
+      2: return core2.pushed - core2.returned;
+      default: return core3.pushed - core3.returned;
+    endcase
+  endfunction
+
+  task automatic wait_returns_within(int core, int limit, string what);
+    int waited;
+    waited = 0;
+    while (pending_returns(core) > 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (pending_returns(core) > 0)
+      fail($sformatf("%s: %0d reads of core %0d not returned within %0d cycles", what, pending_returns(core), core,
+                     limit));
+  endtask
+
+  // Keeps a core's request buffer full with reads of two done regions.
+  bit readers_on = 1'b0;
+
+  task automatic read_loop(int core, int frame);
+    while (readers_on) begin
+      for (int i = 0; i < 16; i++)
+        request(core, i % 2, $urandom_range(7), frame);
+      wait_returns(core);
+    end
   endtask
 
   function automatic void set_abort(bit on);
@@ -1063,6 +1097,52 @@ module bojnurd_tb;
       run_frame(2, 80);
       run_frame(3, 81);
     join
+
+    // projection writes meeting back-to-back reads of three cores
+    wait_fetch_quiet();
+    fetch.clear();
+    begin
+      setup_t setup;
+      for (int core = 1; core < 4; core++) begin
+        setup = make_setup(84 + core, 1'b0, 1, 16, 8);
+        base = new_base();
+        fill_frame(base, 16, 8, RANDOM);
+        setup.source[0] = make_source(3, 79, base, 0, 1'($urandom), 1'b0);
+        write_setup(core, setup);
+        fetch.add_frame(core, 84 + core);
+        report(core, 84 + core, 0);
+      end
+      // The last source writes every block in place, so each job ends with writes to row 7.
+      setup = make_setup(88, 1'b0, 3, 64, 16);
+      for (int s = 0; s < 3; s++) begin
+        base = new_base();
+        fill_frame(base, 64, 16, s == 2 ? FULL : RANDOM);
+        setup.source[s] = make_source(3, 77 + s, base, s == 2 ? 1 : 0, 1'b0, s == 2);
+      end
+      write_setup(0, setup);
+      fetch.add_frame(0, 88);
+      fetch.checking = 1'b1;
+      readers_on = 1'b1;
+      // Row 7 is asked for first, so that its read follows the job's last writes closely.
+      fork
+        begin
+          list_t order;
+          order = decode_order(setup);
+          report(0, 88, 0);
+          cycles(3);
+          for (int index = 0; index < order.size(); index++) begin
+            for (int row = 7; row >= 0; row--)
+              request(0, order[index], row, 88);
+            wait_returns(0);
+            report(0, 88, index + 1);
+          end
+          readers_on = 1'b0;
+        end
+        read_loop(1, 85);
+        read_loop(2, 86);
+        read_loop(3, 87);
+      join
+    end
   endtask
 
   // REVIEW CASES: READ LATENCY AND SLOT GENERATIONS
@@ -1128,6 +1208,37 @@ module bojnurd_tb;
     setup.source[0] = make_source(3, 87, base, 1, 1'b0, 1'b1);
     write_setup(0, setup);
     run_frame(0, 96);
+
+    // a job dropped at a frame change behind two jobs in the fetch, then eight regions read without progress
+    wait_fetch_quiet();
+    begin
+      setup_t first;
+      setup_t second;
+      longint requests;
+      first = make_setup(200, 1'b0, 3, 96, 8);
+      second = make_setup(202, 1'b0, 3, 96, 16);
+      for (int s = 0; s < 3; s++) begin
+        base = new_base();
+        fill_frame(base, 96, 16, RANDOM);
+        first.source[s] = make_source(3, 92, base, 0, 1'($urandom), 1'b0);
+        second.source[s] = make_source(3, 89 - s, base, 0, 1'($urandom), 1'b0);
+      end
+      write_setup(2, first);
+      report(2, 200, 0);
+      cycles(20);
+      write_setup(2, second);
+      requests = fabric.requests;
+      report(3, 93, 0, 3);
+      while (fabric.requests < requests + 80)
+        @(negedge clk_core);
+      report(2, 202, 0);
+      cycles(3);
+      for (int region = 0; region < 8; region++)
+        core2.request_region(region, 8'd202);
+      wait_returns_within(2, 4000, "regions 0 to 7 after jobs were dropped");
+      if (pending_returns(2) == 0)
+        run_frame(2, 202);
+    end
   endtask
 
   // REVIEW CASES: REGISTERS, SETUPS AND FRAME CHANGES
@@ -1153,6 +1264,44 @@ module bojnurd_tb;
     read_expect(16'h1400, 32'h0);
     read_expect(16'hffff, 32'h0);
     read_expect(setup_index(1, 16'h80), 32'h0, 32'h8000_0000);
+
+    // a register request during scan shift with scan_clk stopped
+    // Every tree runs from scan_clk in shift mode, so the request is never seen. The mode changes while every clock
+    // is low.
+    begin
+      logic [31:0] kept;
+      int          acknowledges;
+      kept = $urandom;
+      host_write(setup_index(3, 13), kept);
+      cycles(20);
+      while (!(clk_core == 1'b0 && clk_fab == 1'b0 && clk_reg == 1'b0))
+        #0.05;
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      host.req_next = 1'b1;
+      host.write_next = 1'b1;
+      host.addr_next = setup_index(3, 13);
+      host.wdata_next = ~kept;
+      acknowledges = 0;
+      repeat (12) begin
+        @(posedge clk_reg);
+        acknowledges += int'(reg_ack);
+      end
+      host.req_next = 1'b0;
+      repeat (4) @(posedge clk_reg);
+      @(negedge clk_reg);
+      while (!(clk_core == 1'b0 && clk_fab == 1'b0))
+        #0.05;
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      repeat (12) begin
+        @(posedge clk_reg);
+        acknowledges += int'(reg_ack);
+      end
+      if (acknowledges != 0)
+        fail($sformatf("reg_ack high in %0d clk_reg cycles for a request made in scan shift", acknowledges));
+      read_expect(setup_index(3, 13), kept);
+    end
 
     // next setup registers, unused bits read 0
     host_write(setup_index(2, 1), 32'hffff_ffff);
@@ -1289,6 +1438,83 @@ module bojnurd_tb;
       wait_returns(0);
       report(0, 184, 2);
     end
+
+    // two reads waiting in a full request buffer while the request lines change, on each core
+    // Each round ends with one more read, so the second round starts in the other buffer entry.
+    held_reads(0, 3, 190, 101);
+    held_reads(1, 3, 191, 102);
+    held_reads(2, 3, 192, 103);
+    held_reads(3, 0, 193, 191);
+    held_reads(0, 3, 194, 198);
+    held_reads(1, 3, 195, 199);
+    held_reads(2, 3, 196, 200);
+    held_reads(3, 0, 197, 201);
+
+    // every register of the active setups, from random data
+    // The producer frames are ahead of every reported frame, so no job is released.
+    begin
+      setup_t setups [4];
+      for (int core = 0; core < 4; core++)
+        report(core, 230 + core, 0);
+      cycles(10);
+      for (int core = 0; core < 4; core++) begin
+        int cols8;
+        int rows8;
+        cols8 = $urandom_range(1023, 1);
+        rows8 = $urandom_range(1023, 1);
+        while (((cols8 + 7) / 8) * ((rows8 + 7) / 8) > 8192)
+          rows8 = rows8 / 2;
+        setups[core] = make_setup(230 + core, 1'($urandom), 3, cols8, rows8);
+        for (int s = 0; s < 3; s++) begin
+          source_t source;
+          source = '0;
+          source.producer = 2'($urandom);
+          source.frame = 8'($urandom_range(250, 234));
+          source.numerator = 6'($urandom);
+          source.subtract = 1'($urandom);
+          source.base = $urandom;
+          for (int reference = 1; reference < 8; reference++)
+            source.distance[reference] = 5'($urandom);
+          setups[core].source[s] = source;
+        end
+        write_setup(core, setups[core]);
+      end
+      cycles(10);
+      read_expect(16'h0001, 32'h0000_00f1);
+      for (int core = 0; core < 4; core++) begin
+        read_expect(setup_index(core, 16'h80), {1'b1, frame_value(setups[core])[30:0]});
+        read_expect(setup_index(core, 16'h81), size_value(setups[core]));
+        for (int s = 0; s < 3; s++) begin
+          read_expect(setup_index(core, 16'h84 + 4 * s), control_value(setups[core].source[s]));
+          read_expect(setup_index(core, 16'h85 + 4 * s), setups[core].source[s].base);
+          read_expect(setup_index(core, 16'h86 + 4 * s), distance_a(setups[core].source[s]));
+          read_expect(setup_index(core, 16'h87 + 4 * s), {27'b0, setups[core].source[s].distance[7]});
+        end
+      end
+    end
+  endtask
+
+  task automatic held_reads(int core, int producer, int frame, int producer_frame);
+    setup_t      setup;
+    logic [31:0] base;
+    int          waiting;
+    base = new_base();
+    fill_frame(base, 32, 8, RANDOM);
+    setup = make_setup(frame, 1'b0, 1, 32, 8);
+    setup.source[0] = make_source(producer, producer_frame, base, 0, 1'b0, 1'b0);
+    write_setup(core, setup);
+    report(core, frame, 0);
+    cycles(3);
+    waiting = pending_returns(core);
+    request(core, 0, 3, frame);
+    request(core, 2, 5, frame);
+    cycles(150);
+    if (pending_returns(core) != waiting + 2)
+      fail($sformatf("core %0d: a read returned before its source regions were finished", core));
+    report(producer, producer_frame, 4);
+    wait_returns_within(core, 400, "reads held in a full request buffer");
+    request(core, 1, 0, frame);
+    wait_returns_within(core, 400, "read after the held reads");
   endtask
 
   // REVIEW CASES: FETCH RESETS AND STALLS
@@ -1485,6 +1711,35 @@ module bojnurd_tb;
     end
     if (fabric.outstanding() != 0)
       fail($sformatf("%0d fetch responses still owed at the end", fabric.outstanding()));
+
+    // core resets with read returns in flight
+    for (int offset = 0; offset < 6; offset++) begin
+      setup_t      setup;
+      logic [31:0] base;
+      int          frame;
+      int          returned;
+      int          waited;
+      frame = 190 + 2 * offset;
+      setup = make_setup(frame, 1'b0, 1, 16, 8);
+      base = new_base();
+      fill_frame(base, 16, 8, RANDOM);
+      setup.source[0] = make_source(3, 148, base, 0, 1'($urandom), 1'b0);
+      write_setup(1, setup);
+      report(1, frame, 0);
+      cycles(3);
+      for (int i = 0; i < 40; i++)
+        request(1, i % 2, $urandom_range(7), frame);
+      returned = core1.returned;
+      waited = 0;
+      while (core1.returned < returned + 10 && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (core1.returned < returned + 10)
+        fail("no read stream before the core reset");
+      repeat (offset) @(posedge clk_core);
+      corner_core_reset();
+    end
   endtask
 
   // WATCHDOG AND ERROR LIMIT

@@ -43,6 +43,8 @@ module port_checker (
   logic        reg_fab_before = 1'b0;
   logic        ack_before = 1'b0;
   logic        req_before = 1'b0;
+  logic [31:0] rdata_before = '0;
+  int          core_reset_edges = 0;
 
   function automatic void fail(string message);
     if (checking) begin
@@ -82,6 +84,13 @@ module port_checker (
       fail($sformatf("rd_req_ready %b while rst_core_n is low", rd_req_ready));
     if (rst_core_n && !rd_rsp_valid && (rd_rsp_core != 2'b0 || rd_rsp_data != 256'b0))
       fail("rd_rsp_core or rd_rsp_data not zero while rd_rsp_valid is low");
+
+    // Registers reset synchronously, so the return strobe may stay for one edge of the reset and the data for two.
+    if (!rst_core_n && core_reset_edges >= 1 && rd_rsp_valid)
+      fail($sformatf("read return for core %0d after a clk_core edge in rst_core_n", rd_rsp_core));
+    if (!rst_core_n && core_reset_edges >= 2 && !rd_rsp_valid && (rd_rsp_core != 2'b0 || rd_rsp_data != 256'b0))
+      fail("rd_rsp_core or rd_rsp_data not zero two clk_core edges into rst_core_n");
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
   end
 
   // CLK_FAB PORTS
@@ -125,6 +134,9 @@ module port_checker (
       fail("reg_ack fell while reg_req was high");
     if (!reg_ack && reg_rdata != 32'b0)
       fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+    if (rst_reg_n && reg_ack && ack_before && reg_rdata != rdata_before)
+      fail($sformatf("reg_rdata changed from %h to %h while reg_ack stayed high", rdata_before, reg_rdata));
+    rdata_before = reg_rdata;
     ack_before = reg_ack;
     req_before = reg_req;
   end

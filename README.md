@@ -26,7 +26,7 @@ yet, so `make signoff` stops at the clock tree stage.
 | SLVT share | at most 25% of cells | 0.3% | place-3 |
 | clk_core registers behind regional gates | at least 85% | 86.4% | `make gated-share` on the place-3 netlist |
 | placed cells | about 52,000 | about 77,000 (open) | place-3 |
-| mutants caught, general draw | 26 of 30 | 24 of 30 (open) | `signoff run --only bench,mutants` |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only bench,mutants` |
 | insertion, skew, enable slack, hold, IR, DRC, LVS | see the specification | not measured yet | |
 
 Figures from place-3 come from the RTL of commit e674c64 and rest on the SRAM's single typical timing view, so
@@ -34,7 +34,7 @@ they are estimates. The bench figures come from commit a88e176. The record of ea
 
 Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every
 unit, the self-checking testbench (ten runs, all passing), placed setup timing within 5% of the period, the floorplan
-and scan targets in CI. Open: the cell count over the plan, two mutants short of the bar, and everything from the
+and scan targets in CI. Open: the cell count over the plan and everything from the
 clock tree on. The open items and their figures are in `signoff/pending`.
 
 ## Tools
