@@ -19,18 +19,22 @@ yet, so `make signoff` stops at the clock tree stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, placed | WNS no worse than -45 ps | -2.4 ps (TNS -23 ps) | place-3 |
+| clk_core setup at SS, placed | WNS no worse than -45 ps | -2.4 ps (TNS -23 ps) after detailed placement | place-3 |
+| clk_core setup at SS, global placement | | +10.5 ps | CI check of b3d167c |
 | clk_fab and clk_reg setup at SS, placed | met | +298 ps and +616 ps | place-3 |
 | cycles per pass, workload | at most 30 | 25.15 | bench `workload` |
 | utilization of the L | 52% at the start | 54.6% after taps and repair | place-3 |
 | SLVT share | at most 25% of cells | 0.3% | place-3 |
-| clk_core registers behind regional gates | at least 85% | 86.4% | `make gated-share` on the place-3 netlist |
+| clk_core registers behind regional gates | at least 85% | 85.7% | `make gated-share`, CI check of b3d167c |
 | placed cells | about 52,000 | about 77,000 (open) | place-3 |
 | mutants caught, general and control draws | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only bench,mutants` |
 | insertion, skew, enable slack, hold, IR, DRC, LVS | see the specification | not measured yet | |
 
-Figures from place-3 come from the RTL of commit e674c64 and rest on the SRAM's single typical timing view, so
-they are estimates. The bench figures come from commit a88e176. The record of each run is in `runs/`.
+Figures from place-3 come from the RTL of commit e674c64, and the CI check ran on a clean checkout of commit
+b3d167c. Timing figures rest on the SRAM's single typical timing view, so they are estimates. The bench figure
+comes from commit a88e176 and the mutant counts from commit c5258bc. Two mutants survive and are listed misses: the
+crossbar gate's enable stuck at 1, which changes only power, and one comparison in the scoreboard's cancel path,
+which needs a longer directed case. The record of each run is in `runs/`.
 
 Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every
 unit, the self-checking testbench (ten runs, all passing), placed setup timing within 5% of the period, the floorplan
