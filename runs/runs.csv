@@ -4,3 +4,4 @@ place-1,detailed placement,-709,-37952,-14.6,,,16981
 place-2,power grid (failed),,,,,,
 place-3,global placement,-143,-3883,,0.0995,,13862
 place-3,detailed placement,-2.4,-23,-14.5,,,15701
+ci-1,global placement,10.5,0,,0.0991,,13986
