@@ -1,5 +1,3 @@
-# Share of clk_core registers behind a regional clock gate, from a netlist.
-# Usage: sta -no_init -exit scripts/gated_share.tcl  (NETLIST and SDC from the environment)
 source flow/settings.tcl
 
 foreach lib [concat [cell_libs SS L] [cell_libs SS SL] [list $ram_lib]] {

@@ -1,5 +1,3 @@
-# Renders a placed or routed DEF to a PNG with KLayout.
-# Usage: $PYTHON_EXE scripts/layout_picture.py DEF PNG
 import os
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Four-state reset simulation in Icarus, on the RTL or on a netlist given as the first argument.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
