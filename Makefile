@@ -56,7 +56,10 @@ scan: global_place
 place: scan
 	$(call stage,place,flow/detail_place.tcl $(COMMON) constraints/func.sdc $(BUILD)/scan.odb,$(BUILD)/place.odb,$(OPENROAD) flow/detail_place.tcl)
 
-cts route finish:
+cts: place
+	$(call stage,cts,flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD)/place.odb,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
+
+route finish:
 	@echo "$@: not yet part of the flow"
 	@exit 1
 
@@ -124,3 +127,11 @@ signoff: place cts route finish gated-share reset-sim
 
 # PROTOCOL MODELS
 include model/Makefile.inc
+
+# LAYOUT PICTURE
+picture: place
+	echo 'read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def' > $(BUILD)/write_def.tcl
+	$(OPENROAD) $(BUILD)/write_def.tcl > $(BUILD)/write_def.log 2>&1
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/place.def doc/images/placement.png
+
+.PHONY: picture
