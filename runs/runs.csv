@@ -5,3 +5,4 @@ place-2,power grid (failed),,,,,,
 place-3,global placement,-143,-3883,,0.0995,,13862
 place-3,detailed placement,-2.4,-23,-14.5,,,15701
 ci-1,global placement,10.5,0,,0.0991,,13986
+cts-1,clock tree,-214.8,-214.8,2.7,,,16857
