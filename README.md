@@ -14,8 +14,9 @@ in back-to-back pairs under the notch, and the logic in the west arm and the sou
 ## Status
 
 The block is not signed off. The RTL, the testbench, the protocol models and the flow through detailed placement
-are in place. Clock tree synthesis, routing, finishing, the hand-off views and a whole `signoff run` are not written
-yet, so `make signoff` stops at the clock tree stage.
+are in place. A first clock-tree stage (run cts-1) builds the trunk, the gated subtrees and the padding, but misses
+the insertion and skew limits. Routing, finishing, the hand-off views and a whole `signoff run` are not written yet,
+so `make signoff` stops at the routing stage.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,7 +29,11 @@ yet, so `make signoff` stops at the clock tree stage.
 | clk_core registers behind regional gates | at least 85% | 85.7% | `make gated-share`, CI check of b3d167c |
 | placed cells | about 52,000 | about 77,000 (open) | place-3 |
 | mutants caught, general and control draws | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only bench,mutants` |
-| insertion, skew, enable slack, hold, IR, DRC, LVS | see the specification | not measured yet | |
+| clk_core insertion at SS | at most 350 ps | 457 to 556 ps (open) | cts-1 |
+| clk_core skew at SS | at most 80 ps | 99 ps (open) | cts-1 |
+| enable slack per gate at SS | met | 326 to 482 ps | cts-1 |
+| hold after the tree, SS and FF | met | +2.7 ps and +3.2 ps | cts-1 |
+| IR, DRC, LVS, routed timing | see the specification | not measured yet | |
 
 Figures from place-3 come from the RTL of commit e674c64, and the CI check ran on a clean checkout of commit
 b3d167c. Timing figures rest on the SRAM's single typical timing view, so they are estimates. The bench figure
@@ -38,8 +43,8 @@ which needs a longer directed case. The record of each run is in `runs/`.
 
 Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every
 unit, the self-checking testbench (ten runs, all passing), placed setup timing within 5% of the period, the floorplan
-and scan targets in CI. Open: the cell count over the plan and everything from the
-clock tree on. The open items and their figures are in `signoff/pending`.
+and scan targets in CI. Open: the cell count over the plan, the clock tree's insertion and skew, and everything
+from routing on. The open items and their figures are in `signoff/pending`.
 
 ## Tools
 
