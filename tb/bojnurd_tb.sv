@@ -1239,6 +1239,60 @@ module bojnurd_tb;
       if (pending_returns(2) == 0)
         run_frame(2, 202);
     end
+
+    // a job dropped in slot 6 while slot 2 is in the fetch, then the next frame's regions read without progress
+    // Slots are taken lowest first. Frame 204's regions 0 and 1, held in the fetch over the frame change, push frame
+    // 206's regions 0 to 7 into slots 3, 2, 0, 1 and 4 to 7. Progress 6, 11 and 16 then leaves regions 16 to 19 in
+    // slots 2, 6, 7 and 0, and with the fetch held, progress 17 and 20 put regions 24 to 26 in slots 2, 0 and 6.
+    // Slot 2 must stay taken until its job ends, or frame 208's region 1 lands in it and reads as done too early.
+    wait_fetch_quiet();
+    begin
+      setup_t layout;
+      setup_t held;
+      setup_t following;
+      layout = make_setup(204, 1'b0, 1, 96, 8);
+      held = make_setup(206, 1'b0, 1, 256, 8);
+      following = make_setup(208, 1'b0, 1, 96, 8);
+      base = new_base();
+      fill_frame(base, 96, 8, RANDOM);
+      layout.source[0] = make_source(3, 90, base, 0, 1'b0, 1'b0);
+      following.source[0] = make_source(3, 91, base, 0, 1'b1, 1'b0);
+      base = new_base();
+      fill_frame(base, 256, 8, RANDOM);
+      held.source[0] = make_source(3, 92, base, 0, 1'b0, 1'b0);
+
+      fabric.request_ready_percent = 0;
+      write_setup(2, layout);
+      report(2, 204, 0);
+      cycles(20);
+      write_setup(2, held);
+      report(2, 206, 0);
+      cycles(20);
+      fabric.request_ready_percent = 100;
+      wait_fetch_quiet();
+
+      report(2, 206, 6);
+      wait_fetch_quiet();
+      report(2, 206, 11);
+      wait_fetch_quiet();
+      report(2, 206, 16);
+      wait_fetch_quiet();
+
+      write_setup(2, following);
+      fabric.request_ready_percent = 0;
+      report(2, 206, 17);
+      cycles(20);
+      report(2, 206, 20);
+      cycles(20);
+      report(2, 208, 0);
+      cycles(20);
+      fabric.request_ready_percent = 100;
+      for (int region = 0; region < 8; region++)
+        core2.request_region(region, 8'd208);
+      wait_returns_within(2, 4000, "regions 0 to 7 after the job in slot 6 was dropped");
+      if (pending_returns(2) == 0)
+        run_frame(2, 208);
+    end
   endtask
 
   // REVIEW CASES: REGISTERS, SETUPS AND FRAME CHANGES
