@@ -254,9 +254,9 @@ the following hold:
 Among cores with a region ready for release the block picks round-robin, so a core that waits on a producer never
 blocks another. A released region is projected (its *job*) and then *done*. A slot is freed when its region's job
 is no longer in flight and either core ``k``'s reported progress counts the superblock that holds the region or core
-``k``'s reported frame has changed. A job whose fetch has started runs to its end at a frame change and does
-not make its region done for the new frame. A released job whose fetch has not started is dropped at the frame
-change, and its slot is freed. When the reported frame changes, the block starts again at the first region of the new
+``k``'s reported frame has changed. A job that the fetch has taken (as its current or its next job) runs to its
+end at a frame change and does not make its region done for the new frame. A released job that the fetch has not
+taken yet is dropped at the frame change, and its slot is freed. When the reported frame changes, the block starts again at the first region of the new
 frame once the new frame's setup is active.
 
 Projection

@@ -28,7 +28,7 @@ so `make signoff` stops at the routing stage.
 | SLVT share | at most 25% of cells | 0.3% | place-3 |
 | clk_core registers behind regional gates | at least 85% | 85.7% | `make gated-share`, CI check of b3d167c |
 | placed cells | about 52,000 | about 77,000 (open) | place-3 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only bench,mutants` |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff run --only bench,mutants` |
 | clk_core insertion at SS | at most 350 ps | 457 to 556 ps (open) | cts-1 |
 | clk_core skew at SS | at most 80 ps | 99 ps (open) | cts-1 |
 | enable slack per gate at SS | met | 326 to 482 ps | cts-1 |
@@ -37,9 +37,8 @@ so `make signoff` stops at the routing stage.
 
 Figures from place-3 come from the RTL of commit e674c64, and the CI check ran on a clean checkout of commit
 b3d167c. Timing figures rest on the SRAM's single typical timing view, so they are estimates. The bench figure
-comes from commit a88e176 and the mutant counts from commit c5258bc. Two mutants survive and are listed misses: the
-crossbar gate's enable stuck at 1, which changes only power, and one comparison in the scoreboard's cancel path,
-which needs a longer directed case. The record of each run is in `runs/`.
+comes from commit a88e176 and the mutant counts from the bench of this commit's parent. One mutant survives and is a listed
+miss: the crossbar gate's enable stuck at 1, which changes only power and shows at no port. The record of each run is in `runs/`.
 
 Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every
 unit, the self-checking testbench (ten runs, all passing), placed setup timing within 5% of the period, the floorplan
