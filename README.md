@@ -37,7 +37,7 @@ so `make signoff` stops at the routing stage.
 
 Figures from place-3 come from the RTL of commit e674c64, and the CI check ran on a clean checkout of commit
 b3d167c. Timing figures rest on the SRAM's single typical timing view, so they are estimates. The bench figure
-comes from commit a88e176 and the mutant counts from the bench of this commit's parent. One mutant survives and is a listed
+comes from commit a88e176 and the mutant counts from commit 1453fbc. One mutant survives and is a listed
 miss: the crossbar gate's enable stuck at 1, which changes only power and shows at no port. The record of each run is in `runs/`.
 
 Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every
