@@ -12,7 +12,7 @@ export RTL_FILES
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON := flow/settings.tcl flow/read_design.tcl
 
-.PHONY: all synth floorplan tapcell pdn global_place scan place cts route finish \
+.PHONY: all synth floorplan tapcell pdn global_place scan place cts global_route route finish gds \
 	ci-flow ci-checks check-floorplan early clean-flow
 
 all: place
@@ -59,9 +59,17 @@ place: scan
 cts: place
 	$(call stage,cts,flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD)/place.odb,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
 
-route finish:
-	@echo "$@: not yet part of the flow"
-	@exit 1
+global_route: cts
+	$(call stage,global_route,flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD)/cts.odb,$(BUILD)/global_route.odb,$(OPENROAD) flow/global_route.tcl)
+
+route: global_route
+	$(call stage,route,flow/detail_route.tcl $(COMMON) constraints/func.sdc $(BUILD)/global_route.odb,$(BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl)
+
+finish: route
+	$(call stage,finish,flow/finish.tcl $(COMMON) $(BUILD)/route.odb,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+
+gds: finish
+	$(call stage,gds,flow/stream.sh $(BUILD)/final.def,$(BUILD)/final.gds,flow/stream.sh)
 
 # CHECKS
 # CI runs the flow through global placement and scan stitching, whose scan
@@ -108,11 +116,11 @@ reset-sim: synth
 	scripts/reset_sim.sh $(BUILD)/synth.v
 
 # CONTINUOUS INTEGRATION
-# The README's test command: bench and mutants, the flow through global
+# The README's test command: bench, mutants and coverage, the flow through global
 # placement and scan, the early sign-off run on that database, the floorplan
 # and scan targets, and the gated share.
 ci:
-	signoff run signoff/bojnurd.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-ci
+	signoff run signoff/bojnurd.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) gated-share
 	signoff run signoff/bojnurd.toml --early $(BUILD)/scan.odb -j $(THREADS) --out build/signoff-early-ci

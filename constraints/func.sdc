@@ -105,8 +105,13 @@ set_false_path -hold -from $resets
 # The chains do not shift in this mode, and scan_out is undefined (interface,
 # section Modes). The ports still get half a clk_core period on each side so
 # that every pin is constrained; scan_in reaches only scan inputs, which
-# scan_en at 0 leaves untimed.
+# capture nothing while scan_en is 0.
 set_input_delay {*}$core -max 450 [get_ports scan_in[*]]
 set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core -max 450 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# The clk_reg chain starts at a scan input, so the clk_core to clk_reg bound
+# above, meant for the register port, would hold that pin to one clk_core
+# period. The path is used only in shift mode; one clk_reg period keeps the pin
+# bounded here.
+set_max_delay 10000 -from [get_ports scan_in[*]] -to [get_clocks clk_reg]
