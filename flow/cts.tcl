@@ -120,19 +120,16 @@ set hub [list [expr {$sram_west - 6.0}] [expr {$notch_y * $height - 8.0}]]
 set strip_y [expr {$sram_bottom / 2.0}]
 set east_end [expr {$width - $core_margin - 12.0}]
 
-# name, parent, location
-# The first buffer stands just east of the mux, so that the mux drives a short
-# wire only.
-set trunk [list \
-    west_1 root [list [expr {[lindex $mux_point 0] + 0.15 * ([lindex $hub 0] - [lindex $mux_point 0])}] \
-                     [expr {[lindex $mux_point 1] + 0.15 * ([lindex $hub 1] - [lindex $mux_point 1])}]] \
-    hub west_1 $hub \
-    north_1 hub [list [expr {0.42 * $width}] [expr {0.70 * $height}]] \
-    north_2 north_1 [list [expr {0.33 * $width}] [expr {0.88 * $height}]] \
-    east_1 hub [list [lindex $hub 0] $strip_y] \
-    east_2 east_1 [list [expr {[lindex $hub 0] + ($east_end - [lindex $hub 0]) / 3.0}] $strip_y] \
-    east_3 east_2 [list [expr {[lindex $hub 0] + 2.0 * ($east_end - [lindex $hub 0]) / 3.0}] $strip_y] \
-    east_4 east_3 [list $east_end $strip_y]]
+# Tap points along the trunk: beside the pin, the hub, two in the west arm and
+# three in the south strip from the hub's foot to the east end.
+set tap_points [list \
+    west [list [expr {[lindex $mux_point 0] + 8.0}] [lindex $mux_point 1]] \
+    hub $hub \
+    north_1 [list [expr {0.42 * $width}] [expr {0.70 * $height}]] \
+    north_2 [list [expr {0.25 * $width}] [expr {0.85 * $height}]] \
+    east_1 [list [lindex $hub 0] $strip_y] \
+    east_2 [list [expr {[lindex $hub 0] + ($east_end - [lindex $hub 0]) / 2.0}] $strip_y] \
+    east_3 [list $east_end $strip_y]]
 
 # REGIONS
 # Each gate and its enable register are found from the gate's pins: the
@@ -171,32 +168,29 @@ if {[llength $gates] != $lane_pairs + 2} {
 }
 
 # TRUNK
-# Every load leaves the mux output, which then drives the first trunk buffer
-# only. Trunk buffers are large LVT cells at fixed points.
+# One large buffer beside the mux drives the whole trunk net, and every gate
+# and free-tree buffer hangs on that net at its tap, so that each gate is two
+# stages from the pin. A chain of trunk buffers cost about 35 ps a stage in
+# the first tree. Clock cells are SLVT throughout, to keep insertion within
+# its budget.
 set root_loads [load_iterms $root_net]
 foreach iterm $root_loads {
     $iterm disconnect
 }
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set trunk_net [dict create root $root_net]
-set trunk_point [dict create root $mux_point]
-foreach {name parent point} $trunk {
-    set inst [odb::dbInst_create $block $trunk_master clock_trunk_$name]
-    place_at $inst $point
-    set net [odb::dbNet_create $block clock_trunk_$name]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect [dict get $trunk_net $parent]
-    [$inst findITerm Y] connect $net
-    dict set trunk_net $name $net
-    dict set trunk_point $name $point
-}
-set taps [lrange [dict keys $trunk_point] 1 end]
+$core_mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+set trunk_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_trunk_root]
+place_at $trunk_buffer [list [expr {[lindex $mux_point 0] + 3.0}] [lindex $mux_point 1]]
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+[$trunk_buffer findITerm A] connect $root_net
+[$trunk_buffer findITerm Y] connect $trunk_net
+set taps [dict keys $tap_points]
 
 proc nearest_tap {point} {
     set best ""
     set best_distance 1e9
     foreach tap $::taps {
-        set d [distance $point [dict get $::trunk_point $tap]]
+        set d [distance $point [dict get $::tap_points $tap]]
         if {$d < $best_distance} {
             set best $tap
             set best_distance $d
@@ -212,11 +206,12 @@ set fixed {}
 dict for {name info} $gate_info {
     lassign $info gate inverter enable centroid
     set tap [nearest_tap $centroid]
-    lassign [dict get $trunk_point $tap] x y
+    lassign [dict get $tap_points $tap] x y
+    $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
     place_at $gate [list [expr {$x + 2.0}] $y]
     place_at $inverter [list [expr {$x + 2.0}] [expr {$y + $row_height}]]
     place_at $enable [list [expr {$x + 3.0}] [expr {$y + $row_height}]]
-    [$gate findITerm CLK] connect [dict get $trunk_net $tap]
+    [$gate findITerm CLK] connect $trunk_net
     lappend fixed $gate $inverter $enable
     dict set gate_info $name [list $gate $inverter $enable $centroid $tap]
     puts "$name at tap $tap"
@@ -225,7 +220,7 @@ dict for {name info} $gate_info {
 # FREE TREE
 # Ungated registers, enable registers included, join the free net of the
 # nearest tap, so that each is a leaf of a local tree.
-set free_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set free_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set free_groups {}
 foreach iterm $root_loads {
     set inst [$iterm getInst]
@@ -237,11 +232,11 @@ foreach iterm $root_loads {
 set free_nets {}
 dict for {tap iterms} $free_groups {
     set inst [odb::dbInst_create $block $free_master clock_free_$tap]
-    lassign [dict get $trunk_point $tap] x y
+    lassign [dict get $tap_points $tap] x y
     place_at $inst [list $x [expr {$y - $row_height}]]
     set net [odb::dbNet_create $block clock_free_$tap]
     $net setSigType CLOCK
-    [$inst findITerm A] connect [dict get $trunk_net $tap]
+    [$inst findITerm A] connect $trunk_net
     [$inst findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net
@@ -249,17 +244,6 @@ dict for {tap iterms} $free_groups {
     lappend free_nets $net
     lappend fixed $inst
     puts "free tree at $tap: [llength $iterms] registers"
-}
-
-# A trunk buffer left without loads is removed, from the ends inwards.
-foreach name [lreverse [dict keys $trunk_net]] {
-    set net [dict get $trunk_net $name]
-    if {$name ne "root" && [llength [load_iterms $net]] == 0} {
-        odb::dbInst_destroy [$block findInst clock_trunk_$name]
-        odb::dbNet_destroy $net
-        dict unset trunk_net $name
-        puts "trunk buffer $name has no loads and is removed"
-    }
 }
 
 # Trunk wires take double width and spacing on M6 and M7.
@@ -271,24 +255,21 @@ foreach name {M6 M7} {
     lappend spacings $name [expr {2 * [um [$layer getSpacing]]}]
 }
 create_ndr -name trunk -width $widths -spacing $spacings
-foreach net [dict values $trunk_net] {
-    assign_ndr -ndr trunk -net [$net getName]
-}
+assign_ndr -ndr trunk -net [$trunk_net getName]
+assign_ndr -ndr trunk -net [$root_net getName]
 
 detailed_placement
-foreach name [dict keys $trunk_net] {
-    if {$name ne "root"} {
-        lappend fixed [$block findInst clock_trunk_$name]
-    }
-}
+lappend fixed $trunk_buffer
 foreach inst $fixed {
     $inst setPlacementStatus FIRM
 }
 
 # SRAM CLOCKS
 # SRAM clock pins leave the crossbar gate's net before the tree is built, so
-# that the builder makes no separate macro tree for them, and each later
-# joins the leaf net of the register nearest to it.
+# that the builder makes no separate macro tree for them. After the tree each
+# gets a buffer of its own, fed from the net above the leaf buffer of the
+# register nearest its pin. On that leaf net itself, the SRAM pin and its wire
+# made the latest sinks of the first tree.
 set xbar_net [[[lindex [dict get $gate_info gate_xbar.icg] 0] findITerm GCLK] getNet]
 set sram_neighbour {}
 foreach iterm [load_iterms $xbar_net] {
@@ -296,7 +277,8 @@ foreach iterm [load_iterms $xbar_net] {
     if {[[$inst getMaster] getName] ne $ram_master} {
         continue
     }
-    set pin_point [centre $inst]
+    set box [$iterm getBBox]
+    set pin_point [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set best ""
     set best_distance 1e9
     foreach other [load_iterms $xbar_net] {
@@ -310,7 +292,7 @@ foreach iterm [load_iterms $xbar_net] {
             set best_distance $d
         }
     }
-    dict set sram_neighbour $iterm $best
+    dict set sram_neighbour $iterm [list $best $pin_point [lindex [centre $inst] 0]]
 }
 foreach iterm [dict keys $sram_neighbour] {
     $iterm disconnect
@@ -333,14 +315,33 @@ set reg_net [[[$block findInst reg_clock_mux.mux] findITerm Y] getNet]
 set tree_nets [concat $gated_nets $free_nets [list $fab_net $reg_net]]
 clock_tree_synthesis \
     -clk_nets [lmap net $tree_nets {$net getName}] \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -apply_ndr none
 
-dict for {iterm neighbour} $sram_neighbour {
-    $iterm connect [$neighbour getNet]
+set sram_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set sram_count 0
+dict for {iterm info} $sram_neighbour {
+    lassign $info neighbour pin_point macro_x
+    set leaf_net [$neighbour getNet]
+    set leaf_buffer [driver_inst $leaf_net]
+    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        $iterm connect $leaf_net
+        puts "[[$iterm getInst] getName]: on the leaf net [$leaf_net getName]"
+        continue
+    }
+    set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_count]
+    set net [odb::dbNet_create $block clock_sram_$sram_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set side [expr {[lindex $pin_point 0] < $macro_x ? -2.0 : 2.0}]
+    place_at $buffer [list [expr {[lindex $pin_point 0] + $side}] [lindex $pin_point 1]]
+    incr sram_count
 }
+puts "SRAM clock buffers: $sram_count"
 detailed_placement
 
 # PROPAGATED CLOCKS

@@ -7,10 +7,25 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Each switching port drives or is driven by one buffer of its own, so that
+# the pins see a single known cell. This comes after scan stitching, which
+# connects the scan ports. buffer_ports leaves out the test controls, which
+# the constraints hold by case analysis, so they get theirs one by one.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # REPAIR
 # Slew, capacitance and fanout first, then setup at both corners with ideal
 # clocks. Vt swaps may use SLVT; its share is reported below.
+# The test controls are constant in both modes, so repair would pass over
+# their nets, which still switch on the tester. Their case analysis is lifted
+# for this repair only.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -repair_tns 100
 
 # LEGALIZE

@@ -1,0 +1,90 @@
+source flow/settings.tcl
+set checkpoint $build/route.odb
+source flow/read_design.tcl
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# The kit has one set of extraction rules, so both corners read the same
+# parasitics of the routed database.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route.spef
+}
+
+proc report_corners {title} {
+    puts "\n$title"
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+}
+report_corners "BEFORE ECO (extracted)"
+
+# REPAIR
+# Cells already placed are locked, so that only the cells that repair adds or
+# resizes move in legalization.
+set masters {}
+set locked {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 5
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every net on a new or resized cell loses its wires and is routed again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO cells added or resized: [llength $changed], nets routed again: [dict size $nets]"
+global_route -end_incremental
+
+# ROUTE
+if {[llength $changed] > 0} {
+    detailed_route \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers end] \
+        -output_drc $build/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+if {![design_is_routed]} {
+    error "unrouted nets remain after the ECO"
+}
+global_connect
+
+# Figures after the ECO come from a fresh extraction at sign-off.
+write_db $build/eco.odb

@@ -1,0 +1,33 @@
+source flow/settings.tcl
+set checkpoint $build/eco.odb
+source flow/read_design.tcl
+set block [ord::get_db_block]
+
+# FILL
+# Every gap in every row gets a filler, so that the wells run unbroken to
+# the taps.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# CHECK
+set empty 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr empty
+        puts "no wire: [$net getName]"
+    }
+}
+if {$empty > 0} {
+    error "$empty connected nets have no wire"
+}
+report_design_area
+
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
