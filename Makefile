@@ -12,7 +12,7 @@ export RTL_FILES
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON := flow/settings.tcl flow/read_design.tcl
 
-.PHONY: all synth floorplan tapcell pdn global_place scan place cts global_route route finish gds \
+.PHONY: all synth floorplan tapcell pdn global_place scan place cts global_route route route_rc eco finish gds \
 	ci-flow ci-checks check-floorplan early clean-flow
 
 all: place
@@ -65,8 +65,15 @@ global_route: cts
 route: global_route
 	$(call stage,route,flow/detail_route.tcl $(COMMON) constraints/func.sdc $(BUILD)/global_route.odb,$(BUILD)/route.odb,$(OPENROAD) flow/detail_route.tcl)
 
-finish: route
-	$(call stage,finish,flow/finish.tcl $(COMMON) $(BUILD)/route.odb,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+# The ECO reads the routed database with its own extraction.
+route_rc: route
+	$(call stage,route_rc,flow/extract.tcl $(COMMON) $(BUILD)/route.odb,$(BUILD)/route_rc/bojnurd.spef,DATABASE=$(BUILD)/route.odb VIEWS=$(BUILD)/route_rc $(OPENROAD) flow/extract.tcl)
+
+eco: route_rc
+	$(call stage,eco,flow/eco.tcl $(COMMON) constraints/func.sdc $(BUILD)/route.odb $(BUILD)/route_rc/bojnurd.spef,$(BUILD)/eco.odb,$(OPENROAD) flow/eco.tcl)
+
+finish: eco
+	$(call stage,finish,flow/finish.tcl $(COMMON) $(BUILD)/eco.odb,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call stage,gds,flow/stream.sh $(BUILD)/final.def,$(BUILD)/final.gds,flow/stream.sh)
@@ -111,6 +118,23 @@ gated-share: synth
 		sta -no_init -exit scripts/gated_share.tcl > build/own/gated_share.log 2>&1 || { tail -5 build/own/gated_share.log; exit 1; }
 	@grep '^gated_share' build/own/gated_share.log
 
+# Clock-tree targets at both corners: insertion and skew per region, enable
+# slack per gate, clk_fab against clk_core at the crossing registers. Leave
+# CLOCK_SPEF empty to estimate from placement.
+CLOCK_DATABASE ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= $(BUILD)/views/bojnurd.spef
+
+clock-report:
+	@mkdir -p build/clock_report
+	@status=0; \
+	for corner in slow fast; do \
+		report=build/clock_report/$$corner.txt; \
+		DATABASE=$(CLOCK_DATABASE) SPEF=$(CLOCK_SPEF) CORNER=$$corner REPORT=$$report \
+			$(OPENROAD) scripts/clock_report.tcl > build/clock_report/$$corner.log 2>&1 || status=1; \
+		grep -E 'limit|^clock report|^CLOCK REPORT' $$report || status=1; \
+	done; \
+	exit $$status
+
 # Four-state reset simulation of the synthesized netlist in Icarus.
 reset-sim: synth
 	scripts/reset_sim.sh $(BUILD)/synth.v
@@ -131,7 +155,7 @@ ci:
 signoff: place cts route finish gated-share reset-sim
 	signoff run signoff/bojnurd.toml -j $(THREADS)
 
-.PHONY: gated-share reset-sim ci signoff model
+.PHONY: gated-share reset-sim clock-report ci signoff model
 
 # PROTOCOL MODELS
 include model/Makefile.inc

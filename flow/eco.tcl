@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics of the routed database.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner $build/route_rc/bojnurd.spef
 }
 
 proc report_corners {title} {
