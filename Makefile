@@ -136,8 +136,16 @@ clock-report:
 	exit $$status
 
 # Four-state reset simulation of the synthesized netlist in Icarus.
+RESET_NETLIST ?= $(BUILD)/synth.v
+
 reset-sim: synth
-	scripts/reset_sim.sh $(BUILD)/synth.v
+	scripts/reset_sim.sh $(RESET_NETLIST)
+
+# Utilization of the L and the SLVT share of the finished layout.
+check-final:
+	@mkdir -p build/own
+	@DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/check_final.tcl > build/own/check_final.log 2>&1; \
+	status=$$?; grep '^FINAL\|^  ' build/own/check_final.log; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The README's test command: bench, mutants and coverage, the flow through global
@@ -150,12 +158,20 @@ ci:
 	signoff run signoff/bojnurd.toml --early $(BUILD)/scan.odb -j $(THREADS) --out build/signoff-early-ci
 
 # SIGN-OFF
-# Rebuilds every stage to GDS and runs the whole sign-off with the own checks.
-# The stages after placement are not written yet, so this target fails at cts.
-signoff: place cts route finish gated-share reset-sim
-	signoff run signoff/bojnurd.toml -j $(THREADS)
+# Rebuilds every stage to GDS and the hand-off views, runs the project's own
+# checks on the final layout and netlist, then the whole sign-off. Every part
+# runs, and the target fails if any of them does.
+signoff: gds views
+	@status=0; \
+	$(MAKE) gated-share || status=1; \
+	$(MAKE) reset-sim RESET_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-final || status=1; \
+	signoff run signoff/bojnurd.toml -j $(THREADS) || status=1; \
+	exit $$status
 
-.PHONY: gated-share reset-sim clock-report ci signoff model
+.PHONY: gated-share reset-sim clock-report check-final ci signoff model
 
 # PROTOCOL MODELS
 include model/Makefile.inc

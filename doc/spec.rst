@@ -189,7 +189,11 @@ Clock gating
 ------------
 
 ``clk_core`` runs as a trunk from the west pin to a hub near the inner corner of the L, then north into the west arm
-and east under the notch to the far end of the south arm. Regional gates sit at trunk taps:
+and east under the notch to the far end of the south arm. One large buffer beside the clock mux drives the whole
+trunk net, which is routed on M6 and M7 at double width and spacing, and the regional gates and the buffers of the
+ungated tree hang on it at taps along that path, each at the tap nearest its registers. Every gate is then two stages
+from the pin. A chain of trunk buffers cost about 35 ps a stage at the slow corner. The mux, the trunk buffer, the
+gates and the tree buffers are SLVT cells. Regional gates sit at trunk taps:
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +223,9 @@ acceptance with its own enable register, because its clock ticks only at the edg
 After clock tree synthesis the taps are padded so that every subtree arrives together. The insertion budget is
 35 ps for the mux, 50 ps for the trunk and 240 ps for the deepest subtree (``gate_fetch``), 325 ps against the limit of
 350 ps. ``config_regs`` sits near the hub to keep that subtree short. SRAM clock pins are hung on the register tree
-after clock tree synthesis, so that the tool does not build a separate macro tree for them.
+after clock tree synthesis, so that the tool does not build a separate macro tree for them. Each gets a buffer of its
+own beside the pin, fed from the net above the leaf buffer of its nearest register, because an SRAM clock pin on a
+leaf net made that leaf the latest of its region.
 
 Resets
 ------

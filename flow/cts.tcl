@@ -313,11 +313,15 @@ dict for {name info} $gate_info {
 set fab_net [[[$block findInst fab_clock_mux.mux] findITerm Y] getNet]
 set reg_net [[[$block findInst reg_clock_mux.mux] findITerm Y] getNet]
 set tree_nets [concat $gated_nets $free_nets [list $fab_net $reg_net]]
+# Clusters of 30 sinks take a level out of the large subtrees. On the same
+# placement the spread fell from 79 to 65 ps and the tree from 3,620 to 820
+# cells against the stock size.
 clock_tree_synthesis \
     -clk_nets [lmap net $tree_nets {$net getName}] \
     -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
+    -sink_clustering_size 30 \
     -apply_ndr none
 
 set sram_master [$db findMaster BUFx4_ASAP7_75t_SL]
@@ -416,13 +420,16 @@ for {set round 0} {$round < 3} {incr round} {
 set core_mean [report_regions "INSERTION AFTER PADDING (slow corner, late)"]
 
 # FABRIC CLOCK
-# clk_fab is padded at its root until its mean arrival is within 20 ps of
-# clk_core's, the better half of the 40 ps allowed at the crossing registers.
+# clk_fab is padded at its root until its mean arrival is about 20 ps after
+# clk_core's at the slow corner. Its tree is all cells, while clk_core's path
+# holds the long trunk wire, whose delay does not shrink at the fast corner;
+# matched at the slow corner, clk_fab arrived 57 ps early at the fast one.
+set fab_lead 20.0
 set fab_sinks [clock_sinks $fab_net]
 set fab_root [load_iterms $fab_net]
 for {set round 0} {$round < 3} {incr round} {
     set fab_mean [lindex [arrivals $fab_sinks] 2]
-    set count [expr {int(($core_mean - $fab_mean) / 20.0 + 0.5)}]
+    set count [expr {int(($core_mean + $fab_lead - $fab_mean) / 20.0 + 0.5)}]
     puts [format "clk_fab mean %.1f ps against clk_core %.1f ps, %d pad buffers" $fab_mean $core_mean [expr {max($count, 0)}]]
     if {$count <= 0} {
         break

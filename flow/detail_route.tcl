@@ -15,7 +15,8 @@ detailed_route \
     -verbose 1
 
 # CHECK
-check_antennas
+# The technology LEF has no antenna rules, so antennas are neither checked nor
+# repaired.
 if {![design_is_routed]} {
     error "unrouted nets remain"
 }

@@ -16,13 +16,13 @@ foreach {layer adjustment} $route_adjustment {
 }
 
 # ROUTE
-pin_access
+# Pin access is left to the detailed router, which computes it again anyway.
 global_route -congestion_iterations 50 \
     -congestion_report_file $build/congestion.rpt
 
 # REPAIR
-# Slew and capacitance on the routed estimate first, then setup and hold at
-# both corners. Each step moves cells, so the nets it touched are routed again.
+# Slew and capacitance on the routed estimate first, then setup at both
+# corners. Each step moves cells, so the nets it touched are routed again.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -35,10 +35,13 @@ global_route -end_incremental -congestion_report_file $build/congestion_repair_d
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
 check_placement -verbose
+
+# Hold is left to the ECO on the extracted routed database. Here each hold
+# buffer made the global router update its routes, and the clock tree's
+# several thousand hold endpoints would have taken hours.
 
 # REPORT
 estimate_parasitics -global_routing
@@ -54,7 +57,6 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-check_antennas
 
 global_connect
 write_db $build/global_route.odb

@@ -6,3 +6,6 @@ place-3,global placement,-143,-3883,,0.0995,,13862
 place-3,detailed placement,-2.4,-23,-14.5,,,15701
 ci-1,global placement,10.5,0,,0.0991,,13986
 cts-1,clock tree,-214.8,-214.8,2.7,,,16857
+place-4,global placement,10.5,0,,,,
+place-4,detailed placement,-4.35,-29.6,-14.6,,,16015
+cts-2,clock tree,0.3,0,2.2,,,17167
