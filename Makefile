@@ -141,6 +141,10 @@ RESET_NETLIST ?= $(BUILD)/synth.v
 reset-sim: synth
 	scripts/reset_sim.sh $(RESET_NETLIST)
 
+# Scan shift simulation of the final netlist through every chain.
+scan-sim: finish
+	scripts/scan_shift_sim.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
+
 # Utilization of the L and the SLVT share of the finished layout.
 check-final:
 	@mkdir -p build/own
@@ -171,7 +175,7 @@ signoff: gds views
 	signoff run signoff/bojnurd.toml -j $(THREADS) || status=1; \
 	exit $$status
 
-.PHONY: gated-share reset-sim clock-report check-final ci signoff model
+.PHONY: gated-share reset-sim clock-report scan-sim check-final ci signoff model
 
 # PROTOCOL MODELS
 include model/Makefile.inc

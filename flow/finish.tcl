@@ -10,6 +10,22 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 
+# NAMES
+# Verilog keeps nets and instances in one namespace. The clock stage names
+# some buffers after the nets that they drive, so such a net is renamed.
+set instance_names {}
+foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # CHECK
 set empty 0
 foreach net [$block getNets] {
