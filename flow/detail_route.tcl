@@ -8,8 +8,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ROUTE
 detailed_route \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] \
     -output_drc $build/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1

@@ -28,26 +28,46 @@ proc report_corners {title} {
 report_corners "BEFORE ECO (extracted)"
 
 # REPAIR
-# Cells already placed are locked, so that only the cells that repair adds or
-# resizes move in legalization.
+# Slew and capacitance, then setup and hold at both corners on the extracted
+# parasitics. Pins are not swapped, so that a cell whose master is unchanged
+# keeps its wires. Unchanged cells are then locked, so that only the cells that
+# repair added or resized move in legalization.
 set masters {}
-set locked {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+}
+set pin_counts {}
+foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+global_route -start_incremental
+
+# Synthesis leaves one tie cell for every constant of a kind, so one TIEHI
+# drove the three reset synchronizers in three corners of the die with a
+# slew of 461 ps. Each load gets a tie cell of its own beside it.
+foreach port [list [join $tie_high /] [join $tie_low /]] {
+    repair_tie_fanout -separation 0.5 $port
+}
+repair_design
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin 5
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 5
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Every net on a new or resized cell loses its wires and is routed again.
+# Every net on a new or resized cell, or whose pins changed, loses its wires
+# and is routed again.
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -56,6 +76,12 @@ foreach inst [$block getInsts] {
     }
 }
 set nets {}
+foreach net [$block getNets] {
+    set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![dict exists $pin_counts [$net getName]] || [dict get $pin_counts [$net getName]] != $count} {
+        dict set nets [$net getName] $net
+    }
+}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -75,8 +101,6 @@ global_route -end_incremental
 # ROUTE
 if {[llength $changed] > 0} {
     detailed_route \
-        -bottom_routing_layer [lindex $signal_layers 0] \
-        -top_routing_layer [lindex $signal_layers end] \
         -output_drc $build/eco_drc.rpt \
         -droute_end_iter 64 \
         -verbose 1

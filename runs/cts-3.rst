@@ -67,3 +67,25 @@ Slow corner, late arrivals, clock wires on M5, after padding and repair:
 Insertion still misses 350 ps by about 120 ps on this estimate. The latest
 sinks are in ``gate_xbar``, whose spread (61.5 ps) is the largest of any
 region. The fast corner was not read in the trial.
+
+The clock report of the stage run by ``make`` (``make clock-report
+CLOCK_DATABASE=build/flow/cts.odb CLOCK_SPEF=``, one corner per session,
+clock wires on M5)::
+
+    clock report: build/flow/cts.odb, slow corner
+    clk_core insertion_ps                       472.5  limit <=350  FAIL
+    clk_core skew_ps                             64.4  limit <=80   PASS
+    gate_fetch.icg enable_slack_ps              355.6  limit >=0    PASS
+    clk_fab offset at crossings_ps               23.5  limit <=40   PASS
+
+    clock report: build/flow/cts.odb, fast corner
+    clk_core insertion_ps                       326.2  limit <=350  PASS
+    clk_core skew_ps                             86.5  limit <=80   FAIL
+    clk_fab offset at crossings_ps               49.9  limit <=40   FAIL
+
+So the padding, which is set at the slow corner, leaves 86.5 ps of spread and a
+49.9 ps ``clk_fab`` offset at the fast corner. The regions reach their taps
+over trunk wire of different lengths and carry different numbers of pad
+buffers, and wire and cells scale differently between the corners. These
+figures rest on the placement estimate; the routed figures are in the
+sign-off record.

@@ -9,3 +9,6 @@ cts-1,clock tree,-214.8,-214.8,2.7,,,16857
 place-4,global placement,10.5,0,,,,
 place-4,detailed placement,-4.35,-29.6,-14.6,,,16015
 cts-2,clock tree,0.3,0,2.2,,,17167
+route-1,global route (stopped),,,,,,
+cts-3,clock tree,-1.1,-3.2,3.8,,,16690
+route-2,global route,-1.0,-3.0,-13.3,0,,16696
