@@ -78,6 +78,32 @@ finish: eco
 gds: finish
 	$(call stage,gds,flow/stream.sh $(BUILD)/final.def,$(BUILD)/final.gds,flow/stream.sh)
 
+# HAND-OFF VIEWS
+# Parasitics, SS and FF timing models, constraints per mode, abstract, pin
+# order, netlist and GDS of the final database, in one folder for the top.
+VIEWS := $(BUILD)/views
+VIEW_ENV := DATABASE=$(BUILD)/final.odb VIEWS=$(VIEWS)
+
+spef: finish
+	$(call stage,spef,flow/extract.tcl flow/settings.tcl $(BUILD)/final.odb,$(VIEWS)/bojnurd.spef,$(VIEW_ENV) $(OPENROAD) flow/extract.tcl)
+
+timing-models: spef
+	$(call stage,model_slow,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/final.odb $(VIEWS)/bojnurd.spef,$(VIEWS)/bojnurd_ss.lib,CORNER=slow $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
+	$(call stage,model_fast,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/final.odb $(VIEWS)/bojnurd.spef,$(VIEWS)/bojnurd_ff.lib,CORNER=fast $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
+
+view-constraints: spef
+	$(call stage,sdc_func,flow/constraints.tcl $(COMMON) constraints/func.sdc $(BUILD)/final.odb $(VIEWS)/bojnurd.spef,$(VIEWS)/bojnurd_func.sdc,MODE=func $(VIEW_ENV) $(OPENROAD) flow/constraints.tcl)
+	$(call stage,sdc_shift,flow/constraints.tcl $(COMMON) constraints/shift.sdc $(BUILD)/final.odb $(VIEWS)/bojnurd.spef,$(VIEWS)/bojnurd_shift.sdc,MODE=shift $(VIEW_ENV) $(OPENROAD) flow/constraints.tcl)
+
+abstract: finish
+	$(call stage,abstract,flow/views.tcl flow/settings.tcl $(BUILD)/final.odb,$(VIEWS)/bojnurd.lef,$(VIEW_ENV) $(OPENROAD) flow/views.tcl)
+
+views: gds timing-models view-constraints abstract
+	cp $(BUILD)/final.gds $(VIEWS)/bojnurd.gds
+	@ls -l $(VIEWS)
+
+.PHONY: spef timing-models view-constraints abstract views
+
 # CHECKS
 # CI runs the flow through global placement and scan stitching, whose scan
 # inputs would otherwise read as unconstrained endpoints. It stops on an
@@ -181,9 +207,7 @@ signoff: gds views
 include model/Makefile.inc
 
 # LAYOUT PICTURE
-picture: place
-	echo 'read_db $(BUILD)/place.odb; write_def $(BUILD)/place.def' > $(BUILD)/write_def.tcl
-	$(OPENROAD) $(BUILD)/write_def.tcl > $(BUILD)/write_def.log 2>&1
-	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/place.def doc/images/placement.png
+picture: finish
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/final.def doc/images/layout.png
 
 .PHONY: picture

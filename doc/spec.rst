@@ -311,12 +311,22 @@ Port drivers and loads
      -
      - the last buffers of the top's clock tree
 
+Inside the block each switching port meets a buffer of its own beside its pin, so that the top sees one known
+cell on every pin. ``scan_en`` and ``test_mode`` are constant in both modes, but switch on the tester, so their nets
+are buffered for slew like any other.
+
 Power
 -----
 
 Followpin rails run on M1 and M2, with straps on M8 (horizontal, over the rails) and M9 (vertical) and via stacks
 down to the rails and to the SRAMs' M4 supply pins. The M9 straps are the block's supply pins. Strap pitch and width
 follow from the static IR budget of 3% per rail, with 2 mW per SRAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5fda4f3. From there on an RTL change needs a reason from a report, a review or a
+failing test, and the record of the run that shows it.
 
 Verification
 ------------

@@ -99,10 +99,12 @@ puts "ECO cells added or resized: [llength $changed], nets routed again: [dict s
 global_route -end_incremental
 
 # ROUTE
+# Sixteen passes at most. The main route was down to 15 markers after six
+# passes and spent 17 more minutes on them, to pass 37.
 if {[llength $changed] > 0} {
     detailed_route \
         -output_drc $build/eco_drc.rpt \
-        -droute_end_iter 64 \
+        -droute_end_iter 16 \
         -verbose 1
 }
 if {![design_is_routed]} {

@@ -51,6 +51,23 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "a chain's last flop reaches scan_out, which is undefined outside shift mode"
 
+# STRUCTURE
+# Bits 31:29 of each fetched entry are reserved and ignored (interface note,
+# section Entry formats), so 48 bits of every beat are read by nothing.
+[[allow]]
+what = "unread_input"
+names = [
+    "fab_rsp_data[29]", "fab_rsp_data[30]", "fab_rsp_data[31]", "fab_rsp_data[61]", "fab_rsp_data[62]", "fab_rsp_data[63]",
+    "fab_rsp_data[93]", "fab_rsp_data[94]", "fab_rsp_data[95]", "fab_rsp_data[125]", "fab_rsp_data[126]", "fab_rsp_data[127]",
+    "fab_rsp_data[157]", "fab_rsp_data[158]", "fab_rsp_data[159]", "fab_rsp_data[189]", "fab_rsp_data[190]", "fab_rsp_data[191]",
+    "fab_rsp_data[221]", "fab_rsp_data[222]", "fab_rsp_data[223]", "fab_rsp_data[253]", "fab_rsp_data[254]", "fab_rsp_data[255]",
+    "fab_rsp_data[285]", "fab_rsp_data[286]", "fab_rsp_data[287]", "fab_rsp_data[317]", "fab_rsp_data[318]", "fab_rsp_data[319]",
+    "fab_rsp_data[349]", "fab_rsp_data[350]", "fab_rsp_data[351]", "fab_rsp_data[381]", "fab_rsp_data[382]", "fab_rsp_data[383]",
+    "fab_rsp_data[413]", "fab_rsp_data[414]", "fab_rsp_data[415]", "fab_rsp_data[445]", "fab_rsp_data[446]", "fab_rsp_data[447]",
+    "fab_rsp_data[477]", "fab_rsp_data[478]", "fab_rsp_data[479]", "fab_rsp_data[509]", "fab_rsp_data[510]", "fab_rsp_data[511]"
+]
+reason = "reserved bits 31:29 of each of the sixteen entries in a fetched beat, ignored by the interface"
+
 # PORT DRIVERS AND LOADS
 # As the constraints choose them from the neighbouring logic. Shift mode times
 # every pin against scan_clk with the tester's 2 ns.
