@@ -46,4 +46,5 @@ report_design_area
 # the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v
+# The netlist leaves out taps and fillers, which have no logic.
+write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L] $build/final.v

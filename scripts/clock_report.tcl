@@ -142,9 +142,31 @@ set failed [catch {
             || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
             error "parasitic annotation report not understood"
         }
-        if {$bare + $partial > 0} {
-            set names [lmap line [lsearch -all -inline -regexp [split $annotation \n] {^\s+\S}] {string trim $line}]
-            error "$::env(SPEF) leaves $bare drivers without parasitics and $partial in part, among them [lrange $names 0 2]"
+        # A driver without a load (a dummy clock load, an unread input) has
+        # no wire to annotate, so only drivers with loads count.
+        set bare_names {}
+        set section ""
+        foreach line [split $annotation \n] {
+            if {[regexp {^Found \d+ unannotated} $line]} {
+                set section bare
+            } elseif {[regexp {^Found \d+ partially} $line]} {
+                set section partial
+            } elseif {$section eq "bare" && [regexp {^ (\S.*)$} $line -> name]} {
+                set pin [get_pins -quiet $name]
+                if {$pin eq ""} {
+                    set pin [get_ports -quiet $name]
+                }
+                if {$pin eq ""} {
+                    error "annotation report names $name, which is not a pin or port"
+                }
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+                    lappend bare_names $name
+                }
+            }
+        }
+        if {[llength $bare_names] + $partial > 0} {
+            error "$::env(SPEF) leaves [llength $bare_names] loaded drivers without parasitics and $partial in part, among them [lrange $bare_names 0 2]"
         }
         say "parasitics: $::env(SPEF)"
     } else {
