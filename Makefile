@@ -83,17 +83,18 @@ gds: finish
 # order, netlist and GDS of the final database, in one folder for the top.
 VIEWS := $(BUILD)/views
 VIEW_ENV := DATABASE=$(BUILD)/final.odb VIEWS=$(VIEWS)
+VIEW_TIMING := flow/read_parasitics.tcl $(BUILD)/final.odb $(VIEWS)/bojnurd.spef
 
 spef: finish
 	$(call stage,spef,flow/extract.tcl flow/settings.tcl $(BUILD)/final.odb,$(VIEWS)/bojnurd.spef,$(VIEW_ENV) $(OPENROAD) flow/extract.tcl)
 
 timing-models: spef
-	$(call stage,model_slow,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/final.odb $(VIEWS)/bojnurd.spef,$(VIEWS)/bojnurd_ss.lib,CORNER=slow $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
-	$(call stage,model_fast,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc $(BUILD)/final.odb $(VIEWS)/bojnurd.spef,$(VIEWS)/bojnurd_ff.lib,CORNER=fast $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
+	$(call stage,model_slow,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc $(VIEW_TIMING),$(VIEWS)/bojnurd_ss.lib,CORNER=slow $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
+	$(call stage,model_fast,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc $(VIEW_TIMING),$(VIEWS)/bojnurd_ff.lib,CORNER=fast $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
 
 view-constraints: spef
-	$(call stage,sdc_func,flow/constraints.tcl $(COMMON) constraints/func.sdc $(BUILD)/final.odb $(VIEWS)/bojnurd.spef,$(VIEWS)/bojnurd_func.sdc,MODE=func $(VIEW_ENV) $(OPENROAD) flow/constraints.tcl)
-	$(call stage,sdc_shift,flow/constraints.tcl $(COMMON) constraints/shift.sdc $(BUILD)/final.odb $(VIEWS)/bojnurd.spef,$(VIEWS)/bojnurd_shift.sdc,MODE=shift $(VIEW_ENV) $(OPENROAD) flow/constraints.tcl)
+	$(call stage,sdc_func,flow/constraints.tcl $(COMMON) constraints/func.sdc $(VIEW_TIMING),$(VIEWS)/bojnurd_func.sdc,MODE=func $(VIEW_ENV) $(OPENROAD) flow/constraints.tcl)
+	$(call stage,sdc_shift,flow/constraints.tcl $(COMMON) constraints/shift.sdc $(VIEW_TIMING),$(VIEWS)/bojnurd_shift.sdc,MODE=shift $(VIEW_ENV) $(OPENROAD) flow/constraints.tcl)
 
 abstract: finish
 	$(call stage,abstract,flow/views.tcl flow/settings.tcl $(BUILD)/final.odb,$(VIEWS)/bojnurd.lef,$(VIEW_ENV) $(OPENROAD) flow/views.tcl)

@@ -39,16 +39,8 @@ set checkpoint $database
 source flow/read_design.tcl
 
 # PARASITICS
-if {$parasitics eq "spef"} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-    report_parasitic_annotation
-} else {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-    puts "PARASITICS ESTIMATED FROM PLACEMENT, NOT EXTRACTED: reference pins are an estimate"
-}
+set spef_corners {slow fast}
+source flow/read_parasitics.tcl
 
 # CONSTRAINTS
 set ::clock_tree_built 1

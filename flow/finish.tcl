@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 
 # FILL
 # Every gap in every row gets a filler, so that the wells run unbroken to
-# the taps.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the taps. A gap beside an SLVT cell takes an SLVT filler, whose implant
+# matches.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
@@ -47,4 +48,4 @@ report_design_area
 write_db $build/final.odb
 write_def $build/final.def
 # The netlist leaves out taps and fillers, which have no logic.
-write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L] $build/final.v
+write_verilog -remove_cells [list $tap_master FILLER* ] $build/final.v

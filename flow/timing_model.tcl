@@ -49,14 +49,8 @@ read_db $database
 set block [ord::get_db_block]
 
 # PARASITICS
-if {$parasitics eq "spef"} {
-    read_spef $spef
-    report_parasitic_annotation
-} else {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-    puts "PARASITICS ESTIMATED FROM PLACEMENT, NOT EXTRACTED: this model is an estimate"
-}
+set spef_corners {}
+source flow/read_parasitics.tcl
 
 # CONSTRAINTS
 # The top times the drivers at its own pins, while write_timing_model adds a

@@ -174,7 +174,7 @@ puts "PINS $csv: $count signal ports, supplies [join $supplies {, }] on their st
 # NETLIST
 set netlist $views/bojnurd.v
 file delete $netlist
-write_verilog -remove_cells [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L] $netlist
+write_verilog -remove_cells [list $tap_master FILLER*] $netlist
 set source [open $netlist]
 set head [read $source 100000]
 close $source
