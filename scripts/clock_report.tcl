@@ -151,16 +151,20 @@ set failed [catch {
                 set section bare
             } elseif {[regexp {^Found \d+ partially} $line]} {
                 set section partial
-            } elseif {$section eq "bare" && [regexp {^ (\S.*)$} $line -> name]} {
-                set pin [get_pins -quiet $name]
-                if {$pin eq ""} {
-                    set pin [get_ports -quiet $name]
+            } elseif {$section eq "bare" && [regexp {^ (\S+)$} $line -> name]} {
+                set name [string map {\\ {}} $name]
+                set slash [string last / $name]
+                if {$slash < 0} {
+                    set term [[ord::get_db_block] findBTerm $name]
+                } else {
+                    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+                    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
                 }
-                if {$pin eq ""} {
-                    error "annotation report names $name, which is not a pin or port"
+                if {$term eq "NULL"} {
+                    error "annotation report names $name, which is not in the database"
                 }
-                set net [get_nets -quiet -of_objects $pin]
-                if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+                set net [$term getNet]
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                     lappend bare_names $name
                 }
             }

@@ -19,6 +19,18 @@ options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
 view.load_layout(sys.argv[1], options, True)
 view.max_hier()
+
+# The grid, the rails, the implants and the cells' obstructions cover
+# everything below them, so the picture shows only the signal layers M3 to M7
+# and the SRAM outlines.
+shown = ("M3", "M4", "M5", "M6", "M7", "V3", "V4", "V5", "V6")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    name = properties.source.split()[0].split(".")
+    if name[0] not in shown or name[-1] in ("OBS", "BLK"):
+        properties.visible = False
+    layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.zoom_fit()
