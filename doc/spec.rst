@@ -275,8 +275,8 @@ the block as the L. Its size follows from the synthesized cell area at 52% utili
 
 Signals use M1 to M7. M8 and M9 carry the grid.
 
-The first placement (run place-3) has a die of 218.6 x 164.2 um and 54.6% utilization of the L after taps and
-repair. The SRAM pairs stand back to back from 0.49W to the east end. A gap narrower than the M9 strap pitch plus the
+The finished layout (run signoff-1) has a die of 219.5 x 164.7 um, 92,036 placed cells and 57.4% utilization of
+the L, from 54.8% after placement. The SRAM pairs stand back to back from 0.49W to the east end. A gap narrower than the M9 strap pitch plus the
 halos between two pairs left the power grid without a strap over it, so the floorplan closes such gaps rather than
 starting the row at 0.4W.
 

@@ -6,53 +6,74 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Placement of bojnurd (run place-3)](doc/images/placement.png)
+![Routed layout of bojnurd (run signoff-1)](doc/images/layout.png)
 
-The picture is the detailed placement of run place-3: the L with its north-east notch kept free, the eight SRAMs
-in back-to-back pairs under the notch, and the logic in the west arm and the south strip.
+The picture is the finished layout of run signoff-1: the L with its north-east notch kept free, the eight SRAMs in
+back-to-back pairs under the notch, the logic in the west arm and the south strip, and the M8 and M9 grid over all.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the protocol models and the flow through detailed placement
-are in place. A first clock-tree stage (run cts-1) builds the trunk, the gated subtrees and the padding, but misses
-the insertion and skew limits. Routing, finishing, the hand-off views and a whole `signoff run` are not written yet,
-so `make signoff` stops at the routing stage.
+The block is not signed off. The whole flow runs from RTL to GDS and the hand-off views, and `make signoff` runs
+the sign-off command and the project's own checks on the result. The last whole run, signoff-1, ended
+`SIGNOFF FAIL` with 24 checks passing and rtl, ir, slack and clocks failing. The RTL is frozen at commit 5fda4f3.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, placed | WNS no worse than -45 ps | -2.4 ps (TNS -23 ps) after detailed placement | place-3 |
-| clk_core setup at SS, global placement | | +10.5 ps | CI check of b3d167c |
-| clk_fab and clk_reg setup at SS, placed | met | +298 ps and +616 ps | place-3 |
+| setup, functional mode, SS, TT and FF | met | +11.0 ps at SS, +162 ps at TT, +228 ps at FF | signoff-1 |
+| hold, functional mode | met at SS and FF | 2 scan-input endpoints miss, -0.4 ps at TT and -5.9 ps at FF (open) | signoff-1 |
+| hold, shift mode | met | up to -224 ps at 133 endpoints, `clk_reg` to `clk_core` (open) | signoff-1 |
 | cycles per pass, workload | at most 30 | 25.15 | bench `workload` |
-| utilization of the L | 52% at the start | 54.6% after taps and repair | place-3 |
-| SLVT share | at most 25% of cells | 0.3% | place-3 |
-| clk_core registers behind regional gates | at least 85% | 85.7% | `make gated-share`, CI check of b3d167c |
-| placed cells | about 52,000 | about 77,000 (open) | place-3 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff run --only bench,mutants` |
-| clk_core insertion at SS | at most 350 ps | 457 to 556 ps (open) | cts-1 |
-| clk_core skew at SS | at most 80 ps | 99 ps (open) | cts-1 |
-| enable slack per gate at SS | met | 326 to 482 ps | cts-1 |
-| hold after the tree, SS and FF | met | +2.7 ps and +3.2 ps | cts-1 |
-| IR, DRC, LVS, routed timing | see the specification | not measured yet | |
+| clk_core insertion | at most 350 ps | 463.7 ps at SS (open), 326.8 ps at FF | signoff-1, `make clock-report` |
+| clk_core skew over registers and SRAMs | at most 80 ps | 73.3 ps at SS, 92.0 ps at FF (open) | signoff-1, `make clock-report` |
+| clk_fab against clk_core at crossing registers | within 40 ps | 25.1 ps at SS, 54.4 ps at FF (open) | signoff-1, `make clock-report` |
+| enable slack per gate | met | 320.9 to 594.9 ps at SS | signoff-1, `make clock-report` |
+| clk_core registers behind regional gates | at least 85% | 85.7% | `make gated-share` |
+| utilization of the L | 52% at the start | 54.8% after placement, 57.4% finished | place-4, signoff-1 |
+| SLVT share | at most 25% of cells | 0.8% | signoff-1 |
+| placed cells | about 52,000 | 92,036 (open) | signoff-1 |
+| global-route overflow, router markers | none | none, none | route-2, signoff-1 |
+| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-1 |
+| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-1 |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff-1 |
+| coverage of lines and branches | at least 90% | 100% and 100% | signoff-1 |
+| static IR drop | at most 3% per rail | 24.2% on VDD and VSS, on the rails under the M8 straps; other rows under 1% (open) | signoff-1 |
+| register-by-register comparison with the RTL | every register matched | 432 of 15,479 unmatched after synthesis renamed or merged them (open) | signoff-1 |
+| clock-pin slew at TT | at most 60 ps | up to 88.6 ps at 224 of 15,340 pins (open) | signoff-1 |
+| power at the workload | | 69.95 mW (estimate) | signoff-1 |
+| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-1 |
+| equivalence with the synthesized netlist, crossings, structure | proved | proved | signoff-1 |
+| bench on the final netlist | passes | 20 of 20 items | signoff-1 |
 
-Figures from place-3 come from the RTL of commit e674c64, and the CI check ran on a clean checkout of commit
-b3d167c. Timing figures rest on the SRAM's single typical timing view, so they are estimates. The bench figure
-comes from commit a88e176 and the mutant counts from commit 1453fbc. One mutant survives and is a listed
-miss: the crossbar gate's enable stuck at 1, which changes only power and shows at no port. The record of each run is in `runs/`.
+Figures of runs signoff-1, route-2 and place-4 come from the scripts of commit e3963f7 and the RTL of commit 5fda4f3,
+with the clock report's figures read by the script of commit 7909575. Timing figures rest on the SRAM's single typical
+timing view, so they are estimates. The bench figure comes from commit a88e176. The record of each run is in `runs/`,
+and the open items with their figures and causes are in `signoff/pending`.
 
-Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every
-unit, the self-checking testbench (ten runs, all passing), placed setup timing within 5% of the period, the floorplan
-and scan targets in CI. Open: the cell count over the plan, the clock tree's insertion and skew, and everything
-from routing on. The open items and their figures are in `signoff/pending`.
+Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every unit
+and its freeze, the self-checking testbench and its coverage, the flow from synthesis to GDS with an ECO stage, the
+hand-off views, the scan shift and reset simulations of the final netlist, and functional setup at every corner.
+Open: the cell count over the plan, the clock tree's insertion at SS, its skew and the `clk_fab` offset at FF,
+clock-pin slew at TT, hold in shift mode, two functional hold endpoints, the IR drop on the rails under the M8
+straps, and the register-by-register comparison with the RTL. Each is in the table above, marked open.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together with Yosys (with `read_slang`),
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout's Python module, and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` needs Debian's `rumur`. The project writes no sign-off check of
-its own. Its scripts cover only what `signoff` does not measure: the gated-register share (`make gated-share`), a
-four-state reset simulation of the synthesized netlist in Icarus (`make reset-sim`), and the floorplan and scan
-targets (`make check-floorplan`). Flat timing across a hierarchy does not apply, since the block is flat.
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` needs Debian's `rumur`. The project writes no sign-off check
+of its own. Its scripts cover only what `signoff` does not measure:
+
+| script | make target | what it holds |
+|---|---|---|
+| `scripts/gated_share.tcl` | `gated-share` | at least 85% of `clk_core` registers behind the regional gates |
+| `scripts/clock_report.tcl` | `clock-report` | insertion and skew per region, enable slack per gate, `clk_fab` against `clk_core` at the crossing registers, at SS and FF |
+| `scripts/check_final.tcl` | `check-final` | SLVT share of the finished layout, and its utilization of the L |
+| `scripts/scan_shift_sim.sh` | `scan-sim` | a pattern flushed through all 16 chains of the final netlist |
+| `scripts/reset_sim.sh` | `reset-sim` | no control output unknown after reset, four-state, in Icarus |
+| `scripts/check_floorplan.tcl` | `check-floorplan` | utilization at placement, keep-outs, pin sides, macro orientation, chains, layers |
+
+Each was seen failing on a bad input. The constraints set no clock-path slew limit, so no own slew check runs.
+Flat timing across a hierarchy does not apply, since the block is flat.
 
 ## Use
 
@@ -60,11 +81,12 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/bojnurd.toml --only lock,design,bench,mutants`, the flow through global placement
-and scan stitching with its constraint and supply checks, the floorplan and scan check, the gated share, and
-`signoff run --early` on the placed database. `make place` builds through detailed placement, `make model` runs the
-Murphi models, and `make signoff` is the whole rebuild and sign-off once the later stages exist. Builds go to
-`build/`.
+It runs `signoff run signoff/bojnurd.toml --only lock,design,bench,mutants,coverage`, the flow through global
+placement and scan stitching with its constraint and supply checks, the floorplan and scan check, the gated share,
+and `signoff run --early` on the placed database. `make gds` builds the layout, `make views` the hand-off views
+(GDS, LEF as the L, SS and FF Liberty, netlist, SPEF, SDC per mode, pin order) under `build/flow/views`, and
+`make signoff` does both and runs the whole sign-off with the own checks. `make model` runs the Murphi models.
+Builds go to `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Documents
 
@@ -72,3 +94,4 @@ Murphi models, and `make signoff` is the whole rebuild and sign-off once the lat
 - `doc/interface.rst`: what is seen at the ports and registers.
 - `doc/design_review.rst`: the review table and the test or run behind each finding.
 - `doc/models.rst`: the protocol models and what they found.
+- `runs/`: a record of each run that decided something, and the table of runs.
