@@ -84,6 +84,21 @@ The lines of the failing checks::
     fail registers: 432 of 15479 registers' next states differ from the RTL: banks[0].control.wr_addr[0], ...
     fail slew/func/TT: 88.573 ps (at most 60), banks[4].control.hold_addr[5]$_DFF_P_/CLK; 224 of 15340 pins over
 
+The worst functional setup path at SS, +11.0 ps, runs inside the scoreboard,
+from ``release_ready[0]`` through eleven cells and four repair buffers of
+fanout 14 to 40 to ``slot_region[377]``. Its launch clock passes seven pad
+buffers at the ``east_2`` tap, and the trunk wire to that tap takes about
+120 ps::
+
+     0.0531 ^ clock_trunk_root/Y (BUFx24_ASAP7_75t_SL)
+     0.1991 ^ clock_pad_2812143/Y (BUFx2_ASAP7_75t_L)
+     0.4249 ^ scoreboard.release_ready[0]$_SDFF_PN0_/CLK
+     0.5633 ^ scoreboard.release_ready[0]$_SDFF_PN0_/QN
+     1.2162 v scoreboard.slot_region[377]$_DFFE_PP_/D
+
+Global routing wrote no congestion report, so no edge was over capacity; the
+picture in the README is this layout with M3 to M7 shown.
+
 The verdict::
 
     SIGNOFF FAIL bojnurd (not signed off): 24 passed; failed: rtl, ir, slack, clocks
