@@ -8,8 +8,9 @@ and answers the cores' reads of projected regions with a fixed latency of six cy
 
 ![Routed layout of bojnurd (run signoff-1)](doc/images/layout.png)
 
-The picture is the finished layout of run signoff-1: the L with its north-east notch kept free, the eight SRAMs in
-back-to-back pairs under the notch, the logic in the west arm and the south strip, and the M8 and M9 grid over all.
+The picture is the finished layout of run signoff-1, with the signal layers M3 to M7 only: the L with its
+north-east notch kept free, the eight SRAMs under the notch with their M4 pins, and the routing of the west arm and
+the south strip.
 
 ## Status
 
@@ -22,7 +23,7 @@ the sign-off command and the project's own checks on the result. The last whole 
 | setup, functional mode, SS, TT and FF | met | +11.0 ps at SS, +162 ps at TT, +228 ps at FF | signoff-1 |
 | hold, functional mode | met at SS and FF | 2 scan-input endpoints miss, -0.4 ps at TT and -5.9 ps at FF (open) | signoff-1 |
 | hold, shift mode | met | up to -224 ps at 133 endpoints, `clk_reg` to `clk_core` (open) | signoff-1 |
-| cycles per pass, workload | at most 30 | 25.15 | bench `workload` |
+| cycles per pass, workload | at most 30 | 25.15 | signoff-1, bench `workload` |
 | clk_core insertion | at most 350 ps | 463.7 ps at SS (open), 326.8 ps at FF | signoff-1, `make clock-report` |
 | clk_core skew over registers and SRAMs | at most 80 ps | 73.3 ps at SS, 92.0 ps at FF (open) | signoff-1, `make clock-report` |
 | clk_fab against clk_core at crossing registers | within 40 ps | 25.1 ps at SS, 54.4 ps at FF (open) | signoff-1, `make clock-report` |
@@ -46,7 +47,7 @@ the sign-off command and the project's own checks on the result. The last whole 
 
 Figures of runs signoff-1, route-2 and place-4 come from the scripts of commit e3963f7 and the RTL of commit 5fda4f3,
 with the clock report's figures read by the script of commit 7909575. Timing figures rest on the SRAM's single typical
-timing view, so they are estimates. The bench figure comes from commit a88e176. The record of each run is in `runs/`,
+timing view, so they are estimates. The record of each run is in `runs/`,
 and the open items with their figures and causes are in `signoff/pending`.
 
 Closed: the interface note and the specification, the review table, the two Murphi models, the RTL of every unit
