@@ -92,7 +92,8 @@ was eased by a fix. A second reading of the plan added S1 to S4.
        skew.
      - high
      - Enable registers are balanced leaves of the ungated tree, placed beside their gates.
-     - own scripts: skew per region including the enable registers, enable slack per gate at the slow corner
+     - ``make clock-report``: skew per region including the enable registers, and enable slack per gate; in run
+       signoff-1 every region is within 54 ps and the least enable slack is 320.9 ps at the slow corner
    * - R12
      - With one 512-bit capture register, ``fab_rsp_ready`` cannot react to a core-side stall in time, so a beat is
        overwritten.
@@ -105,13 +106,16 @@ was eased by a fix. A second reading of the plan added S1 to S4.
      - medium
      - Taps padded after clock tree synthesis to the deepest subtree, ``config_regs`` near the hub, insertion budget
        of 325 ps against 350.
-     - own scripts: insertion and skew per region at the slow and fast corners
+     - ``make clock-report``: insertion and skew per region at the slow and fast corners; in run signoff-1 the
+       spread is 73.3 ps at the slow corner and 92.0 ps at the fast one, which is open
    * - R14
      - Chains stitched by location cross the ``clk_reg`` and ``clk_core`` trees, whose insertion differs by about
        200 ps, so shift-mode hold fails.
      - medium
      - Chains never mix clock domains.
-     - scan shift simulation through every chain; shift-mode hold in sign-off timing
+     - ``make scan-sim`` through every chain of the final netlist, and shift-mode hold in sign-off timing; in run
+       signoff-1 the chains shift cleanly, while data paths from ``clk_reg`` to ``clk_core`` registers miss hold
+       in shift mode by up to 224 ps, which is open
    * - R15
      - The register table summed to 10,190, not 11,000, and at 11,000 the gated share was 81%.
      - low
