@@ -38,8 +38,9 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped"
 
 # DIE SIZE
-# The L is the box less the notch, 0.82 of W x H. Its area holds the cells
-# and the SRAMs at the starting utilization.
+# The outline is fixed at the RTL freeze, so that a change of synthesis cannot
+# move it. It was sized so that the L (0.82 of W x H) held the cells and the
+# SRAMs at the starting utilization; the utilization it now gives is reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -51,12 +52,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set l_fraction [expr {1.0 - (1.0 - $notch_x) * (1.0 - $notch_y)}]
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt($l_area / ($l_fraction * $aspect))}]
-set width [expr {ceil($width / 0.432) * 0.432}]
-set height [expr {ceil($width * $aspect / $row_height) * $row_height}]
-puts [format "cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" $cell_area $macro_area $width $height]
+set width $die_width
+set height $die_height
+set l_area [expr {$width * $height * (1.0 - (1.0 - $notch_x) * (1.0 - $notch_y))}]
+puts [format "cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, %.1f%% of the L" \
+    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 initialize_floorplan \
     -die_area [list 0 0 $width $height] \

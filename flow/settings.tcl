@@ -42,8 +42,8 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # FLOORPLAN
 set site asap7sc7p5t
 set row_height 0.270
-set utilization 0.52
-set aspect 0.75
+set die_width 219.456
+set die_height 164.700
 set notch_x 0.60
 set notch_y 0.55
 set core_margin 1.08
@@ -78,6 +78,6 @@ set m9_pitch 8.00
 # PLACEMENT
 set place_density 0.62
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M6 M7}
 set scan_chains 16
 set synchronizer_first *.first_stage$*

@@ -27,7 +27,10 @@ set width [microns [$die dx]]
 set height [microns [$die dy]]
 set notch_left [expr {$notch_x * $width}]
 set notch_bottom [expr {$notch_y * $height}]
-if {abs($height / $width - $aspect) > 0.01} {
+if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+    fail [format "die is %.3f x %.3f um, not the fixed %.3f x %.3f um" $width $height $die_width $die_height]
+}
+if {abs($height / $width - 0.75) > 0.01} {
     fail [format "die is %.2f x %.2f um, not 4:3" $width $height]
 }
 proc in_notch {box} {

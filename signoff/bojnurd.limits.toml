@@ -66,3 +66,10 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_pass_cycles"
 max = 30
+
+# OUTLINE
+# The L's bounding box at the RTL freeze: 219.456 x 164.7 um, sized for 52%
+# starting utilization of the L.
+[[goal]]
+figure = "die_area_um2"
+max = 36150
