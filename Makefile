@@ -57,7 +57,7 @@ place: scan
 	$(call stage,place,flow/detail_place.tcl $(COMMON) constraints/func.sdc $(BUILD)/scan.odb,$(BUILD)/place.odb,$(OPENROAD) flow/detail_place.tcl)
 
 cts: place
-	$(call stage,cts,flow/cts.tcl $(COMMON) constraints/func.sdc $(BUILD)/place.odb,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,flow/cts.tcl flow/restitch.tcl $(COMMON) constraints/func.sdc $(BUILD)/place.odb,$(BUILD)/cts.odb,$(OPENROAD) flow/cts.tcl)
 
 global_route: cts
 	$(call stage,global_route,flow/global_route.tcl $(COMMON) constraints/func.sdc $(BUILD)/cts.odb,$(BUILD)/global_route.odb,$(OPENROAD) flow/global_route.tcl)
@@ -145,20 +145,27 @@ gated-share: synth
 		sta -no_init -exit scripts/gated_share.tcl > build/own/gated_share.log 2>&1 || { tail -5 build/own/gated_share.log; exit 1; }
 	@grep '^gated_share' build/own/gated_share.log
 
-# Clock-tree targets at both corners: insertion and skew per region, enable
-# slack per gate, clk_fab against clk_core at the crossing registers. Leave
-# CLOCK_SPEF empty to estimate from placement.
+# Clock-tree targets in both modes at both corners, one session each:
+# insertion and skew per region, and in functional mode enable slack per gate
+# and clk_fab against clk_core at the crossing registers. The reports also
+# give the stages of each region's latest clock path, and in shift mode the
+# clk_fab and clk_reg trees against clk_core's. Leave CLOCK_SPEF empty to
+# estimate from placement.
 CLOCK_DATABASE ?= $(BUILD)/final.odb
 CLOCK_SPEF ?= $(BUILD)/views/bojnurd.spef
 
 clock-report:
 	@mkdir -p build/clock_report
 	@status=0; \
-	for corner in slow fast; do \
-		report=build/clock_report/$$corner.txt; \
-		DATABASE=$(CLOCK_DATABASE) SPEF=$(CLOCK_SPEF) CORNER=$$corner REPORT=$$report \
-			$(OPENROAD) scripts/clock_report.tcl > build/clock_report/$$corner.log 2>&1 || status=1; \
-		grep -E 'limit|^clock report|^CLOCK REPORT' $$report || status=1; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			report=build/clock_report/$${mode}_$$corner.txt; \
+			rm -f $$report; \
+			MODE=$$mode DATABASE=$(CLOCK_DATABASE) SPEF=$(CLOCK_SPEF) CORNER=$$corner REPORT=$$report \
+				$(OPENROAD) scripts/clock_report.tcl > build/clock_report/$${mode}_$$corner.log 2>&1 || status=1; \
+			grep -E '  limit [<>]=|  no limit$$|^clock report|^CLOCK REPORT' $$report || status=1; \
+			grep -q '^CLOCK REPORT PASS' $$report || status=1; \
+		done; \
 	done; \
 	exit $$status
 
@@ -208,7 +215,13 @@ signoff: gds views
 include model/Makefile.inc
 
 # LAYOUT PICTURE
+# Cells coloured by clock region, the SRAMs, the notch and the clk_core trunk
+PICTURE_DATABASE ?= $(BUILD)/final.odb
+
 picture: finish
-	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py $(BUILD)/final.def doc/images/layout.png
+	@mkdir -p build/picture
+	DATABASE=$(PICTURE_DATABASE) DUMP=build/picture/layout.txt \
+		$(OPENROAD) scripts/layout_picture.tcl > build/picture/layout.log 2>&1 || { tail -5 build/picture/layout.log; exit 1; }
+	$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/layout_picture.py build/picture/layout.txt doc/images/layout.png
 
 .PHONY: picture

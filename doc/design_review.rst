@@ -151,3 +151,57 @@ was eased by a fix. A second reading of the plan added S1 to S4.
      - A reset of another domain reaches a ready or acknowledge output only through registers of its own clock.
        The minimum reset lengths include those cycles.
      - bench run ``corner``: a core reset during a response transfer and in three phases of a register access
+
+Clock trunk review
+------------------
+
+The clock structure was redesigned after run signoff-1, where one trunk buffer drove more than 200 um of trunk
+wire and the big regions' subtrees were five levels deep. The new plan (specification, section Clock gating) was
+read against the requirements alone before it was built, working insertion, skew and the ``clk_fab`` offset at SS
+and FF, enable setup, shift mode, clock-pin slew, the gated share and the floorplan. Five findings came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The plan did not say that the gates run during a core reset. With every enable register reset to 0, a gated
+       register gets at most one edge of a synchronous reset and keeps its power-up value.
+     - high
+     - No design change: each enable register already takes the core reset as a term (enable is reset or
+       condition), so every gate runs through the reset. The specification now says so.
+     - ``make reset-sim`` (no control output unknown after reset, from all-X); bench run ``resets``
+   * - T2
+     - ``clk_fab`` is padded to the mean of the whole ``clk_core`` tree, not to the crossing registers. Branch
+       spread, pad steps and both trees' spreads add up to about 45 ps at SS, against 40.
+     - medium
+     - Padded to the ``clk_core`` mean with 20 ps steps as planned. The clock report measures the offset over every
+       crossing register pair at SS and FF, and routing starts only when it passes there.
+     - ``make clock-report``: ``clk_fab`` offset at crossings, per mode and corner
+   * - T3
+     - 150 um of M6 at double width adds 13.8 ps by Elmore with the pin load, not under 10 ps. ``gate_fetch``'s
+       distribution legs reach 184 um to the read-out strip, about 54 ps of slew at the far end.
+     - low
+     - The specification gives the Elmore figure. Distribution buffers stand at the centre of up to four
+       branches. In the tree of run cts-4 the longest leg from a region drive is 122 um (``gate_fetch``) and the
+       trunk root's farthest load is 141 um away. The clock report prints each region's stages against the budget,
+       and sign-off measures the clock-pin slew.
+     - ``make clock-report`` stage tables; sign-off clock-pin slew
+   * - T4
+     - Modes and scan said the ``clk_reg`` and ``clk_core`` trees differ by about 200 ps, which contradicts the
+       padding of ``clk_reg``; and 16 balanced chains cannot be split evenly across the domains.
+     - low
+     - The text now gives the padding and the chain split (12 ``clk_core``, 3 ``clk_fab``, 1 ``clk_reg`` chain,
+       1,035, 945 and 91 registers). Chains stay within a domain, since a mixed chain would need lock-up latches.
+     - ``make scan-sim``; shift-mode hold in sign-off timing
+   * - T5
+     - 0.55H falls inside a row, so a notch rounded to the row grid would be 44.9% of H.
+     - low
+     - Not taken: the blockage, the obstructions and the abstract's outline lie exactly at 0.6W and 0.55H, and the
+       rows are cut back to the whole site and row below them, so the free notch is never smaller than planned.
+     - floorplan check in CI; sign-off ``lock`` and outline

@@ -188,12 +188,81 @@ holds it.
 Clock gating
 ------------
 
-``clk_core`` runs as a trunk from the west pin to a hub near the inner corner of the L, then north into the west arm
-and east under the notch to the far end of the south arm. One large buffer beside the clock mux drives the whole
-trunk net, which is routed on M6 and M7 at double width and spacing, and the regional gates and the buffers of the
-ungated tree hang on it at taps along that path, each at the tap nearest its registers. Every gate is then two stages
-from the pin. A chain of trunk buffers cost about 35 ps a stage at the slow corner. The mux, the trunk buffer, the
-gates and the tree buffers are SLVT cells. Regional gates sit at trunk taps:
+``clk_core`` runs from the west pin through a trunk of repeated stages to the regional gates, and from each gate
+through a distribution of matched stages to subtrees of about one lane pair's size. Every sink is the same number of
+stages from the pin, and every long wire is above the leaves, on M6 and M7 at double width and spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - placed
+   * - input and mux
+     - port buffer, ``core_clock_mux``
+     - at the pin
+   * - trunk root
+     - one BUFx24
+     - beside the mux
+   * - trunk branch
+     - three BUFx16f
+     - each at the centre of the regions it serves
+   * - region root
+     - the gate (ICGx5), or a BUFx12f for the ungated tree
+     - at the centre of its region, enable register and inverter beside it
+   * - region drive
+     - one BUFx24
+     - beside the region root
+   * - distribution
+     - one BUFx16f for up to four branches
+     - at the centre of its branches
+   * - branch
+     - one BUFx12f for about 450 sinks
+     - at the centre of its sinks, none more than 40 um away
+   * - subtree and leaf
+     - built by the tree tool, clusters of at most 24 sinks and 20 um
+     - over the branch's sinks
+
+A region is a gate's registers or the ungated registers. It is cut by location into branches, so that the big
+regions (``gate_xbar``, ``gate_fetch`` and the ungated tree, about 4,500, 4,300 and 1,800 sinks) get subtrees as
+shallow as a lane pair's. The trunk's stage length follows from M6 at double width, about 6 ohm and 0.18 fF per um at
+SS: 150 um of it is 0.9 kohm and 27 fF, which adds about 14 ps by Elmore with the pin load, so the trunk root and
+three trunk branches reach every region root in two stages. A gate drives long wires slowly, so it stands at the centre of its region and a
+BUFx24 beside it drives the distribution wires. Clock cells are SLVT, and the clock ports' input buffers are
+BUFx12f, because in shift mode the ``scan_clk`` buffer drives all three muxes.
+
+The insertion budget at SS is per stage, each with the wire it drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - budget (ps)
+   * - input and mux
+     - 35
+   * - trunk root and trunk branch
+     - 70
+   * - gate or ungated root
+     - 25
+   * - region drive and distribution
+     - 60
+   * - branch
+     - 20
+   * - subtree
+     - 60
+   * - leaf buffer and wire
+     - 35
+   * - total
+     - 305, against the limit of 350
+
+After the tree is built, each branch whose mean arrival is early gets delay buffers at its input until it is within
+half a buffer (about 10 ps) of the latest branch. The pads are cells like the stages they stand in for, so the match
+holds at FF, where a wire-heavy path would not scale with the cells. ``clk_fab`` and ``clk_reg`` are padded at their
+roots to ``clk_core``'s mean arrival. ``clk_fab`` must match at the crossing registers. ``clk_reg`` is asynchronous in
+functional mode, but in shift mode ``scan_clk`` drives all three trees, and a ``clk_reg`` tree ahead of ``clk_core``'s
+fails hold on the handshake paths between them.
+
+Regional gates:
 
 .. list-table::
    :header-rows: 1
@@ -214,18 +283,16 @@ gates and the tree buffers are SLVT cells. Regional gates sit at trunk taps:
      - scoreboard, request capture, enable registers, synchronizers
      -
 
-Each enable is a register placed beside its gate and clocked as a balanced leaf of the ungated tree. Its input is
-computed in the previous cycle from registered state, and its only load is the gate's enable pin. The gate's clock
-pin sits at the trunk tap, ahead of the leaves by the depth of its subtree, so the enable path gets a full period
-less that difference, about 560 ps at the slow corner. A gated unit that takes work from a free one qualifies its
-acceptance with its own enable register, because its clock ticks only at the edge after that register is set.
+Each enable is a register placed beside its gate and clocked as a leaf of the ungated tree. Its input is computed in
+the previous cycle from registered state and ORed with the core reset, so that every gate runs through a core reset and
+each gated register sees the edges of its synchronous reset. Its only load is the gate's enable pin. The gate's clock pin is ahead
+of the leaves by the stages below it, so the enable path gets a full period less that difference, about 700 ps at
+SS. A gated unit that takes work from a free one qualifies its acceptance with its own enable register, because its
+clock ticks only at the edge after that register is set.
 
-After clock tree synthesis the taps are padded so that every subtree arrives together. The insertion budget is
-35 ps for the mux, 50 ps for the trunk and 240 ps for the deepest subtree (``gate_fetch``), 325 ps against the limit of
-350 ps. ``config_regs`` sits near the hub to keep that subtree short. SRAM clock pins are hung on the register tree
-after clock tree synthesis, so that the tool does not build a separate macro tree for them. Each gets a buffer of its
-own beside the pin, fed from the net above the leaf buffer of its nearest register, because an SRAM clock pin on a
-leaf net made that leaf the latest of its region.
+SRAM clock pins are left out when the tree is built, so that the tool does not build a separate macro tree for
+them. Each then gets a BUFx12f of its own beside the pin, fed from the net above the leaf buffer of its nearest
+register, because an SRAM clock pin on a leaf net made that leaf the latest of its region.
 
 Resets
 ------
@@ -250,16 +317,20 @@ Modes and scan
 
 Functional mode has ``test_mode`` and ``scan_en`` at 0. Scan shift mode has both at 1, every tree driven from
 ``scan_clk`` and every clock gate open through its test enable. Every register except the reset synchronizers' is a
-scan flop. Sixteen chains are stitched by placement, balanced, and never mix clock domains, because the trees of
-``clk_reg`` and ``clk_core`` differ in insertion by about 200 ps and a mixed chain fails hold in shift. No chain ends on
-a synchronizer's first stage.
+scan flop. Sixteen chains never mix clock domains, since a mixed chain would need a lock-up latch at each change of
+tree: 12 ``clk_core`` chains of about 1,035 registers, 3 ``clk_fab`` chains of about 945 and one ``clk_reg`` chain of 91.
+They are stitched by placement after global placement, then reordered once the clock tree is built, so that each
+chain links registers under one leaf buffer wherever it can. A scan path between leaves needs hold buffers, and in
+run signoff-1 most of the 7,255 hold buffers of the tree stage sat on such paths. No chain ends on a synchronizer's
+first stage.
 
 Floorplan
 ---------
 
 The outline is an L: a 4:3 box, ``W`` by ``H``, whose north-east corner (``x > 0.6W``, ``y > 0.55H``) is left for
 the decoder's loop-filter buffer. The notch holds no cell, pin, signal wire or grid, and the hand-off LEF describes
-the block as the L. Its size follows from the synthesized cell area at 52% utilization of the L.
+the block as the L. The outline was sized at the RTL freeze for 52% utilization of the L by the synthesized cells and
+the SRAMs, and is now fixed at 219.456 x 164.7 um, so that a change of synthesis cannot move it.
 
 - West edge: the fetch channel, grouped by the lane pair that takes each entry and placed level with it, and the
   clocks. ``clk_core`` enters at about 35% of the height, so the trunk reaches the north end of the west arm and the
@@ -271,7 +342,8 @@ the block as the L. Its size follows from the synthesized cell area at 52% utili
   facing pairs (one of each pair mirrored) that share a pin channel. A channel holds only its two ``bank_ctrl`` port
   registers, muxes and hold registers.
 - South strip below the banks: ``readout`` and the ``rd_rsp`` registers, with the ``rd_`` pins under them. The
-  scoreboard west of the banks, with the ``prog_`` pins below it.
+  scoreboard west of the banks, with the ``prog_`` pins below it. The placer, which is not fenced, puts most of the
+  scoreboard under the east half of the banks and ``config_regs`` in the south-west of the strip (run signoff-1).
 
 Signals use M1 to M7. M8 and M9 carry the grid.
 

@@ -98,38 +98,116 @@ proc report_corners {} {
     }
 }
 
-# TRUNK GEOMETRY
-# The hub stands west of the SRAM row and just below the notch, the north
-# branch runs up the west arm, and the east branch drops west of the SRAMs into
-# the south strip and runs east under them.
+# K-MEANS
+# Points are {x y}. Centres start at evenly spaced points of the list sorted
+# by x + y, so that a run repeats exactly.
+proc cluster_points {points count} {
+    set order [lsort -real -indices [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]]
+    set centres {}
+    for {set index 0} {$index < $count} {incr index} {
+        set pick [lindex $order [expr {int(($index + 0.5) * [llength $points] / $count)}]]
+        lappend centres [lindex $points $pick]
+    }
+    for {set round 0} {$round < 30} {incr round} {
+        array unset members
+        set position 0
+        foreach point $points {
+            set best 0
+            set best_distance 1e18
+            for {set index 0} {$index < $count} {incr index} {
+                set centre [lindex $centres $index]
+                set d [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+                if {$d < $best_distance} {
+                    set best $index
+                    set best_distance $d
+                }
+            }
+            lappend members($best) $position
+            incr position
+        }
+        set moved 0.0
+        for {set index 0} {$index < $count} {incr index} {
+            if {![info exists members($index)]} {
+                continue
+            }
+            set x 0.0
+            set y 0.0
+            foreach member $members($index) {
+                set x [expr {$x + [lindex $points $member 0]}]
+                set y [expr {$y + [lindex $points $member 1]}]
+            }
+            set size [llength $members($index)]
+            set centre [list [expr {$x / $size}] [expr {$y / $size}]]
+            set moved [expr {max($moved, [distance $centre [lindex $centres $index]])}]
+            lset centres $index $centre
+        }
+        if {$moved < 0.5} {
+            break
+        }
+    }
+    set result {}
+    for {set index 0} {$index < $count} {incr index} {
+        if {[info exists members($index)]} {
+            lappend result [list [lindex $centres $index] $members($index)]
+        }
+    }
+    return $result
+}
+
+proc mean_point {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# A cluster whose farthest member lies beyond the reach is cut in two, and
+# each half again, until every cluster is within it.
+proc reach_of {cluster points} {
+    lassign $cluster centre members
+    set reach 0.0
+    foreach member $members {
+        set point [lindex $points $member]
+        set reach [expr {max($reach, abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]))}]
+    }
+    return $reach
+}
+
+proc split_wide {clusters points limit} {
+    set result {}
+    foreach cluster $clusters {
+        lassign $cluster centre members
+        if {[llength $members] < 40 || [reach_of $cluster $points] <= $limit} {
+            lappend result $cluster
+            continue
+        }
+        set subset [lmap member $members {lindex $points $member}]
+        set halves {}
+        foreach half [cluster_points $subset 2] {
+            lassign $half half_centre half_members
+            lappend halves [list $half_centre [lmap member $half_members {lindex $members $member}]]
+        }
+        lappend result {*}[split_wide $halves $points $limit]
+    }
+    return $result
+}
+
+# Nearest free site row position inside the core, left of the notch when above it.
 set die [$block getDieArea]
 set width [um [$die xMax]]
 set height [um [$die yMax]]
-set sram_west $width
-set sram_bottom $height
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $ram_master} {
-        set sram_west [expr {min($sram_west, [um [[$inst getBBox] xMin]])}]
-        set sram_bottom [expr {min($sram_bottom, [um [[$inst getBBox] yMin]])}]
+proc legal_point {point} {
+    lassign $point x y
+    set x [expr {min(max($x, 3.0), $::width - 6.0)}]
+    set y [expr {min(max($y, 2.0), $::height - 3.0)}]
+    if {$x > $::notch_x * $::width - 6.0 && $y > $::notch_y * $::height - 2.0} {
+        set y [expr {$::notch_y * $::height - 2.0}]
     }
+    return [list $x $y]
 }
-set core_mux [$block findInst core_clock_mux.mux]
-set root_net [[$core_mux findITerm Y] getNet]
-set mux_point [centre $core_mux]
-set hub [list [expr {$sram_west - 6.0}] [expr {$notch_y * $height - 8.0}]]
-set strip_y [expr {$sram_bottom / 2.0}]
-set east_end [expr {$width - $core_margin - 12.0}]
-
-# Tap points along the trunk: beside the pin, the hub, two in the west arm and
-# three in the south strip from the hub's foot to the east end.
-set tap_points [list \
-    west [list [expr {[lindex $mux_point 0] + 8.0}] [lindex $mux_point 1]] \
-    hub $hub \
-    north_1 [list [expr {0.42 * $width}] [expr {0.70 * $height}]] \
-    north_2 [list [expr {0.25 * $width}] [expr {0.85 * $height}]] \
-    east_1 [list [lindex $hub 0] $strip_y] \
-    east_2 [list [expr {[lindex $hub 0] + ($east_end - [lindex $hub 0]) / 2.0}] $strip_y] \
-    east_3 [list $east_end $strip_y]]
 
 # REGIONS
 # Each gate and its enable register are found from the gate's pins: the
@@ -141,17 +219,16 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
+if {[llength $gates] != $lane_pairs + 2} {
+    error "found [llength $gates] clock gates, expected [expr {$lane_pairs + 2}]"
+}
+set core_mux [$block findInst core_clock_mux.mux]
+set root_net [[$core_mux findITerm Y] getNet]
+set mux_point [centre $core_mux]
+set root_loads [load_iterms $root_net]
+
 set gate_info {}
 foreach gate $gates {
-    set loads [load_iterms [[$gate findITerm GCLK] getNet]]
-    set x 0.0
-    set y 0.0
-    foreach iterm $loads {
-        lassign [centre [$iterm getInst]] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-    }
-    set centroid [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
     set inverter [driver_inst [[$gate findITerm ENA] getNet]]
     set enable NULL
     if {$inverter ne "NULL"} {
@@ -160,108 +237,7 @@ foreach gate $gates {
     if {$enable eq "NULL" || ![string match SDFH* [[$enable getMaster] getName]]} {
         error "[$gate getName]: enable is not driven by a register through an inverter"
     }
-    dict set gate_info [$gate getName] [list $gate $inverter $enable $centroid]
-    puts [format "%s: %d loads about (%.1f, %.1f), enable %s" [$gate getName] [llength $loads] {*}$centroid [$enable getName]]
-}
-if {[llength $gates] != $lane_pairs + 2} {
-    error "found [llength $gates] clock gates, expected [expr {$lane_pairs + 2}]"
-}
-
-# TRUNK
-# One large buffer beside the mux drives the whole trunk net, and every gate
-# and free-tree buffer hangs on that net at its tap, so that each gate is two
-# stages from the pin. A chain of trunk buffers cost about 35 ps a stage in
-# the first tree. Clock cells are SLVT throughout, to keep insertion within
-# its budget.
-set root_loads [load_iterms $root_net]
-foreach iterm $root_loads {
-    $iterm disconnect
-}
-$core_mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
-set trunk_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_trunk_root]
-place_at $trunk_buffer [list [expr {[lindex $mux_point 0] + 3.0}] [lindex $mux_point 1]]
-set trunk_net [odb::dbNet_create $block clock_trunk]
-$trunk_net setSigType CLOCK
-[$trunk_buffer findITerm A] connect $root_net
-[$trunk_buffer findITerm Y] connect $trunk_net
-set taps [dict keys $tap_points]
-
-proc nearest_tap {point} {
-    set best ""
-    set best_distance 1e9
-    foreach tap $::taps {
-        set d [distance $point [dict get $::tap_points $tap]]
-        if {$d < $best_distance} {
-            set best $tap
-            set best_distance $d
-        }
-    }
-    return $best
-}
-
-# GATES AT TAPS
-# A gate sits at the trunk buffer nearest its loads, and its enable register
-# and inverter beside it.
-set fixed {}
-dict for {name info} $gate_info {
-    lassign $info gate inverter enable centroid
-    set tap [nearest_tap $centroid]
-    lassign [dict get $tap_points $tap] x y
-    $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
-    place_at $gate [list [expr {$x + 2.0}] $y]
-    place_at $inverter [list [expr {$x + 2.0}] [expr {$y + $row_height}]]
-    place_at $enable [list [expr {$x + 3.0}] [expr {$y + $row_height}]]
-    [$gate findITerm CLK] connect $trunk_net
-    lappend fixed $gate $inverter $enable
-    dict set gate_info $name [list $gate $inverter $enable $centroid $tap]
-    puts "$name at tap $tap"
-}
-
-# FREE TREE
-# Ungated registers, enable registers included, join the free net of the
-# nearest tap, so that each is a leaf of a local tree.
-set free_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set free_groups {}
-foreach iterm $root_loads {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    dict lappend free_groups [nearest_tap [centre $inst]] $iterm
-}
-set free_nets {}
-dict for {tap iterms} $free_groups {
-    set inst [odb::dbInst_create $block $free_master clock_free_$tap]
-    lassign [dict get $tap_points $tap] x y
-    place_at $inst [list $x [expr {$y - $row_height}]]
-    set net [odb::dbNet_create $block clock_free_$tap]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $trunk_net
-    [$inst findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    lappend free_nets $net
-    lappend fixed $inst
-    puts "free tree at $tap: [llength $iterms] registers"
-}
-
-# Trunk wires take double width and spacing on M6 and M7.
-set widths {}
-set spacings {}
-foreach name {M6 M7} {
-    set layer [[$db getTech] findLayer $name]
-    lappend widths $name [expr {2 * [um [$layer getWidth]]}]
-    lappend spacings $name [expr {2 * [um [$layer getSpacing]]}]
-}
-create_ndr -name trunk -width $widths -spacing $spacings
-assign_ndr -ndr trunk -net [$trunk_net getName]
-assign_ndr -ndr trunk -net [$root_net getName]
-
-detailed_placement
-lappend fixed $trunk_buffer
-foreach inst $fixed {
-    $inst setPlacementStatus FIRM
+    dict set gate_info [$gate getName] [list $gate $inverter $enable]
 }
 
 # SRAM CLOCKS
@@ -298,33 +274,227 @@ foreach iterm [dict keys $sram_neighbour] {
     $iterm disconnect
 }
 
-# CLOCK TREES
-# Clock wires are estimated on M5. The platform's figure is nearly three
-# times its resistance.
-set_wire_rc -clock -layer M5
-# Gated nets get plain names, since the tree builder cannot find a name
-# with escaped brackets.
-set gated_nets {}
+# Region sinks: each gate's gated clock pins, and the free registers on the
+# root net, enable registers included.
+set region_sinks {}
 dict for {name info} $gate_info {
-    set net [[[lindex $info 0] findITerm GCLK] getNet]
-    $net rename clock_[string map {\\ {} [ {} ] {} .icg {} .gate {} . _} $name]
-    lappend gated_nets $net
+    dict set region_sinks $name [load_iterms [[[lindex $info 0] findITerm GCLK] getNet]]
 }
+set free_sinks {}
+foreach iterm $root_loads {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend free_sinks $iterm
+    }
+}
+dict set region_sinks free $free_sinks
+foreach iterm $root_loads {
+    $iterm disconnect
+}
+
+# BRANCHES
+# A region's root (gate or free-tree buffer) drives one large buffer beside
+# it, which drives the region's distribution wires. Every region is cut by location into branches of about 450 sinks, the size
+# of one lane pair, and no sink more than 40 um from its branch's centre. Each
+# branch gets a buffer at its centre that roots a subtree of its own. Up to four branches share a distribution buffer at their
+# centre, and the region's root (gate or free buffer) drives the distribution
+# buffers. Every region then has the same stages down to subtrees of the same
+# size, and the long wires lie above the leaves, on the clock layers.
+set branch_sinks 450
+set branch_reach 40.0
+set branches_per_distribution 4
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set distribution_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set branch_nets {}
+set distribution_nets {}
+set region_roots {}
+$core_mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+dict for {name sinks} $region_sinks {
+    set label [string map {\\ {} [ {} ] {} .icg {} .gate {} . _} $name]
+    if {$name eq "free"} {
+        set root [odb::dbInst_create $block $branch_master clock_free_root]
+        set root_in [$root findITerm A]
+        set region_net [odb::dbNet_create $block clock_free]
+        $region_net setSigType CLOCK
+        [$root findITerm Y] connect $region_net
+    } else {
+        set root [lindex [dict get $gate_info $name] 0]
+        $root swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
+        set root_in [$root findITerm CLK]
+        set region_net [[$root findITerm GCLK] getNet]
+        $region_net rename clock_$label
+    }
+    $region_net setSigType CLOCK
+    set drive [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_drive_$label]
+    [$drive findITerm A] connect $region_net
+    set region_net [odb::dbNet_create $block clock_region_$label]
+    $region_net setSigType CLOCK
+    [$drive findITerm Y] connect $region_net
+    lappend distribution_nets $region_net
+
+    set points [lmap iterm $sinks {centre [$iterm getInst]}]
+    set count [expr {max(1, int(round([llength $sinks] / double($branch_sinks))))}]
+    set branch_clusters [split_wide [cluster_points $points $count] $points $branch_reach]
+    set branch_points [lmap cluster $branch_clusters {legal_point [lindex $cluster 0]}]
+    set count [expr {int(ceil([llength $branch_points] / double($branches_per_distribution)))}]
+    set distribution_points {}
+    set distribution 0
+    foreach group [cluster_points $branch_points $count] {
+        lassign $group point members
+        set point [legal_point $point]
+        set buffer [odb::dbInst_create $block $distribution_master clock_distribution_${label}_$distribution]
+        set net [odb::dbNet_create $block clock_distribution_${label}_$distribution]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $region_net
+        [$buffer findITerm Y] connect $net
+        place_at $buffer $point
+        lappend distribution_nets $net
+        lappend distribution_points $point
+        foreach member $members {
+            lassign [lindex $branch_clusters $member] branch_point sink_members
+            set branch_point [lindex $branch_points $member]
+            set branch_buffer [odb::dbInst_create $block $branch_master clock_branch_${label}_$member]
+            set branch_net [odb::dbNet_create $block clock_leaf_${label}_$member]
+            $branch_net setSigType CLOCK
+            [$branch_buffer findITerm A] connect $net
+            [$branch_buffer findITerm Y] connect $branch_net
+            foreach sink $sink_members {
+                [lindex $sinks $sink] connect $branch_net
+            }
+            place_at $branch_buffer $branch_point
+            lappend branch_nets $branch_net
+        }
+        incr distribution
+    }
+    dict set region_roots $name [list $root $root_in [mean_point $distribution_points] $label $region_net $drive]
+    set reach [tcl::mathfunc::max {*}[lmap cluster $branch_clusters {reach_of $cluster $points}]]
+    puts [format "%-24s %5d sinks, %2d branches (reach %.1f um), %d distribution buffers" $name [llength $sinks] [llength $branch_points] $reach $distribution]
+}
+
+# TRUNK
+# The root buffer beside the mux drives one buffer per trunk branch over M6
+# and M7 at double width and spacing, and each trunk branch buffer drives the
+# region roots (gates and the free-tree root) around it. A region root stands
+# at the centre of its distribution buffers, with its enable register and
+# inverter beside it, since a gate drives long wires more slowly than a trunk
+# buffer. Every branch subtree is thus the same number of stages from the mux.
+set trunk_root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_trunk_root]
+place_at $trunk_root [list [expr {[lindex $mux_point 0] + 3.0}] [lindex $mux_point 1]]
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+[$trunk_root findITerm A] connect $root_net
+[$trunk_root findITerm Y] connect $trunk_net
+set region_names [dict keys $region_roots]
+set region_points [lmap name $region_names {lindex [dict get $region_roots $name] 2}]
+set trunk_branches 3
+set index 0
+foreach cluster [cluster_points $region_points $trunk_branches] {
+    lassign $cluster point members
+    set point [legal_point $point]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] clock_trunk_$index]
+    set net [odb::dbNet_create $block clock_tap_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $net
+    place_at $buffer $point
+    foreach member $members {
+        set name [lindex $region_names $member]
+        lassign [dict get $region_roots $name] root root_in anchor label region_net drive
+        set anchor [legal_point $anchor]
+        $root_in connect $net
+        place_at $root $anchor
+        place_at $drive [list [expr {[lindex $anchor 0] + 2.0}] [lindex $anchor 1]]
+        if {$name ne "free"} {
+            lassign [dict get $gate_info $name] gate inverter enable
+            place_at $inverter [list [lindex $anchor 0] [expr {[lindex $anchor 1] + $row_height}]]
+            place_at $enable [list [expr {[lindex $anchor 0] + 1.0}] [expr {[lindex $anchor 1] + 2 * $row_height}]]
+        }
+    }
+    puts [format "trunk branch %d at (%.1f, %.1f): %s" $index {*}$point [join [lmap member $members {lindex $region_names $member}] {, }]]
+    incr index
+}
+
+# Trunk wires take double width and spacing on M6 and M7.
+set widths {}
+set spacings {}
+foreach name {M6 M7} {
+    set layer [[$db getTech] findLayer $name]
+    lappend widths $name [expr {2 * [um [$layer getWidth]]}]
+    lappend spacings $name [expr {2 * [um [$layer getSpacing]]}]
+}
+create_ndr -name trunk -width $widths -spacing $spacings
+assign_ndr -ndr trunk -net [$trunk_net getName]
+assign_ndr -ndr trunk -net [$root_net getName]
+foreach net $distribution_nets {
+    assign_ndr -ndr trunk -net [$net getName]
+}
+
+detailed_placement
+set fixed [list $trunk_root]
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(trunk|drive|distribution|branch|free_root)} [$inst getName]]} {
+        lappend fixed $inst
+    }
+}
+dict for {name info} $gate_info {
+    lappend fixed {*}$info
+}
+foreach inst $fixed {
+    $inst setPlacementStatus FIRM
+}
+
+# CLOCK INPUTS
+# Port buffering left a BUFx2 on each clock input. In shift mode the one on
+# scan_clk drives all three muxes, 64 ps at the slow corner.
+foreach port {clk_core clk_fab clk_reg scan_clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL]
+        }
+    }
+}
+
+# CLOCK TREES
+# Every clock net above the leaves is routed on M6 and M7 at double width and
+# spacing, and is estimated so: the platform's M6 figures (0.0119 kohm and
+# 0.176 fF per micron) with the resistance halved.
+set_wire_rc -clock -resistance 0.0059 -capacitance 0.176
 set fab_net [[[$block findInst fab_clock_mux.mux] findITerm Y] getNet]
 set reg_net [[[$block findInst reg_clock_mux.mux] findITerm Y] getNet]
-set tree_nets [concat $gated_nets $free_nets [list $fab_net $reg_net]]
-# Clusters of 30 sinks take a level out of the large subtrees. On the same
-# placement the spread fell from 79 to 65 ps and the tree from 3,620 to 820
-# cells against the stock size.
+set tree_nets [concat $branch_nets [list $fab_net $reg_net]]
+# Leaf clusters are bounded in diameter as well as in count, so that no leaf
+# buffer drives a long wire along an SRAM pin channel.
 clock_tree_synthesis \
     -clk_nets [lmap net $tree_nets {$net getName}] \
     -root_buf BUFx12f_ASAP7_75t_SL \
-    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 20 \
     -apply_ndr none
 
-set sram_master [$db findMaster BUFx4_ASAP7_75t_SL]
+# Tree nets that drive only buffers take the trunk rule too.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+    }
+    set loads [load_iterms $net]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set upper 1
+    foreach iterm $loads {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set upper 0
+            break
+        }
+    }
+    if {$upper} {
+        assign_ndr -ndr trunk -net [$net getName]
+    }
+}
+
+set sram_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set sram_count 0
 dict for {iterm info} $sram_neighbour {
     lassign $info neighbour pin_point macro_x
@@ -336,7 +506,7 @@ dict for {iterm info} $sram_neighbour {
         continue
     }
     set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_count]
-    set net [odb::dbNet_create $block clock_sram_$sram_count]
+    set net [odb::dbNet_create $block clock_sram_net_$sram_count]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     [$buffer findITerm Y] connect $net
@@ -348,6 +518,12 @@ dict for {iterm info} $sram_neighbour {
 puts "SRAM clock buffers: $sram_count"
 detailed_placement
 
+# SCAN ORDER
+# Chains were stitched by location before the tree. Now each chain links
+# registers under one leaf buffer wherever it can, so that a scan path does
+# not cross between leaves and need hold buffers.
+source flow/restitch.tcl
+
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -355,14 +531,20 @@ estimate_parasitics -placement
 report_worst_slack -max
 
 # REGION SINKS
+# A region is a gate or the free tree, measured from its root's input. Its
+# branches are padded one by one.
 set regions {}
-foreach name [lsort [dict keys $gate_info]] {
-    set gate [lindex [dict get $gate_info $name] 0]
-    dict set regions $name [list [$gate findITerm CLK] [clock_sinks [[$gate findITerm GCLK] getNet]]]
-}
-foreach net $free_nets {
-    set tap_inst [driver_inst $net]
-    dict set regions [$tap_inst getName] [list [$tap_inst findITerm A] [clock_sinks $net]]
+set branches {}
+dict for {name info} $region_roots {
+    lassign $info root root_in root_point label out_net
+    dict set regions $name [list $root_in [clock_sinks $out_net]]
+    foreach distribution [load_iterms $out_net] {
+        foreach iterm [load_iterms [[[$distribution getInst] findITerm Y] getNet]] {
+            set buffer [$iterm getInst]
+            set branch_net [[$buffer findITerm Y] getNet]
+            dict set branches [$buffer getName] [list [$buffer findITerm A] [clock_sinks $branch_net]]
+        }
+    }
 }
 
 proc report_regions {title} {
@@ -380,76 +562,78 @@ proc report_regions {title} {
 }
 report_regions "INSERTION AFTER TREE (slow corner, late)"
 
-# TAP PADDING
-# Each subtree that arrives early gets delay buffers at its root, until its
-# mean arrival is within half a buffer of the latest subtree's.
+# BRANCH PADDING
+# A branch whose earliest sink arrives more than 45 ps before the latest sink
+# of the whole tree gets delay buffers at its buffer's input until it is within
+# that. The latest branch is left as it is, so padding does not add to the
+# insertion, and 45 ps leaves room under the skew limit for the fast corner and
+# for routing. The pads are cells like the stages they stand in for, so the
+# match holds at the fast corner.
+set skew_target 45.0
 set pad_master BUFx2_ASAP7_75t_L
+set pad_delay 20.0
 set pad_count 0
 for {set round 0} {$round < 3} {incr round} {
     set latest 0.0
-    set means {}
-    dict for {name region} $regions {
-        set mean [lindex [arrivals [lindex $region 1]] 2]
-        dict set means $name $mean
-        set latest [expr {max($latest, $mean)}]
+    set earliest {}
+    dict for {name branch} $branches {
+        lassign [arrivals [lindex $branch 1]] count low mean high
+        dict set earliest $name $low
+        set latest [expr {max($latest, $high)}]
     }
+    set floor [expr {$latest - $skew_target}]
     set added 0
-    dict for {name region} $regions {
-        set deficit [expr {$latest - [dict get $means $name]}]
-        set count [expr {int($deficit / 20.0 + 0.25)}]
-        if {$round > 0} {
-            set count [expr {int($deficit / 20.0 + 0.5)}]
+    dict for {name branch} $branches {
+        set deficit [expr {$floor - [dict get $earliest $name]}]
+        if {$deficit <= 0} {
+            continue
         }
-        set root_pin [lindex $region 0]
+        set count [expr {int($deficit / $pad_delay + 0.5)}]
+        set root_pin [lindex $branch 0]
         set point [centre [$root_pin getInst]]
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $pad_master -load_pins [sta_pin $root_pin] \
-                -location $point -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
+                -location $point -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
             incr pad_count
             incr added
         }
     }
-    puts "padding round $round: $added buffers"
+    puts [format "padding round %d: latest sink %.1f ps, %d buffers" $round $latest $added]
     if {$added == 0} {
         break
     }
     detailed_placement
     estimate_parasitics -placement
-    report_worst_slack -max
 }
 set core_mean [report_regions "INSERTION AFTER PADDING (slow corner, late)"]
 
-# FABRIC CLOCK
-# clk_fab is padded at its root until its mean arrival is about 20 ps after
-# clk_core's at the slow corner. Its tree is all cells, while clk_core's path
-# holds the long trunk wire, whose delay does not shrink at the fast corner;
-# matched at the slow corner, clk_fab arrived 57 ps early at the fast one.
-set fab_lead 20.0
-set fab_sinks [clock_sinks $fab_net]
-set fab_root [load_iterms $fab_net]
-for {set round 0} {$round < 3} {incr round} {
-    set fab_mean [lindex [arrivals $fab_sinks] 2]
-    set count [expr {int(($core_mean + $fab_lead - $fab_mean) / 20.0 + 0.5)}]
-    puts [format "clk_fab mean %.1f ps against clk_core %.1f ps, %d pad buffers" $fab_mean $core_mean [expr {max($count, 0)}]]
-    if {$count <= 0} {
-        break
+# FABRIC AND REGISTER CLOCKS
+# clk_fab is matched to clk_core's mean at the crossing registers. clk_reg is
+# asynchronous in functional mode, but in shift mode scan_clk drives all three
+# trees, and a clk_reg tree ahead of clk_core's fails hold on the handshake
+# paths; it is matched too.
+foreach {label net} [list clk_fab $fab_net clk_reg $reg_net] {
+    set sinks [clock_sinks $net]
+    for {set round 0} {$round < 3} {incr round} {
+        set mean [lindex [arrivals $sinks] 2]
+        set count [expr {int(($core_mean - $mean) / 20.0 + 0.5)}]
+        puts [format "%s mean %.1f ps against clk_core %.1f ps, %d pad buffers" $label $mean $core_mean [expr {max($count, 0)}]]
+        if {$count <= 0} {
+            break
+        }
+        set point [centre [[lindex [load_iterms $net] 0] getInst]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $pad_master -load_pins [lmap iterm [load_iterms $net] {sta_pin $iterm}] \
+                -location $point -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
+            incr pad_count
+        }
+        detailed_placement
+        estimate_parasitics -placement
     }
-    set point [centre [[lindex $fab_root 0] getInst]]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $pad_master -load_pins [lmap iterm [load_iterms $fab_net] {sta_pin $iterm}] \
-            -location $point -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
-        incr pad_count
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    report_worst_slack -max
+    lassign [arrivals $sinks] count low mean high
+    puts [format "%s: %d sinks, %.1f to %.1f ps, mean %.1f ps" $label $count $low $high $mean]
 }
-lassign [arrivals $fab_sinks] count low mean high
-puts [format "clk_fab: %d sinks, %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
-set reg_sinks [clock_sinks $reg_net]
-lassign [arrivals $reg_sinks] count low mean high
-puts [format "clk_reg: %d sinks, %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
-puts "tap padding buffers: $pad_count"
+puts "pad buffers: $pad_count"
 
 # REPAIR
 report_corners

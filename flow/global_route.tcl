@@ -22,21 +22,31 @@ global_route -congestion_iterations 50 \
 
 # REPAIR
 # Slew and capacitance on the routed estimate first, then setup at both
-# corners. Each step moves cells, so the nets it touched are routed again.
+# corners. Clock cells stay where the tree stage put them. Each repair is
+# followed by a whole new route rather than an incremental one: ripping up a
+# net with the trunk's double-width rule drove an edge's usage below zero
+# (GRT-0229, usage 65535) in the incremental route.
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-global_route -start_incremental
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
+global_route -congestion_iterations 50 \
+    -congestion_report_file $build/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt
+global_route -congestion_iterations 50 \
+    -congestion_report_file $build/congestion_repair_timing.rpt
 check_placement -verbose
 
 # Hold is left to the ECO on the extracted routed database. Here each hold

@@ -6,11 +6,13 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Routed layout of bojnurd (run signoff-1)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-1)](doc/images/layout.png)
 
-The picture is the finished layout of run signoff-1, with the signal layers M3 to M7 only: the L with its
-north-east notch kept free, the eight SRAMs under the notch with their M4 pins, and the routing of the west arm and
-the south strip.
+The picture is the finished layout of run signoff-1, drawn by `make picture`. A register is coloured by the clock
+region that reaches its clock pin (one of the six regional gates, the free tree, `clk_fab` or `clk_reg`), and a logic
+cell by the nearest register that it drives. The eight SRAMs stand under the notch, which is outlined and kept free.
+The black lines are the routed `clk_core` trunk, east from the west pin to the inner corner, then north to three of
+the lane gates and south and east along the south strip. Its buffers and the regional gates are marked.
 
 ## Status
 
@@ -60,14 +62,14 @@ straps, and the register-by-register comparison with the RTL. Each is in the tab
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together with Yosys (with `read_slang`),
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, and the ASAP7 platform of
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module and numpy, and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` needs Debian's `rumur`. The project writes no sign-off check
 of its own. Its scripts cover only what `signoff` does not measure:
 
 | script | make target | what it holds |
 |---|---|---|
 | `scripts/gated_share.tcl` | `gated-share` | at least 85% of `clk_core` registers behind the regional gates |
-| `scripts/clock_report.tcl` | `clock-report` | insertion and skew per region, enable slack per gate, `clk_fab` against `clk_core` at the crossing registers, at SS and FF |
+| `scripts/clock_report.tcl` | `clock-report` | insertion and skew per region in functional and shift mode, enable slack per gate and `clk_fab` against `clk_core` at the crossing registers, at SS and FF, with the stages of each region's latest clock path |
 | `scripts/check_final.tcl` | `check-final` | SLVT share of the finished layout, and its utilization of the L |
 | `scripts/scan_shift_sim.sh` | `scan-sim` | a pattern flushed through all 16 chains of the final netlist |
 | `scripts/reset_sim.sh` | `reset-sim` | no control output unknown after reset, four-state, in Icarus |
