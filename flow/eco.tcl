@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set checkpoint $build/route.odb
+set corners {slow fast typical}
 source flow/read_design.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -8,15 +9,15 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
-# The kit has one set of extraction rules, so both corners read the same
+# The kit has one set of extraction rules, so every corner reads the same
 # parasitics of the routed database.
-foreach corner {slow fast} {
+foreach corner $corners {
     read_spef -corner $corner $build/route_rc/bojnurd.spef
 }
 
 proc report_corners {title} {
     puts "\n$title"
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         set scene [sta::find_scene $corner]
         puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
             [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
@@ -28,7 +29,7 @@ proc report_corners {title} {
 report_corners "BEFORE ECO (extracted)"
 
 # REPAIR
-# Slew and capacitance, then setup and hold at both corners on the extracted
+# Slew and capacitance, then setup and hold at every corner on the extracted
 # parasitics. Pins are not swapped, so that a cell whose master is unchanged
 # keeps its wires. Unchanged cells are then locked, so that only the cells that
 # repair added or resized move in legalization.

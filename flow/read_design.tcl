@@ -2,10 +2,17 @@ set_thread_count $threads
 
 # LIBRARIES
 # Slow and fast corners are loaded together so that repair sees both. SLVT is
-# there for repair only; synthesis maps to LVT.
+# there for repair only; synthesis maps to LVT. The ECO adds the typical
+# corner, which sign-off times too.
 source $platform/liberty_suppressions.tcl
-define_corners slow fast
-foreach {corner kit_corner} {slow SS fast FF} {
+if {![info exists corners]} {
+    set corners {slow fast}
+}
+define_corners {*}$corners
+foreach {corner kit_corner} {slow SS fast FF typical TT} {
+    if {$corner ni $corners} {
+        continue
+    }
     foreach vt {L SL} {
         foreach lib [cell_libs $kit_corner $vt] {
             read_liberty -corner $corner $lib
