@@ -9,11 +9,43 @@ foreach lib [concat $libs [list $ram_lib]] {
 }
 
 # READ
-read_slang --top bojnurd {*}$::env(RTL_FILES)
+# Register arrays stay flops and case tables stay logic. Yosys would drop the
+# bits of a memory that are only ever written with zero, and would turn the
+# flops on a table's address into unnamed flops on its data. The RTL has
+# neither, so its registers would find no partner in the netlist.
+read_slang --top bojnurd --no-implicit-memories --no-proc {*}$::env(RTL_FILES)
 hierarchy -check -top bojnurd
+yosys proc -norom
+flatten
 
 # GENERIC SYNTHESIS
-synth -top bojnurd -flatten -booth -noabc
+# The steps of synth, with -keepdc so that no two flops are merged. A merged
+# flop leaves an RTL register with no namesake in the netlist, and the
+# comparison with the RTL then has to guess its partner from simulation,
+# which failed for the limit registers that both lanes of a pair keep.
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+
+# A flop with a constant input keeps that value once it is loaded.
+opt_dff -nodffe -nosdff
+techmap
+opt -fast -keepdc
 opt_clean -purge
 
 # Register names follow their output bits, so that equivalence and scan
