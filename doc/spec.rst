@@ -387,12 +387,98 @@ Inside the block each switching port meets a buffer of its own beside its pin, s
 cell on every pin. ``scan_en`` and ``test_mode`` are constant in both modes, but switch on the tester, so their nets
 are buffered for slew like any other.
 
-Power
------
+Power grid
+----------
 
-Followpin rails run on M1 and M2, with straps on M8 (horizontal, over the rails) and M9 (vertical) and via stacks
-down to the rails and to the SRAMs' M4 supply pins. The M9 straps are the block's supply pins. Strap pitch and width
-follow from the static IR budget of 3% per rail, with 2 mW per SRAM.
+Followpin rails run on M1 and M2. Vertical M9 straps, a VDD and a VSS strap every 8 um, are the block's supply pins,
+and every rail takes a via stack from each M9 strap of its net that crosses it. The SRAMs' M4 pins take a stack from
+every M9 strap over them. Horizontal M8 straps, a pair every 10.8 um, lie halfway between two rails and only tie the
+M9 straps of their net together. No strap may cover a rail, because that rail then gets no stack from M9. In run
+signoff-1 such rails were fed at one point each and dropped 24%. M3 to M7 carry no straps.
+
+Sign-off takes the M9 pins as ideal sources and judges the drop at the power check's corner (TT, 0.70 V), so the
+budget is 21 mV per rail from the pins to the cells. The workload drew 69.95 mW in run signoff-1, 99.9 mA per rail,
+of which the eight SRAMs take 48.5 mA (their Liberty power plus the 2 mW each that sign-off adds for IR) and the
+cells 51.4 mA. The SRAM's power rests on its typical-only model, so the figures below are estimates.
+
+We use sign-off's resistances, which are the ASAP7 platform's layer RC table at each layer's minimum width. That
+table leaves out M8 and M9, for which sign-off takes 0.401 ohm per square, above the 0.34 and 0.36 of the platform's
+OpenRCX extraction rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - resistance
+   * - M1 and M2 rails, 0.018 um
+     - 70.4 and 46.2 ohm/um, 27.9 ohm/um together
+   * - M4 SRAM pin, 0.096 um
+     - 5.1 ohm/um
+   * - M9 strap, 0.48 um
+     - 0.84 ohm/um
+   * - one cut of V1 to V3, V4 and V5, V6 and V7, V8
+     - 17.2, 11.8, 8.2 and 6.3 ohm
+   * - rail stack, M2 to M9
+     - 29.0 ohm
+   * - SRAM pin stack, M4 to M9
+     - 20.4 ohm
+
+A stack has 1 x 4 cuts at 0.114 um pitch on every via layer but V5, where the kit's via rule for M5 to M6 allows
+one cut (11.8 of the 29.0 ohm). All connections to M9 use that cut pitch, which keeps the deck's via spacing.
+
+The SRAMs set the strap pitch. An SRAM is 8.93 um wide and needs a strap of each net, so the pitch is at most
+8.45 um, and we take 8 um. The worst cases at that pitch are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - current
+     - drop (mV)
+   * - hottest 8 um of rail, in the rows just under the banks (rail ``I r p / 8``, then stack)
+     - 79 uA
+     - 2.2 + 2.3
+   * - rail in an SRAM pin channel, 7.9 um long with one stack of each net, all current at the end 6.2 um away
+     - 62 uA
+     - at most 10.7 + 1.8
+   * - SRAM pin stack with 56 pins of a net under one strap, then the M4 pin up to 7.7 um from it
+     - 108 uA a pin
+     - 2.2 + 2.1
+
+The worst is 12.5 mV, 60% of the budget. Two cuts in place of four would raise a stack to 46 ohm and that case to
+13.6 mV, and free about half of the tracks that the stacks take. We keep four while routing has room.
+
+We built this grid on the routed database of run signoff-1 in place of its own and ran sign-off's IR check on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - run signoff-1
+     - new grid
+   * - VDD
+     - 24.18%, 169 mV, on a rail under an M8 strap
+     - 0.98%, 6.85 mV, at a clock buffer in the pin channel of banks 0 and 1
+   * - VSS
+     - 24.19%, 169 mV, on a rail under an M8 strap
+     - 0.64%, 4.49 mV, in the same channel
+   * - the twenty rails that lay under M8 straps
+     - up to 169 mV
+     - at most 2.3 mV
+
+The stacks cost signal tracks and the straps none. A stack's landing pads are 0.37 to 0.40 um wide and repeat every
+0.54 um along its strap, so no long wire can use the vertical tracks under a strap: about 11 on M3, 8 on M5 and 7 on
+M7, a tenth of each layer. M4 and M6 lose 0.4 um of one track at each stack. Run signoff-1 routed with these stacks
+on every rail but the twenty under its M8 straps, so the new grid adds 445 stacks, 3.9% more.
+
+The M8 straps are 0.12 um wide. The landing pads of two neighbouring rails leave 0.23 um between them, so with
+0.04 um spacing each side a strap there is at most 0.15 um wide. The M8 straps carry current only where the top
+feeds the pins unevenly, and they leave out the band of the SRAM row, where the pin stacks are in the way.
+
+The M9 strap is 0.48 um wide, which holds four cuts and stays under the 0.5 um width above which M9 needs 0.5 um
+spacing. Its own drop is the top's share, so the top must feed every pin along its length. A strap over an SRAM
+carries that SRAM's 6.1 mA over 42 um. To keep the drop along a pin under 7 mV (1%), the top feeds it at least every
+20 um over the SRAM row and every 40 um elsewhere.
 
 RTL freeze
 ----------

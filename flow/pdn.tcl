@@ -10,12 +10,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M9 straps are the block's supply pins and drop a via stack to every M2 rail
-# that they cross. Each M8 strap lies over a rail of its own net and joins it
-# along its length, since that rail's M9 stacks are blocked by the strap. The
-# two nets' straps are an odd number of rows apart, so that each lands on its
-# own rail. M8 leaves out the band of the SRAM row: a rail in a pin channel
-# under a strap would have no way up.
+# Each rail takes a via stack from every M9 strap of its net that crosses it,
+# so nothing else may lie over a rail: the M8 straps run in the gap halfway
+# between two rails and only tie the M9 straps of their net together. M8
+# leaves out the band of the SRAM row, where the stacks to the SRAM pins
+# stand in its way.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -33,26 +32,24 @@ foreach inst [$block getInsts] {
         set band_top [expr {max($band_top, [ord::dbu_to_microns [$box yMax]] + $sram_halo)}]
     }
 }
-set m8_spacing [expr {($m8_pitch / $row_height / 2 - 1) * $row_height - $m8_width}]
-set m8_span [expr {$m8_width + $m8_spacing + $m8_width}]
-set first_row 1
-set last_row [expr {int(($band_bottom - $core_bottom - $m8_span) / $row_height)}]
+
+# M8 PAIRS
+# Below the SRAM band and above it, each pair is a VDD strap and a VSS strap
+# half a pitch higher. Offsets run from the core's bottom edge to a strap's
+# centre.
 set upper_row [expr {int(ceil(($band_top - $core_bottom) / $row_height))}]
-if {$upper_row % 2 == 0} {
-    incr upper_row
-}
-foreach {row_low row_high} [list $first_row $last_row $upper_row [expr {($core_top - $core_bottom - $m8_span) / $row_height}]] {
-    set count [expr {int(floor(($row_high - $row_low) * $row_height / $m8_pitch)) + 1}]
+foreach {first_row top} [list 0 $band_bottom $upper_row [expr {$core_top - $row_height}]] {
+    set offset [expr {($first_row + 0.5) * $row_height}]
+    set count [expr {int(floor(($top - $core_bottom - $offset - $m8_pitch / 2 - $m8_width) / $m8_pitch)) + 1}]
     if {$count < 1} {
         continue
     }
-    add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -spacing $m8_spacing \
-        -offset [expr {$row_low * $row_height}] -number_of_straps $count -starts_with POWER
+    add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+        -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset $offset -number_of_straps $count -starts_with POWER
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid core -layers {M2 M8} -cut_pitch {0.114 0.114} -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
@@ -62,4 +59,59 @@ define_pdn_grid -name sram -macro -cells $ram_master -voltage_domains CORE -halo
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114}
 
 pdngen
+
+# CHECK
+# pdngen accepts a rail that reaches the grid through a single via, so every
+# crossing of a rail and an M9 strap of its net is held to have its stack.
+set missing 0
+foreach net_name {VDD VSS} {
+    set rails {}
+    set straps {}
+    set stacks {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M2"} {
+                    dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M2"} {
+                lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            } elseif {[[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    if {[llength $rails] == 0 || [llength $straps] == 0} {
+        error "$net_name has no M2 rails or no M9 straps"
+    }
+    foreach rail $rails {
+        lassign $rail left right y
+        set centres {}
+        if {[dict exists $stacks $y]} {
+            set centres [dict get $stacks $y]
+        }
+        foreach strap $straps {
+            lassign $strap strap_left strap_right bottom top
+            if {$strap_left < $left || $strap_right > $right || $y < $bottom || $y > $top} {
+                continue
+            }
+            set found 0
+            foreach x $centres {
+                if {$x > $strap_left && $x < $strap_right} {
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                incr missing
+            }
+        }
+    }
+}
+puts "rail and strap crossings without a stack: $missing"
+if {$missing > 0} {
+    error "$missing crossings of a rail and an M9 strap of its net have no via stack"
+}
+
 write_db $build/pdn.odb

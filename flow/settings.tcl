@@ -70,7 +70,7 @@ set tap_distance 25
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set m8_width 0.096
+set m8_width 0.120
 set m8_pitch 10.80
 set m9_width 0.480
 set m9_pitch 8.00
