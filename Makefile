@@ -88,9 +88,11 @@ VIEW_TIMING := flow/read_parasitics.tcl $(BUILD)/final.odb $(VIEWS)/bojnurd.spef
 spef: finish
 	$(call stage,spef,flow/extract.tcl flow/settings.tcl $(BUILD)/final.odb,$(VIEWS)/bojnurd.spef,$(VIEW_ENV) $(OPENROAD) flow/extract.tcl)
 
+MODEL_INPUTS := flow/timing_model.tcl flow/model_constraints.tcl flow/settings.tcl constraints/func.sdc $(VIEW_TIMING)
+
 timing-models: spef
-	$(call stage,model_slow,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc $(VIEW_TIMING),$(VIEWS)/bojnurd_ss.lib,CORNER=slow $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
-	$(call stage,model_fast,flow/timing_model.tcl flow/settings.tcl constraints/func.sdc $(VIEW_TIMING),$(VIEWS)/bojnurd_ff.lib,CORNER=fast $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
+	$(call stage,model_slow,$(MODEL_INPUTS),$(VIEWS)/bojnurd_ss.lib,CORNER=slow $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
+	$(call stage,model_fast,$(MODEL_INPUTS),$(VIEWS)/bojnurd_ff.lib,CORNER=fast $(VIEW_ENV) $(OPENROAD) flow/timing_model.tcl)
 
 view-constraints: spef
 	$(call stage,sdc_func,flow/constraints.tcl $(COMMON) constraints/func.sdc $(VIEW_TIMING),$(VIEWS)/bojnurd_func.sdc,MODE=func $(VIEW_ENV) $(OPENROAD) flow/constraints.tcl)
@@ -103,7 +105,18 @@ views: gds timing-models view-constraints abstract
 	cp $(BUILD)/final.gds $(VIEWS)/bojnurd.gds
 	@ls -l $(VIEWS)
 
-.PHONY: spef timing-models view-constraints abstract views
+# The small views that the top reads are committed in views/, and sign-off
+# holds them equal to the ones just built. GDS, netlist and SPEF are not.
+COMMITTED_VIEWS := bojnurd.lef bojnurd_ss.lib bojnurd_ff.lib bojnurd_func.sdc bojnurd_shift.sdc bojnurd_pins.csv
+
+views-commit:
+	@for view in $(COMMITTED_VIEWS); do \
+		test -s $(VIEWS)/$$view || { echo "views-commit: no $(VIEWS)/$$view, run make views first"; exit 1; }; \
+	done
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+.PHONY: spef timing-models view-constraints abstract views views-commit
 
 # CHECKS
 # CI runs the flow through global placement and scan stitching, whose scan
@@ -169,6 +182,22 @@ clock-report:
 	done; \
 	exit $$status
 
+# The SS and FF timing models against the flat timing of the final database
+# with the extracted parasitics, each corner in a session of its own.
+MODEL_DATABASE ?= $(BUILD)/final.odb
+MODEL_VIEWS ?= $(VIEWS)
+
+check-timing-model:
+	@mkdir -p build/timing_model
+	@status=0; \
+	for corner in slow fast; do \
+		report=build/timing_model/$$corner.txt; \
+		DATABASE=$(MODEL_DATABASE) VIEWS=$(MODEL_VIEWS) CORNER=$$corner REPORT=$$report \
+			$(OPENROAD) scripts/check_timing_model.tcl > build/timing_model/$$corner.log 2>&1 || status=1; \
+		grep -E '^(timing model|error|TIMING MODEL)|FAIL$$' $$report || status=1; \
+	done; \
+	exit $$status
+
 # Four-state reset simulation of the synthesized netlist in Icarus.
 RESET_NETLIST ?= $(BUILD)/synth.v
 
@@ -205,11 +234,12 @@ signoff: gds views
 	$(MAKE) reset-sim RESET_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-timing-model || status=1; \
 	$(MAKE) check-final || status=1; \
 	signoff run signoff/bojnurd.toml -j $(THREADS) || status=1; \
 	exit $$status
 
-.PHONY: gated-share reset-sim clock-report scan-sim check-final ci signoff model
+.PHONY: gated-share reset-sim clock-report check-timing-model scan-sim check-final ci signoff model
 
 # PROTOCOL MODELS
 include model/Makefile.inc

@@ -60,6 +60,7 @@ if {[regsub {(?n)^current_design bojnurd$} $text "&\n$units" text] != 1} {
     error "$output has no current_design line"
 }
 set sink [open $output w]
+puts $sink "# Written by make view-constraints (flow/constraints.tcl)"
 puts -nonewline $sink $text
 close $sink
 

@@ -53,42 +53,8 @@ set spef_corners {}
 source flow/read_parasitics.tcl
 
 # CONSTRAINTS
-# The top times the drivers at its own pins, while write_timing_model adds a
-# port's driving cell into every arc behind that port. On a clock port that
-# shifts every arc of the clock. The model is therefore made from a copy of
-# the functional constraints without set_driving_cell.
-set source [open constraints/func.sdc]
-set lines [split [read $source] \n]
-close $source
-set kept {}
-set dropped 0
-foreach line $lines {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
-        if {[string index [string trimright $line] end] eq "\\"} {
-            error "set_driving_cell continues on the next line, which this copy cannot filter"
-        }
-        incr dropped
-        continue
-    }
-    lappend kept $line
-}
-set copy $work/timing_model_$suffix.sdc
-set sink [open $copy w]
-puts -nonewline $sink [join $kept \n]
-close $sink
-set ::clock_tree_built 1
-read_sdc $copy
-
-# No driving cell may be left, whatever the constraints sourced
-set written $work/timing_model_${suffix}_read.sdc
-write_sdc -no_timestamp $written
-set source [open $written]
-set text [read $source]
-close $source
-if {[regexp {(?n)^set_driving_cell\s.*$} $text line]} {
-    error "driving cell left in the model's constraints: $line"
-}
-puts "constraints: $dropped set_driving_cell commands left out of $copy"
+set model_sdc $work/timing_model_$suffix.sdc
+source flow/model_constraints.tcl
 
 # MODEL
 set library bojnurd_$suffix
@@ -133,6 +99,7 @@ if {[llength $supplies] == 0} {
 }
 set text [string map [list $voltage_line "$voltage_line$maps"] $text]
 set sink [open $model w]
+puts $sink "/* Written by make timing-models (flow/timing_model.tcl) */"
 puts -nonewline $sink $text
 close $sink
 

@@ -96,6 +96,7 @@ append obstruction "  END\n"
 set text [string replace $text {*}$section $obstruction]
 set lef $views/bojnurd.lef
 set sink [open $lef w]
+puts $sink "# Written by make abstract (flow/views.tcl)"
 puts -nonewline $sink $text
 close $sink
 puts "LEF $lef: [file size $lef] bytes, L obstruction on [join $layers {, }] and OVERLAP"
@@ -152,6 +153,7 @@ foreach bterm [$block getBTerms] {
 }
 set csv $views/bojnurd_pins.csv
 set sink [open $csv w]
+puts $sink "# Written by make abstract (flow/views.tcl)"
 puts $sink "name,direction,edge,layer,x_um,y_um"
 set count 0
 dict for {edge line} $edges {

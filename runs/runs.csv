@@ -14,3 +14,4 @@ cts-3,clock tree,-1.1,-3.2,3.8,,,16690
 route-2,global route,-1.0,-3.0,-13.3,0,,16696
 signoff-1,finished layout,11.0,0,-5.9,0,0,16773
 ci-2,CI check,,,,,,
+views-1,timing model check,,,,,,

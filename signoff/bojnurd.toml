@@ -134,3 +134,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan and are stitched by placement"
+
+# HAND-OFF VIEWS
+# The views that the top reads, as committed by make views-commit, against
+# the ones that make views has just built from the final database.
+[[rebuilt]]
+committed = "views/bojnurd.lef"
+built = "build/flow/views/bojnurd.lef"
+
+[[rebuilt]]
+committed = "views/bojnurd_ss.lib"
+built = "build/flow/views/bojnurd_ss.lib"
+
+[[rebuilt]]
+committed = "views/bojnurd_ff.lib"
+built = "build/flow/views/bojnurd_ff.lib"
+
+[[rebuilt]]
+committed = "views/bojnurd_func.sdc"
+built = "build/flow/views/bojnurd_func.sdc"
+
+[[rebuilt]]
+committed = "views/bojnurd_shift.sdc"
+built = "build/flow/views/bojnurd_shift.sdc"
+
+[[rebuilt]]
+committed = "views/bojnurd_pins.csv"
+built = "build/flow/views/bojnurd_pins.csv"

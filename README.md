@@ -46,6 +46,7 @@ the sign-off command and the project's own checks on the result. The last whole 
 | DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-1 |
 | equivalence with the synthesized netlist, crossings, structure | proved | proved | signoff-1 |
 | bench on the final netlist | passes | 20 of 20 items | signoff-1 |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | up to 47.4 ps optimistic at SS and 29.0 ps at FF, the derates left out of the models (open) | signoff-1 views, `make check-timing-model` |
 
 Figures of runs signoff-1, route-2 and place-4 come from the scripts of commit e3963f7 and the RTL of commit 5fda4f3,
 with the clock report's figures read by the script of commit 7909575. Timing figures rest on the SRAM's single typical
@@ -57,7 +58,8 @@ and its freeze, the self-checking testbench and its coverage, the flow from synt
 hand-off views, the scan shift and reset simulations of the final netlist, and functional setup at every corner.
 Open: the cell count over the plan, the clock tree's insertion at SS, its skew and the `clk_fab` offset at FF,
 clock-pin slew at TT, hold in shift mode, two functional hold endpoints, the IR drop on the rails under the M8
-straps, and the register-by-register comparison with the RTL. Each is in the table above, marked open.
+straps, the register-by-register comparison with the RTL, and the timing models' missing derates. Each is in the
+table above, marked open. The hand-off views are not committed yet.
 
 ## Tools
 
@@ -70,6 +72,7 @@ of its own. Its scripts cover only what `signoff` does not measure:
 |---|---|---|
 | `scripts/gated_share.tcl` | `gated-share` | at least 85% of `clk_core` registers behind the regional gates |
 | `scripts/clock_report.tcl` | `clock-report` | insertion and skew per region in functional and shift mode, enable slack per gate and `clk_fab` against `clk_core` at the crossing registers, at SS and FF, with the stages of each region's latest clock path |
+| `scripts/check_timing_model.tcl` | `check-timing-model` | setup, hold and clock-to-output of every port in the SS and FF timing models against the flat timing of the final layout, within 2% or 2 ps |
 | `scripts/check_final.tcl` | `check-final` | SLVT share of the finished layout, and its utilization of the L |
 | `scripts/scan_shift_sim.sh` | `scan-sim` | a pattern flushed through all 16 chains of the final netlist |
 | `scripts/reset_sim.sh` | `reset-sim` | no control output unknown after reset, four-state, in Icarus |
@@ -88,7 +91,9 @@ It runs `signoff run signoff/bojnurd.toml --only lock,design,bench,mutants,cover
 placement and scan stitching with its constraint and supply checks, the floorplan and scan check, the gated share,
 and `signoff run --early` on the placed database. `make gds` builds the layout, `make views` the hand-off views
 (GDS, LEF as the L, SS and FF Liberty, netlist, SPEF, SDC per mode, pin order) under `build/flow/views`, and
-`make signoff` does both and runs the whole sign-off with the own checks. `make model` runs the Murphi models.
+`make signoff` does both and runs the whole sign-off with the own checks. `make views-commit` copies the LEF, the
+two timing models, the SDC of each mode and the pin order into `views/`, where sign-off holds them equal to the
+next build. GDS, netlist and SPEF are built, never committed. `make model` runs the Murphi models.
 Builds go to `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Documents
