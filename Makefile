@@ -214,6 +214,17 @@ check-final:
 	@DATABASE=$(BUILD)/final.odb $(OPENROAD) scripts/check_final.tcl > build/own/check_final.log 2>&1; \
 	status=$$?; grep '^FINAL\|^  ' build/own/check_final.log; exit $$status
 
+# Cells by unit and by class, of the finished layout or of a netlist (.v).
+SIZE_DATABASE ?= $(BUILD)/final.odb
+
+size-breakdown:
+	@mkdir -p build/own
+	@DATABASE=$(SIZE_DATABASE) $(OPENROAD) scripts/size_breakdown.tcl > build/own/size_breakdown.log 2>&1 || { tail -5 build/own/size_breakdown.log; exit 1; }
+	@grep -v '^\[' build/own/size_breakdown.log
+	@grep -q '^SIZE PASS' build/own/size_breakdown.log
+
+.PHONY: size-breakdown
+
 # CONTINUOUS INTEGRATION
 # The README's test command: bench, mutants and coverage, the flow through global
 # placement and scan, the early sign-off run on that database, the floorplan

@@ -95,6 +95,245 @@ Sizes
 - The crossbar's skid buffer holds nine groups, one per cycle of the credit round trip from the feed through the
   scale table, the lanes and the crossbar's input register and back.
 
+Planned and measured size
+-------------------------
+
+The requirements set about 52,000 placed cells. The plan's first estimate was 8,000 um2 of standard cells beside
+3,000 um2 of SRAM (Bojnurd-MVP architecture, section Floorplan), and the two agree at about 0.15 um2 a cell, near
+the mean of the finished layout. The plan's register count is the flop table of its section Clock structure, about
+8,800 registers. The finished layout of run signoff-1 has 92,036 placed cells in 13,650 um2, with 15,340
+registers. The eight SRAMs take 2,920 um2, close to the plan.
+
+We count the cells with ``scripts/size_breakdown.tcl`` on the final database and on the synthesized netlist, with
+taps and fillers left out. A cell's unit is the first part of its name. Registers on a unit's output port carry the
+name of the top-level wire, and are counted with the unit that drives it. Synthesis leaves most logic unnamed, so
+an unnamed cell is counted with the unit of the nearest named cell that it feeds. The synthesized netlist still
+holds 39,475 buffers that synthesis puts on every fanout and the floorplan removes, and they are counted in the
+same way.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - logic
+     - placed cells
+     - area (um2)
+     - synthesized cells
+   * - ``lane`` (eight)
+     - 1,476
+     - 17,777
+     - 19,253
+     - 2,707
+     - 23,582
+   * - ``crossbar``
+     - 3,666
+     - 7,591
+     - 11,257
+     - 2,089
+     - 20,569
+   * - ``bank_ctrl`` (eight)
+     - 987
+     - 4,450
+     - 5,437
+     - 885
+     - 8,414
+   * - ``scoreboard``
+     - 1,683
+     - 9,676
+     - 11,359
+     - 1,608
+     - 15,847
+   * - ``fetch_core``
+     - 1,060
+     - 6,859
+     - 7,919
+     - 1,091
+     - 10,883
+   * - ``fetch_fab``
+     - 2,829
+     - 5,740
+     - 8,569
+     - 1,534
+     - 15,332
+   * - ``scale_table``
+     - 542
+     - 2,937
+     - 3,479
+     - 531
+     - 4,568
+   * - ``readout``
+     - 549
+     - 326
+     - 875
+     - 230
+     - 1,477
+   * - ``config_regs``
+     - 2,444
+     - 6,920
+     - 9,364
+     - 1,633
+     - 15,406
+   * - ``reg_port``
+     - 91
+     - 191
+     - 282
+     - 51
+     - 546
+   * - clock muxes, gates and enable registers
+     - 5
+     - 9
+     - 26
+     - 5
+     - 52
+   * - reset and request synchronizers
+     - 8
+     - 5
+     - 22
+     - 4
+     - 23
+   * - logic that feeds no named cell
+     -
+     - 298
+     - 298
+     - 15
+     - 298
+   * - clock tree
+     -
+     -
+     - 820
+     - 145
+     -
+   * - hold buffers
+     -
+     -
+     - 8,309
+     - 606
+     -
+   * - repair buffers
+     -
+     -
+     - 3,725
+     - 443
+     -
+   * - port buffers
+     -
+     -
+     - 1,042
+     - 76
+     -
+   * - synthesis buffers and ties of no unit
+     -
+     -
+     -
+     -
+     - 611
+   * - total
+     - 15,340
+     - 62,779
+     - 92,036
+     - 13,650
+     - 117,608
+
+.. list-table:: Placed cells by class, run signoff-1
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+     - added by
+   * - registers
+     - 15,340
+     - 5,592
+     - synthesis, as scan flops from the floorplan on
+   * - logic
+     - 62,779
+     - 6,786
+     - synthesis
+   * - clock tree
+     - 832
+     - 147
+     - the six gates and three muxes of the RTL, the trunk, the tap and pad buffers, clock tree synthesis and its
+       dummy loads, the SRAM clock buffers
+   * - ties
+     - 9
+     - 0.4
+     - the ECO
+   * - hold buffers
+     - 8,309
+     - 606
+     - the clock tree stage (7,255) and the ECO (1,054)
+   * - repair buffers
+     - 3,725
+     - 443
+     - slew, capacitance and setup repair from placement to the ECO
+   * - port buffers
+     - 1,042
+     - 76
+     - placement, at the ports
+   * - total
+     - 92,036
+     - 13,650
+     -
+
+The excess is in the registers. The plan has 5.9 placed cells per register (52,000 for 8,800) and the layout has
+6.0 (92,036 for 15,340), so the plan's own ratio at the measured register count gives about 90,600 cells. The
+registers compare with the plan's flop table as follows.
+
+.. list-table:: Registers against the plan
+   :header-rows: 1
+
+   * - group of the flop table
+     - planned
+     - measured
+     - units
+   * - lanes
+     - 2,800
+     - 2,018
+     - ``lane`` 1,476 and ``scale_table`` 542
+   * - crossbar with skid buffer
+     - 1,900
+     - 4,653
+     - ``crossbar`` 3,666 and ``bank_ctrl`` 987
+   * - fetch and read-out
+     - 1,000
+     - 1,609
+     - ``fetch_core`` 1,060 and ``readout`` 549
+   * - configuration
+     - 2,000
+     - 2,444
+     - ``config_regs``
+   * - free
+     - 1,100
+     - 1,696
+     - ``scoreboard`` 1,683, enable and synchronizer registers 13
+   * - not in the table
+     -
+     - 2,920
+     - ``fetch_fab`` 2,829 (``clk_fab``) and ``reg_port`` 91 (``clk_reg``)
+   * - total
+     - about 8,800
+     - 15,340
+     -
+
+- The flop table counts ``clk_core`` registers for the gated share, so it leaves out the six-beat response buffer
+  of ``fetch_fab`` (2,784 of its registers) and the register port.
+- The crossbar's nine-group skid buffer (section Sizes) holds 2,817 registers of entries alone, more than the
+  plan's 1,900 for the whole group.
+- ASAP7 has no register with an enable, so every held register also costs a multiplexer. The buffer units have
+  about two logic cells per register (``fetch_fab`` 5,740 for 2,829, ``crossbar`` 7,591 for 3,666).
+- The lanes and the shared scale table together come in under the plan.
+
+Two further costs come from the flow. Every register but the six of the reset synchronizers is a scan flop, which
+the floorplan puts in before it sizes the die, and the mean register grows from 0.29 to 0.36 um2, 1,118 um2 in all. The cells other than registers and
+logic number 13,917 (15% of the count, 9% of the area), nearly all of them added by the physical flow, and most of
+them are the 8,309 hold buffers. About 3,300 of the hold buffers lie only on scan connections, from one register's
+QN to the next one's SI.
+
+Eight lanes are the fewest that meet the goal of 30 cycles per pass (section Sizes), so ``LANES`` stays at 8. Six
+lanes would save about 4,800 placed cells, two lanes' share. The placed count stays open against the requirements'
+52,000.
+
 Job order and slots
 -------------------
 

@@ -1,0 +1,321 @@
+Integration notes
+=================
+
+Bojnurd-MVP is one flat ASAP7 block, ``bojnurd``, with an L-shaped outline of 219.456 x 164.7 um whose north-east
+corner is left to the decoder's loop-filter buffer. These notes are for the owner of the decoder's top level. They
+give what the top must provide at the block's boundary and what it gets there. The behaviour at the ports is
+specified in the interface note, and the structure behind it in the specification.
+
+The top receives the hand-off views that ``make views`` writes: GDS, the LEF abstract of the L, SS and FF timing
+models, the netlist, SPEF, constraints for each mode and the pin order. Figures marked signoff-1 come from the
+finished layout of that run and its views, and they change with the next run. Every timing figure rests on the
+SRAM's single typical timing view, so it is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - period
+     - source at the top
+   * - ``clk_core``
+     - 909 ps
+     - decoder PLL
+   * - ``clk_fab``
+     - 1818 ps
+     - the same PLL divided by two at the top, rising edges aligned with ``clk_core``
+   * - ``clk_reg``
+     - 10 ns
+     - register host, asynchronous to the others
+   * - ``scan_clk``
+     - 10 ns
+     - tester, scan shift only
+
+The block times ``clk_core`` and ``clk_fab`` together with no exception, and its constraints put both rising edges
+at their pins at the same time. The top must therefore deliver the two pins aligned. Inside, the ``clk_fab`` tree
+is matched to ``clk_core`` at the crossing registers within the specification's 40 ps, and any skew between the
+two pins adds to that offset. ``clk_reg`` crosses only through the register handshake, so its pin needs no
+balance with the others. In scan shift mode ``scan_clk`` drives all three trees through the clock mux at each
+root.
+
+The top balances its tree to the insertion below, the delay of the rising edge from the pin to the register and
+SRAM clock pins, earliest and latest over all of them. The figures are taken with extracted parasitics, without
+on-chip-variation derate and without a driving cell at the pin, as the timing models give them. The three
+functional clocks are read from the SS and FF timing models. ``scan_clk`` is not in those models, which cover the
+functional mode, so its row comes from timing the same final database in shift mode in the same way.
+
+.. list-table:: Clock insertion (ps), run signoff-1, to be refreshed
+   :header-rows: 1
+
+   * - pin
+     - SS earliest
+     - SS latest
+     - FF earliest
+     - FF latest
+   * - ``clk_core``
+     - 352.5
+     - 439.8
+     - 214.5
+     - 310.4
+   * - ``clk_fab``
+     - 361.5
+     - 397.3
+     - 212.5
+     - 235.6
+   * - ``clk_reg``
+     - 119.7
+     - 150.8
+     - 87.1
+     - 111.9
+   * - ``scan_clk`` (shift mode)
+     - 190.6
+     - 503.1
+     - 118.8
+     - 335.3
+
+In signoff-1 the latest ``clk_core`` arrival at SS is over the specification's limit of 350 ps (463.7 ps with
+derate), and the ``clk_fab`` offset at the crossing registers is 54.4 ps at FF against 40 ps. Both are open.
+
+Resets
+------
+
+Each reset is active low, asserts asynchronously and is released inside the block through a two-stage
+synchronizer in its own clock. The pins have no timing relation to any clock. All three may be low together, in
+any order. The minimum low times and what each reset does alone are given in the interface note (section Resets).
+In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - alone
+   * - ``rst_core_n``
+     - 50 ns
+     - clears every ``clk_core`` state, setups included, so the host writes the setups again. ``rd_req_ready`` falls
+       at once, ``fab_rsp_ready`` and ``reg_ack`` within three cycles of their own clocks. After release every bank
+       entry is scrubbed (256 cycles) before ``rd_req_ready`` rises.
+   * - ``rst_fab_n``
+     - 20 ns
+     - clears the ``clk_fab`` side of the fetch channel, and ``fab_req_valid`` and ``fab_rsp_ready`` fall at once.
+       The job in progress restarts its current pass. Results and reads are only delayed.
+   * - ``rst_reg_n``
+     - 50 ns
+     - clears the ``clk_reg`` side of the register port, and ``reg_ack`` and ``reg_rdata`` fall at once. An access
+       that the block had already taken may or may not take effect.
+
+``rst_fab_n`` must also reset the fabric's side of the fetch channel, so that responses still owed by the fabric
+are dropped there (interface, section Resets).
+
+Cores and fabric
+----------------
+
+The block relies on these rules at the top (interface, sections Progress reports and Fetch channel):
+
+- A core counts a superblock in ``prog_sb`` only when its saved motion-field writes are complete and visible to
+  reads on the fetch channel. The block cannot see a report that runs ahead of the writes, and it would project
+  stale vectors.
+- Cores decode in frame-raster superblock order across tile columns, and ``prog_sb`` does not decrease within a
+  frame. All frames of a sequence use one superblock size.
+- Reports are taken from the third rising edge of ``clk_core`` after ``rst_core_n`` rises. Cores report again
+  after a core reset.
+- The fabric returns responses in request order, one beat per request, and accepts ``fab_rsp_ready`` low for any
+  number of cycles. A round trip of at most 16 ``clk_fab`` cycles keeps the full fetch rate.
+
+Port budgets
+------------
+
+The constraints give the top the part of each path outside the block. Input and output delays count from the mean
+arrival of the port's clock at the block's registers, and every minimum delay is 0. Drivers and loads are those
+that the constraints assume, chosen from the neighbouring logic (specification, section Port drivers and loads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+     - driver
+     - load (fF)
+   * - ``fab_req_ready``, ``fab_rsp_valid``, ``fab_rsp_data``
+     - ``clk_fab``
+     - 900
+     -
+     - BUFx4 (LVT)
+     -
+   * - ``fab_req_valid``, ``fab_req_addr``, ``fab_rsp_ready``
+     - ``clk_fab``
+     -
+     - 820
+     -
+     - 4
+   * - ``prog_valid``, ``prog_frame``, ``prog_sb``
+     - ``clk_core``
+     - 410
+     -
+     - BUFx4 (LVT)
+     -
+   * - ``rd_req_valid``, ``rd_req_region``, ``rd_req_row``
+     - ``clk_core``
+     - 360
+     -
+     - BUFx4 (LVT)
+     -
+   * - ``rd_req_ready``, ``rd_rsp_valid``, ``rd_rsp_core``, ``rd_rsp_data``
+     - ``clk_core``
+     -
+     - 360
+     -
+     - 6
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - 5000
+     -
+     - BUFx2 (LVT)
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     -
+     - 5000
+     -
+     - 3
+   * - resets, ``test_mode``, ``scan_en``
+     - none
+     -
+     -
+     - BUFx4 (LVT)
+     -
+   * - ``scan_in``, ``scan_out``, functional mode
+     - ``clk_core``
+     - 450
+     - 450
+     - BUFx4 (LVT)
+     - 4
+   * - every pin but ``scan_clk``, the resets, ``test_mode`` and ``scan_en``, shift mode
+     - ``scan_clk``
+     - 2000
+     - 2000
+     - as above
+     - as above
+   * - clocks
+     -
+     -
+     -
+     - BUFx8 (LVT)
+     -
+
+``scan_in`` and ``scan_out`` carry nothing in functional mode and are bounded there only so that every pin is
+constrained. In shift mode the tester drives and strobes those pins, the functional clock pins among them, with
+2 ns of its 10 ns cycle on each side.
+
+Outline, pins and notch
+-----------------------
+
+The block is the L of a 219.456 x 164.7 um box less its north-east corner. The notch runs from x = 131.674 um
+(0.6 of the width) to the east edge and from y = 90.585 um (0.55 of the height) to the north edge. It holds no
+cell, pin, wire or grid of the block and is kept free for the loop-filter buffer. The LEF obstructs M1 to M9 over
+the whole L, so the top routes around the block and never over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, from south to north or west to east
+   * - west
+     - M4
+     - ``scan_in``, ``scan_en``, ``test_mode`` and ``scan_out`` (y 33.0 to 36.2 um), ``rst_core_n`` and
+       ``rst_fab_n`` (47.6 um), ``scan_clk`` (51.0 um), ``clk_fab`` (54.3 um), ``clk_core`` (57.7 um), the fetch
+       requests and handshakes (70.5 to 74.0 um), ``fab_rsp_data`` (76.8 to 154.8 um), ``clk_reg`` (159.8 um)
+   * - north of the west arm
+     - M5
+     - ``reg_*`` and ``rst_reg_n`` (x 102.4 to 110.4 um)
+   * - south
+     - M5
+     - ``prog_*`` (x 79.4 to 87.8 um), ``rd_*`` (x 94.5 to 126.2 um)
+
+``fab_rsp_data`` is placed in four bands, one per lane pair, pair 0 to the north. Each band holds the entries that
+its pair takes (entry ``e`` goes to lane ``e mod 8``). Within a group the pins are not in bit order. The pin order
+view (``bojnurd_pins.csv``) gives the edge, layer and position of each of the 1,093 pins, which sit at a pitch of
+0.096 um within a group, and the top takes the order from there.
+
+Power
+-----
+
+The supply pins are the M9 straps of the block's grid: 28 straps of VDD and 28 of VSS, 0.48 um wide, each net on an
+8 um pitch with the two nets 4 um apart. Straps in the west arm run its full height, and those in the south arm
+end at the notch. The top connects its grid to them.
+
+Static IR drop adds up over the levels of the hierarchy. The block takes 3% of the supply on each rail, from its M9
+pins to its cells (specification, section Power), so the top holds its own drop to those pins to the rest of the
+chip's budget. The grid was sized for 2 mW per SRAM.
+
+.. list-table:: Static IR drop and power, run signoff-1, to be refreshed
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - signoff-1
+   * - static drop, VDD
+     - 3%
+     - 24.2% (169 mV), open
+   * - static drop, VSS
+     - 3%
+     - 24.2% (169 mV), open
+   * - power at the sustained workload
+     -
+     - 69.95 mW (estimate)
+
+The signoff-1 drop is confined to the rails under the M8 straps, which the power grid stage is to mend. The other
+rows drop under 1%.
+
+Scan
+----
+
+Every register except the six of the three reset synchronizers is a scan flop. In scan shift mode ``test_mode`` and ``scan_en``
+are both 1: each clock mux selects ``scan_clk``, every clock gate is open through its test enable and every scan
+flop takes its scan input. In functional mode both are 0, and they are held constant there. Only these two modes
+are constrained.
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the rising edge of ``scan_clk``. No chain
+mixes clock domains. Each register passes its inverted output (QN) to the next, so a chain of odd length returns
+its pattern inverted. Outside shift mode ``scan_out`` is undefined.
+
+.. list-table:: Scan chains, run signoff-1
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - registers
+     - pattern at ``scan_out``
+   * - 0
+     - ``clk_reg``
+     - 91
+     - inverted
+   * - 1, 13
+     - ``clk_fab``
+     - 945
+     - inverted
+   * - 10
+     - ``clk_fab``
+     - 944
+     - as shifted in
+   * - 9
+     - ``clk_core``
+     - 1,035
+     - inverted
+   * - 2 to 8, 11, 12, 14, 15
+     - ``clk_core``
+     - 1,034
+     - as shifted in
+
+Timing models
+-------------
+
+The SS and FF models cover the functional mode at SS (0.63 V, 100 C) and FF, built from the final database with
+its extracted parasitics. Shift mode is given by its own constraints only. The SRAM (fakeram7_256x34) has a single
+typical timing view, which the block's constraints derate by 10% on its own delays. Every timing figure of the block
+and of its models is therefore an estimate.

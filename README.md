@@ -100,6 +100,7 @@ Builds go to `build/`, and a stage runs again only when the content of its input
 
 - `doc/spec.rst`: the specification, with clocking, floorplan and budgets.
 - `doc/interface.rst`: what is seen at the ports and registers.
+- `doc/integration.rst`: notes for the top-level owner: clocks and their insertion, resets, port budgets, pins, supply and scan.
 - `doc/design_review.rst`: the review table and the test or run behind each finding.
 - `doc/models.rst`: the protocol models and what they found.
 - `runs/`: a record of each run that decided something, and the table of runs.
