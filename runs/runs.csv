@@ -15,3 +15,6 @@ route-2,global route,-1.0,-3.0,-13.3,0,,16696
 signoff-1,finished layout,11.0,0,-5.9,0,0,16773
 ci-2,CI check,,,,,,
 views-1,timing model check,,,,,,
+synth-2,global placement,29.6,0,,0.0999,,13997
+cts-4,clock tree (trial 8),0.4,0,7.7,,,16545
+ci-3,CI check,,,,,,
