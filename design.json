@@ -83,7 +83,9 @@
       "+test=slots",
       "+test=frames",
       "+test=fabric",
-      "+test=corner"
+      "+test=corner",
+      "+test=register_resets +verilator+rand+reset+2",
+      "+test=fetch_resets +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

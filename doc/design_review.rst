@@ -52,7 +52,8 @@ was eased by a fix. A second reading of the plan added S1 to S4.
      - Registered ready with a two-entry buffer per core, capture and look-up on the free clock, gate enables from
        the capture, SRAM row beside the read-out strip. Fixed latency of six.
      - timing: no path from ``rd_req_*`` to ``rd_req_ready``; bench run ``slots``: latency exactly six from idle and
-       during 64 projections with generation wraps (a read inside a wrap scrub is likely, not confirmed)
+       during 64 projections with generation wraps (a read inside a wrap scrub is likely, not confirmed); gate bench
+       run ``gates``
    * - R6
      - Every 3-bit tag is a live generation, so scrubbed entries read back as valid in one of every eight
        allocations.
@@ -73,14 +74,15 @@ was eased by a fix. A second reading of the plan added S1 to S4.
      - high
      - Ready and acknowledge outputs forced low at once by their own domain's reset. Changed by S4 for resets of
        other domains.
-     - bench runs ``resets`` and ``corner``: the port checker holds every ready and acknowledge to its reset
+     - bench runs ``resets``, ``corner``, ``register_resets`` and ``fetch_resets``: the port checker holds every ready
+       and acknowledge to its reset
    * - R9
      - After ``rst_fab_n`` alone, beats still in the fabric arrive untagged and shift every later region.
      - high
      - ``rst_fab_n`` also resets the fabric's side of the channel (interface contract), and the job's current pass
        restarts from its first request.
-     - bench runs ``fabric`` and ``resets``: ``rst_fab_n`` at 30 offsets into a pass, with a fabric that drops its
-       outstanding beats
+     - bench runs ``fabric``, ``resets`` and ``fetch_resets``: ``rst_fab_n`` at 30 offsets into a pass, with a fabric
+       that drops its outstanding beats
    * - R10
      - Source rows and columns beyond the frame (2160 and 4320 are not multiples of 64) were projected.
      - medium
@@ -143,14 +145,15 @@ was eased by a fix. A second reading of the plan added S1 to S4.
      - high
      - ``fetch_fab`` counts outstanding requests (cleared only by ``rst_fab_n``) and discards the responses owed at a
        core reset before it passes any on.
-     - bench run ``corner``: a core reset with six responses owed
+     - bench runs ``corner`` and ``fetch_resets``: a core reset with six responses owed
    * - S4
      - An asynchronous core reset pulled ``fab_rsp_ready`` and ``reg_ack`` low between the edges of their own clocks
        while a handshake was live, so the fabric could drop a beat that the block did not count.
      - high
      - A reset of another domain reaches a ready or acknowledge output only through registers of its own clock.
        The minimum reset lengths include those cycles.
-     - bench run ``corner``: a core reset during a response transfer and in three phases of a register access
+     - bench runs ``corner``, ``register_resets`` and ``fetch_resets``: a core reset during a response transfer and in
+       three phases of a register access
 
 Clock trunk review
 ------------------

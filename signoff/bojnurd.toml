@@ -123,6 +123,18 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# GATE BENCH
+# The design's bench may not look inside the design, and the mutants' design is
+# flat, so the regional gates are probed by a bind into their clock gating cell,
+# which both keep. It counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "gate_bench"
+files = [
+    "tb/ref_model.sv", "tb/fabric_model.sv", "tb/core_model.sv", "tb/host_model.sv", "tb/port_checker.sv",
+    "tb/fetch_checker.sv", "tb/bojnurd_tb.sv", "tb/gate_probe.sv", "tb/gate_checker.sv", "tb/gate_bench.sv"
+]
+plusargs = ["+test=gates"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x34"

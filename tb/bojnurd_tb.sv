@@ -1796,6 +1796,406 @@ module bojnurd_tb;
     end
   endtask
 
+  // MINIMUM RESETS FROM A RANDOM START
+  // These runs are given +verilator+rand+reset+2, so every register and SRAM word of the design starts random. Each
+  // reset is then held low for exactly its minimum time, alone or with the other two, in each cycle of a transfer
+  // between clocks, and every port is used in the first cycle after the reset ends.
+  localparam int CORE_RESET = 0;   // reset kinds
+  localparam int FAB_RESET = 1;
+  localparam int REG_RESET = 2;
+  localparam int ALL_RESETS = 3;
+
+  localparam realtime CORE_RESET_NS = 50.0;
+  localparam realtime FAB_RESET_NS = 20.0;
+  localparam realtime REG_RESET_NS = 50.0;
+
+  logic [31:0] reader_base;
+  int          reset_count = 0;
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      CORE_RESET: return "rst_core_n";
+      FAB_RESET: return "rst_fab_n";
+      REG_RESET: return "rst_reg_n";
+      default: return "all three resets";
+    endcase
+  endfunction
+
+  function automatic bit clears_core(int kind);
+    return kind == CORE_RESET || kind == ALL_RESETS;
+  endfunction
+
+  // The resets are low from time 0 and rise at their minimum times. Checks start once every clock has had an edge,
+  // since the outputs are random until then.
+  task automatic minimum_initial_reset();
+    #5.0;
+    set_checking(1'b1);
+    #(FAB_RESET_NS - 5.0);
+    rst_fab_n = 1'b1;
+    #(CORE_RESET_NS - FAB_RESET_NS);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    wait_scrub(CORE_RESET_NS);
+    read_expect(16'h0001, 32'h1);
+  endtask
+
+  // Asserts the resets of one kind now and returns when the last of them rises.
+  task automatic minimum_reset(int kind);
+    reset_count++;
+    case (kind)
+      CORE_RESET: begin
+        rst_core_n = 1'b0;
+        #(CORE_RESET_NS);
+        rst_core_n = 1'b1;
+      end
+      FAB_RESET: begin
+        rst_fab_n = 1'b0;
+        #(FAB_RESET_NS);
+        rst_fab_n = 1'b1;
+      end
+      REG_RESET: begin
+        rst_reg_n = 1'b0;
+        #(REG_RESET_NS);
+        rst_reg_n = 1'b1;
+      end
+      default: begin
+        rst_core_n = 1'b0;
+        rst_fab_n = 1'b0;
+        rst_reg_n = 1'b0;
+        #(FAB_RESET_NS);
+        rst_fab_n = 1'b1;
+        #(CORE_RESET_NS - FAB_RESET_NS);
+        rst_core_n = 1'b1;
+        rst_reg_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  // Core 2 keeps one done region: frame 32 of 8x8 blocks, from core 3's frame 30.
+  task automatic reader_setup();
+    setup_t setup;
+    setup = make_setup(32, 1'b0, 1, 8, 8);
+    setup.source[0] = make_source(3, 30, reader_base, 0, 1'($urandom), 1'b0);
+    report(3, 30, 15, 3);
+    report(2, 32, 0, 3);
+    write_setup(2, setup);
+  endtask
+
+  // Checks that an access made at the release is on its port at the second rising edge of its clock.
+  task automatic expect_register_request(int kind);
+    repeat (2) @(posedge clk_reg);
+    if (!reg_req)
+      fail($sformatf("no register request in the first clk_reg cycle after %s", reset_name(kind)));
+  endtask
+
+  task automatic expect_read_request(int kind, int core);
+    repeat (2) @(posedge clk_core);
+    if (!rd_req_valid[core])
+      fail($sformatf("no read request of core %0d in the first clk_core cycle after %s", core, reset_name(kind)));
+  endtask
+
+  task automatic expect_fetch_response(int kind);
+    repeat (2) @(posedge clk_fab);
+    if (!fab_rsp_valid)
+      fail($sformatf("no fetch response owed in the first clk_fab cycle after %s", reset_name(kind)));
+  endtask
+
+  // A prompt register write, made in the first clk_reg cycle after a reset when the host is free.
+  logic [31:0] prompt_value;
+  bit          prompt_made;
+
+  task automatic prompt_write(int kind);
+    prompt_made = 1'b0;
+    if (host.busy || kind == FAB_RESET)
+      return;
+    prompt_value = {6'b0, 10'($urandom), 6'b0, 10'($urandom)};
+    prompt_made = 1'b1;
+    fork
+      begin
+        logic [31:0] unused;
+        bit          done;
+        host.access(1'b1, setup_index(3, 1), prompt_value, unused, done, 1'b1);
+      end
+      expect_register_request(kind);
+    join_none
+  endtask
+
+  task automatic prompt_check();
+    if (prompt_made) begin
+      while (host.busy)
+        @(negedge clk_core);
+      read_expect(setup_index(3, 1), prompt_value, 32'h03ff_03ff);
+    end
+  endtask
+
+  // RESETS IN A REGISTER ACCESS
+  // The reset asserts in clk_reg cycle index of an access, counted from the cycle in which reg_req rises, and phase
+  // is the handshake's phase then: 1 request, 2 acknowledge, 3 request released, 4 acknowledge fallen. Phase 0 means
+  // that the access had ended, and no reset is made.
+  task automatic handshake_reset(int kind, int index, output int phase);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          write;
+    bit          done;
+    realtime     release_time;
+    write = (index + kind) % 2 == 0;
+    address = write ? setup_index(3, 13) : 16'h0001;
+    value = $urandom;
+    phase = 0;
+    fork
+      host.access(write, address, value, data, done);
+      begin
+        @(posedge reg_req);
+        repeat (index) @(posedge clk_reg);
+        #(index % 2 ? 3.9 : 1.7);
+        if (reg_req)
+          phase = reg_ack ? 2 : 1;
+        else if (reg_ack)
+          phase = 3;
+        else if (host.busy)
+          phase = 4;
+        if (phase != 0) begin
+          if (clears_core(kind))
+            forget_all();
+          minimum_reset(kind);
+          release_time = $realtime;
+
+          // accesses in the first cycle
+          request(2, 0, $urandom_range(7), 32, !clears_core(kind));
+          fork
+            expect_read_request(kind, 2);
+          join_none
+          if (host.busy && kind == CORE_RESET)
+            fork
+              expect_register_request(kind);
+            join_none
+          else
+            prompt_write(kind);
+        end
+      end
+    join
+    if (phase == 0)
+      return;
+
+    // The access cut by a core reset before its acknowledge is carried out after the reset, on the reset state.
+    if ((kind == CORE_RESET || kind == FAB_RESET) && !done)
+      fail($sformatf("register access in phase %0d not acknowledged after %s", phase, reset_name(kind)));
+    if (!write && done && data != ((kind == CORE_RESET && phase == 1) ? 32'h0 : 32'h41))
+      fail($sformatf("STATUS read across %s in phase %0d returned %h", reset_name(kind), phase, data));
+
+    // recovery
+    if (clears_core(kind)) begin
+      wait_scrub(release_time);
+      reader_setup();
+      wait_returns_within(2, 2000, $sformatf("read made at the end of %s", reset_name(kind)));
+    end else begin
+      wait_returns_within(2, 20, $sformatf("read made at the end of %s", reset_name(kind)));
+    end
+    prompt_check();
+    if (write && done && (kind == FAB_RESET || kind == REG_RESET || phase == 1) && kind != ALL_RESETS)
+      read_expect(address, value);
+    read_expect(16'h0001, 32'h41);
+  endtask
+
+  task automatic test_register_resets();
+    int seen [4][5];
+    core_settings(0, 0, 0);
+    fabric.latency = 2;
+    fabric.ready_in_reset = 1'b1;
+    reader_base = new_base();
+    fill_frame(reader_base, 8, 8, RANDOM);
+    reader_setup();
+    request(2, 0, 0, 32);
+    wait_returns_within(2, 2000, "first read of the reader region");
+    for (int kind = 0; kind < 4; kind++) begin
+      int phase;
+      phase = 1;
+      for (int index = 0; phase != 0; index++) begin
+        handshake_reset(kind, index, phase);
+        seen[kind][phase]++;
+      end
+      for (int check = 1; check <= 4; check++)
+        if (seen[kind][check] == 0)
+          fail($sformatf("%s was never asserted in phase %0d of a register access", reset_name(kind), check));
+    end
+    $display("FIGURE register_resets %0d", reset_count);
+  endtask
+
+  // RESETS IN A FETCH BEAT
+  // The reset asserts in clk_core cycle position / 2 of a clk_fab cycle that ends with a response transfer, early or
+  // late in that cycle, while core 0 projects frames and core 2 reads its done region. Core 0's frames are one
+  // region wide, so that no two passes begin with the same request and the fetch checker can tell which pass
+  // restarts after rst_fab_n.
+  int beat_frame = 40;
+  bit beat_running = 1'b0;
+
+  task automatic beat_start();
+    setup_t setup;
+    setup = make_setup(beat_frame, 1'b0, 2, 8, 48);
+    for (int s = 0; s < 2; s++) begin
+      logic [31:0] base;
+      base = new_base();
+      fill_frame(base, 8, 48, s == 0 ? RANDOM : CONVERGE, 1'(s));
+      setup.source[s] = make_source(3 - s, 30 + s, base, s == 0 ? 0 : 1, 1'(s), 1'(s));
+    end
+    fetch.add_frame(0, beat_frame);
+    write_setup(0, setup);
+    set_abort(1'b0);
+    beat_running = 1'b1;
+    fork
+      begin
+        run_frame(0, beat_frame);
+        beat_running = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic beat_reset(int kind, int position);
+    realtime release_time;
+    int      waited;
+    cycles($urandom_range(60, 20));
+
+    // a beat, with responses owed beyond it for a core reset
+    waited = 0;
+    forever begin
+      if (!beat_running) begin
+        beat_frame += 4;
+        beat_start();
+      end
+      @(posedge clk_fab);
+      #0.01;
+      if (fab_rsp_valid && fab_rsp_ready && !host.busy && (!clears_core(kind) || fabric.outstanding() >= 6))
+        break;
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no fetch beat found for %s", reset_name(kind)));
+        return;
+      end
+    end
+    #(period * (real'(position / 2) + (position % 2 ? 0.63 : 0.13)) - 0.01);
+
+    if (clears_core(kind)) begin
+      set_abort(1'b1);
+      forget_all();
+      fetch.checking = 1'b0;
+    end
+    minimum_reset(kind);
+    release_time = $realtime;
+
+    // accesses in the first cycle
+    if (clears_core(kind)) begin
+      beat_frame += 4;
+      report(0, beat_frame, 0, 3);
+      request(0, 0, $urandom_range(7), beat_frame);
+      fork
+        expect_read_request(kind, 0);
+      join_none
+      if (kind == CORE_RESET)
+        fork
+          expect_fetch_response(kind);
+        join_none
+    end else begin
+      request(2, 0, $urandom_range(7), 32);
+      fork
+        expect_read_request(kind, 2);
+      join_none
+    end
+    prompt_write(kind);
+
+    // recovery
+    if (clears_core(kind)) begin
+      logic [31:0] status;
+      wait_scrub(release_time);
+      host_read(16'h0001, status);
+      if (status != 32'h1)
+        fail($sformatf("STATUS %h after %s, expected ready and no setups", status, reset_name(kind)));
+      while (beat_running)
+        @(negedge clk_core);
+      fetch.clear();
+      fetch.add_frame(2, 32);
+      fetch.checking = 1'b1;
+      reader_setup();
+      beat_start();
+    end else begin
+      wait_returns_within(2, 400, $sformatf("read made at the end of %s", reset_name(kind)));
+    end
+    prompt_check();
+  endtask
+
+  task automatic test_fetch_resets();
+    fabric.ready_in_reset = 1'b1;
+    fabric.latency = 6;
+    fabric.latency_spread = 2;
+    core_settings(1, 0, 4);
+    reader_base = new_base();
+    fill_frame(reader_base, 8, 8, RANDOM);
+    fetch.add_frame(2, 32);
+    fetch.checking = 1'b1;
+    reader_setup();
+    beat_start();
+    for (int kind = 0; kind < 4; kind++)
+      for (int position = 0; position < 4; position++)
+        beat_reset(kind, position);
+    while (beat_running)
+      @(negedge clk_core);
+    if (fetch.restarts < 4)
+      fail($sformatf("%0d pass restarts seen after four rst_fab_n alone", fetch.restarts));
+    $display("FIGURE fetch_resets %0d", reset_count);
+  endtask
+
+  // CLOCK GATES
+  // Work of each kind with idle stretches between, for the gate bench, which checks every regional gate against its
+  // enable: idle, a register access, a job, reads from idle, a read held in its buffer, and a core reset.
+  task automatic test_gates();
+    setup_t      setup;
+    logic [31:0] base;
+    core_settings(0, 0, 0);
+    fabric.latency = 4;
+    cycles(300);
+
+    // register access
+    host_write(setup_index(3, 1), 32'h0030_0030);
+    read_expect(setup_index(3, 1), 32'h0030_0030);
+    cycles(300);
+
+    // one job, then reads from idle
+    reader_base = new_base();
+    fill_frame(reader_base, 8, 8, RANDOM);
+    reader_setup();
+    request(2, 0, 0, 32);
+    wait_returns(2);
+    cycles(300);
+    for (int row = 0; row < 8; row++) begin
+      request(2, 0, row, 32, 1'b1);
+      wait_returns(2);
+      cycles(row == 7 ? 300 : row);
+    end
+
+    // a read held until its region is projected
+    base = new_base();
+    fill_frame(base, 16, 8, RANDOM);
+    setup = make_setup(90, 1'b0, 1, 16, 8);
+    setup.source[0] = make_source(1, 91, base, 0, 1'b0, 1'b0);
+    write_setup(0, setup);
+    report(0, 90, 0);
+    cycles(3);
+    request(0, 1, 5, 90);
+    cycles(300);
+    if (pending_returns(0) == 0)
+      fail("a read returned before its region was projected");
+    report(1, 91, 2);
+    wait_returns_within(0, 400, "read held for its region");
+    cycles(300);
+
+    // core reset and its scrub
+    rst_core_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_core_n = 1'b1;
+    wait_scrub($realtime);
+    cycles(300);
+  endtask
+
   // WATCHDOG AND ERROR LIMIT
   initial begin
     int      last_activity;
@@ -1829,7 +2229,10 @@ module bojnurd_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     base_top = {4'($urandom_range(14, 1)), 28'h000_0000} + {8'b0, 8'($urandom), 16'b0};
-    initial_reset();
+    if (test == "register_resets" || test == "fetch_resets")
+      minimum_initial_reset();
+    else
+      initial_reset();
     case (test)
       "workload": test_workload();
       "random": test_random();
@@ -1839,6 +2242,9 @@ module bojnurd_tb;
       "frames": test_frames();
       "fabric": test_fabric();
       "corner": test_corner();
+      "register_resets": test_register_resets();
+      "fetch_resets": test_fetch_resets();
+      "gates": test_gates();
       default: fail($sformatf("unknown test %0s", test));
     endcase
 

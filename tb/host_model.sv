@@ -48,6 +48,7 @@ module host_model (
     logic        write;
     logic [15:0] address;
     logic [31:0] data;
+    logic        prompt;   // request set up at once
   } command_t;
 
   command_t    commands [$];
@@ -57,10 +58,10 @@ module host_model (
   bit          completions [int];
 
   task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
-                        output logic [31:0] read_data, output bit done);
+                        output logic [31:0] read_data, output bit done, input bit prompt = 1'b0);
     int ticket;
     ticket = asked;
-    commands.push_back({write, address, data});
+    commands.push_back({write, address, data, prompt});
     asked++;
     wait (finished > ticket);
     read_data = results[ticket];
@@ -86,10 +87,16 @@ module host_model (
       acknowledged = 1'b0;
       done = 1'b0;
       read_data = '0;
-      @(posedge clk_reg);
-      while (!rst_reg_n || reg_ack)
+      // A prompt access is set up at once, or as soon as rst_reg_n rises, so that the block sees it at the second
+      // rising edge and it can be made in the first cycle after a reset.
+      if (command.prompt) begin
+        wait (rst_reg_n && !reg_ack);
+      end else begin
         @(posedge clk_reg);
-      repeat ($urandom_range(gap_limit)) @(posedge clk_reg);
+        while (!rst_reg_n || reg_ack)
+          @(posedge clk_reg);
+        repeat ($urandom_range(gap_limit)) @(posedge clk_reg);
+      end
 
       // request
       req_next = 1'b1;
