@@ -247,7 +247,9 @@ Power
 
 The supply pins are the M9 straps of the block's grid: 28 straps of VDD and 28 of VSS, 0.48 um wide, each net on an
 8 um pitch with the two nets 4 um apart. Straps in the west arm run its full height, and those in the south arm
-end at the notch. The top connects its grid to them.
+end at the notch. The top connects its grid to them. M9 is thin (about 0.84 ohm per um of strap), so the top must
+feed each strap at least every 20 um over the SRAM row and every 40 um elsewhere, or the drop along a strap alone
+can exceed 7 mV.
 
 Static IR drop adds up over the levels of the hierarchy. The block takes 3% of the supply on each rail, from its M9
 pins to its cells (specification, section Power), so the top holds its own drop to those pins to the rest of the
@@ -319,3 +321,8 @@ The SS and FF models cover the functional mode at SS (0.63 V, 100 C) and FF, bui
 its extracted parasitics. Shift mode is given by its own constraints only. The SRAM (fakeram7_256x34) has a single
 typical timing view, which the block's constraints derate by 10% on its own delays. Every timing figure of the block
 and of its models is therefore an estimate.
+
+The models hold no derate, since write_timing_model leaves the constraints' 5% OCV derates out. The top applies its
+own derate to the model's arcs as to any cell's, which gives the block's own derated timing back. The model's
+clock-to-output is the late figure only, so a hold check at the top on the block's outputs must use the early
+arrival from the block's flat timing instead.
