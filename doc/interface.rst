@@ -415,13 +415,15 @@ the reset has to clear. All three may be low together, in any order.
 
 What each reset alone does at the ports:
 
-- ``rst_core_n``: ``rd_req_ready`` falls at once. ``fab_rsp_ready`` falls within three ``clk_fab`` cycles and
-  ``reg_ack`` within three ``clk_reg`` cycles, each from a register in its own clock, so no handshake of another
-  clock sees a change between its edges. No read request is accepted and no register access is acknowledged until
-  the core reset has ended. A fetch request already on the channel completes, and every response still owed by the
-  fabric when the reset asserts is taken and discarded after the reset. A register access that was not acknowledged
-  is carried out after the reset ends, on the reset state. Jobs, slots and setups are lost: the host writes the
-  setups again.
+- ``rst_core_n``: ``rd_req_ready`` falls at once, and no read request is accepted until the core reset has ended.
+  ``fab_rsp_ready`` falls within three ``clk_fab`` cycles and ``reg_ack`` within three ``clk_reg`` cycles, each from a
+  register in its own clock, so no handshake of another clock sees a change between its edges. For the same reason,
+  a register access whose request the core side had completed before the reset may still be acknowledged within
+  those three ``clk_reg`` cycles, with the read data from before the reset. A write acknowledged there took effect
+  before the reset. After those cycles no register access is acknowledged until the core reset has ended. A fetch
+  request already on the channel completes, and every response still owed by the fabric when the reset asserts is
+  taken and discarded after the reset. A register access that was not acknowledged is carried out after the reset
+  ends, on the reset state. Jobs, slots and setups are lost: the host writes the setups again.
 - ``rst_fab_n``: ``fab_req_valid`` and ``fab_rsp_ready`` fall at once. The job in progress restarts its current pass
   from its first request once the reset ends, and the requests of the next job are issued again after it. Results and
   reads are not affected, apart from time.

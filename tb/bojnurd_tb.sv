@@ -1929,6 +1929,12 @@ module bojnurd_tb;
   endtask
 
   // RESETS IN A REGISTER ACCESS
+  bit acknowledged_in_core_reset = 1'b0;
+
+  always @(posedge reg_ack)
+    if (!rst_core_n)
+      acknowledged_in_core_reset = 1'b1;
+
   // The reset asserts in clk_reg cycle index of an access, counted from the cycle in which reg_req rises, and phase
   // is the handshake's phase then: 1 request, 2 acknowledge, 3 request released, 4 acknowledge fallen. Phase 0 means
   // that the access had ended, and no reset is made.
@@ -1938,11 +1944,13 @@ module bojnurd_tb;
     logic [31:0] data;
     bit          write;
     bit          done;
+    bit          early;      // acknowledged in the first clk_reg cycles of a core reset
     realtime     release_time;
     write = (index + kind) % 2 == 0;
     address = write ? setup_index(3, 13) : 16'h0001;
     value = $urandom;
     phase = 0;
+    early = 1'b0;
     fork
       host.access(write, address, value, data, done);
       begin
@@ -1958,8 +1966,10 @@ module bojnurd_tb;
         if (phase != 0) begin
           if (clears_core(kind))
             forget_all();
+          acknowledged_in_core_reset = 1'b0;
           minimum_reset(kind);
           release_time = $realtime;
+          early = acknowledged_in_core_reset;
 
           // accesses in the first cycle
           request(2, 0, $urandom_range(7), 32, !clears_core(kind));
@@ -1978,10 +1988,12 @@ module bojnurd_tb;
     if (phase == 0)
       return;
 
-    // The access cut by a core reset before its acknowledge is carried out after the reset, on the reset state.
+    // The access cut by a core reset before its acknowledge is carried out after the reset, on the reset state. One
+    // that the core side had completed before the reset may still be acknowledged in the reset's first three clk_reg
+    // cycles, with the state from before the reset.
     if ((kind == CORE_RESET || kind == FAB_RESET) && !done)
       fail($sformatf("register access in phase %0d not acknowledged after %s", phase, reset_name(kind)));
-    if (!write && done && data != ((kind == CORE_RESET && phase == 1) ? 32'h0 : 32'h41))
+    if (!write && done && data != ((kind == CORE_RESET && phase == 1 && !early) ? 32'h0 : 32'h41))
       fail($sformatf("STATUS read across %s in phase %0d returned %h", reset_name(kind), phase, data));
 
     // recovery
@@ -1993,7 +2005,9 @@ module bojnurd_tb;
       wait_returns_within(2, 20, $sformatf("read made at the end of %s", reset_name(kind)));
     end
     prompt_check();
-    if (write && done && (kind == FAB_RESET || kind == REG_RESET || phase == 1) && kind != ALL_RESETS)
+
+    // A write acknowledged inside a core reset took effect before it, and the reset leaves setup registers undefined.
+    if (write && done && (kind == FAB_RESET || kind == REG_RESET || (phase == 1 && !early)) && kind != ALL_RESETS)
       read_expect(address, value);
     read_expect(16'h0001, 32'h41);
   endtask

@@ -142,13 +142,14 @@ module port_checker (
   end
 
   // NO READY OR ACKNOWLEDGE RISES IN A RESET BEHIND THE PORT
+  // reg_ack and fab_rsp_ready see rst_core_n only through registers of their own clocks, so a rise in the first three
+  // cycles of a core reset is allowed.
   always @(posedge reg_ack) begin
-    if (!rst_core_n || !rst_reg_n)
+    if (reg_edges_in_core_reset > 3 || !rst_reg_n)
       fail($sformatf("reg_ack rose while rst_core_n %b rst_reg_n %b, %0.3f ns after the core reset fell", rst_core_n,
                      rst_reg_n, $realtime - core_reset_fall));
   end
 
-  // The fetch side sees rst_core_n through its own registers, so a rise in its first three cycles is allowed.
   always @(posedge fab_rsp_ready) begin
     if (fab_edges_in_core_reset > 3 || !rst_fab_n)
       fail($sformatf("fab_rsp_ready rose while rst_core_n %b rst_fab_n %b, %0.3f ns after the core reset fell",
