@@ -564,8 +564,8 @@ report_regions "INSERTION AFTER TREE (slow corner, late)"
 
 # BRANCH PADDING
 # A branch whose earliest sink arrives more than 45 ps before the latest sink
-# of the whole tree gets delay buffers at its buffer's input until it is within
-# that. The latest branch is left as it is, so padding does not add to the
+# of the whole tree gets delay buffers at its buffer's input, to within half a
+# buffer of that. The latest branch is left as it is, so padding does not add to the
 # insertion, and 45 ps leaves room under the skew limit for the fast corner and
 # for routing. The pads are cells like the stages they stand in for, so the
 # match holds at the fast corner.

@@ -19,3 +19,4 @@ synth-2,global placement,29.6,0,,0.0999,,13997
 cts-4,clock tree (trial 8),0.4,0,7.7,,,16545
 ci-3,CI check,,,,,,
 ir-1,grid trial on signoff-1,,,,,,
+ci-4,CI check,,,,,,
