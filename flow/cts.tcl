@@ -342,7 +342,7 @@ dict for {name sinks} $region_sinks {
         lassign $group point members
         set point [legal_point $point]
         set buffer [odb::dbInst_create $block $distribution_master clock_distribution_${label}_$distribution]
-        set net [odb::dbNet_create $block clock_distribution_${label}_$distribution]
+        set net [odb::dbNet_create $block clock_spread_${label}_$distribution]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $region_net
         [$buffer findITerm Y] connect $net

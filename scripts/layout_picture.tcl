@@ -6,7 +6,7 @@ file delete -force $dump_path
 set lines {}
 set port_regions {clk_core free clk_fab clk_fab clk_reg clk_reg}
 set tree_cells {clock_free* clock_drive_* clock_distribution_* clock_branch_*}
-set net_classes {clock_trunk* trunk clock_tap_* trunk clock_region_* region clock_distribution_* region}
+set net_classes {clock_trunk* trunk clock_tap_* trunk clock_region_* region clock_spread_* region clock_distribution_* region}
 
 proc microns {dbu} {
     return [format %.3f [ord::dbu_to_microns $dbu]]
