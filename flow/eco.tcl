@@ -102,11 +102,50 @@ global_route -end_incremental
 # ROUTE
 # Sixteen passes at most. The main route was down to 15 markers after six
 # passes and spent 17 more minutes on them, to pass 37.
-if {[llength $changed] > 0} {
-    detailed_route \
-        -output_drc $build/eco_drc.rpt \
-        -droute_end_iter 16 \
-        -verbose 1
+# The router can stop on a pin that has lost its access point to a new
+# neighbour (DRT-1231), on a net whose wires were kept. Every net of the cell
+# that it names loses its wires and is routed again, up to three times.
+set attempt 0
+while {[llength $changed] > 0} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $build/eco_drc.rpt \
+            -droute_end_iter 16 \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    incr attempt
+    if {![string match *DRT-1231* $message] || [llength $blocked] == 0 || $attempt > 3} {
+        error $message
+    }
+    global_route -start_incremental
+    foreach {line pin_name} $blocked {
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 names $pin_name, which is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            puts "routing again after DRT-1231 at $pin_name: [$net getName]"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
 }
 if {![design_is_routed]} {
     error "unrouted nets remain after the ECO"
