@@ -470,6 +470,12 @@ three trunk branches reach every region root in two stages. A gate drives long w
 BUFx24 beside it drives the distribution wires. Clock cells are SLVT, and the clock ports' input buffers are
 BUFx12f, because in shift mode the ``scan_clk`` buffer drives all three muxes.
 
+The double-width rule names M6 and M7 only, and in run signoff-2 the global router laid the nets that carry it on
+M4 and M5 at single width, while the clock nets without it went up to M6 and M7. The ECO therefore takes the rule off
+those nets and routes them again within the clock layers, at single width (about 12 ohm per um on M6, where M4 has
+20). Double width on the upper layers is open: the rule must either cover every layer that the router may choose, or
+the router must be held to the clock layers for these nets.
+
 The insertion budget at SS is per stage, each with the wire it drives:
 
 .. list-table::
