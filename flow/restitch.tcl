@@ -217,6 +217,16 @@ lassign [scan_hops [dict values $chain_flops]] shared_before length_before
 # back west along its lower half.
 set chains {}
 dict for {domain indices} $domain_chains {
+    # A domain of one chain (clk_reg, 91 registers) keeps its first stitch. Its
+    # last register is the one that the sign-off crossing rules name as
+    # reaching scan_out; a reordered chain ended on access_wdata, which the
+    # crossing check of run signoff-2 failed.
+    if {[llength $indices] == 1} {
+        set order [dict get $chain_flops [lindex $indices 0]]
+        set y [expr {[tcl::mathop::+ {*}[lmap inst $order {lindex [scan_point $inst] 1}]] / [llength $order]}]
+        lappend chains [list $y $domain $order]
+        continue
+    }
     set groups {}
     foreach index $indices {
         foreach inst [dict get $chain_flops $index] {
