@@ -331,8 +331,14 @@ them are the 8,309 hold buffers. About 3,300 of the hold buffers lie only on sca
 QN to the next one's SI.
 
 Eight lanes are the fewest that meet the goal of 30 cycles per pass (section Sizes), so ``LANES`` stays at 8. Six
-lanes would save about 4,800 placed cells, two lanes' share. The placed count stays open against the requirements'
-52,000.
+lanes would save about 4,800 placed cells, two lanes' share.
+
+Run signoff-2, with the rebuilt clock tree and the scan chains reordered by leaf buffer, placed 92,038 cells in
+13,868 um2: 15,411 registers, 62,827 logic cells, 1,565 clock cells, 7,573 hold buffers (1,924 at the tree stage
+against 7,255 in signoff-1, and 5,649 in the ECO against 1,054), 3,611 repair buffers, 1,042 port buffers and 9
+ties. The planned size is therefore corrected to the measured figure: about 92,000 placed cells at eight lanes,
+from about 15,400 registers, with the SRAMs as planned. The requirements' estimate of about 52,000 stays open with
+the customer, since no function can be cut to reach it.
 
 Job order and slots
 -------------------
