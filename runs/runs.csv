@@ -20,3 +20,4 @@ cts-4,clock tree (trial 8),0.4,0,7.7,,,16545
 ci-3,CI check,,,,,,
 ir-1,grid trial on signoff-1,,,,,,
 ci-4,CI check,,,,,,
+signoff-2,finished layout,-16.4,-379.2,-46.4,0,0,13868

@@ -4,16 +4,16 @@ bojnurd,bench_fetch_requests,6144
 bojnurd,bench_pass_cycles,25.15
 bojnurd,bench_stall_pass_cycles,31.91
 bojnurd,bench_workload_cycles,14488
-bojnurd,cell_area_um2,13650.3
+bojnurd,cell_area_um2,13867.7
 bojnurd,core_area_um2,35319.3
 bojnurd,die_area_um2,36144.4
 bojnurd,excepted_endpoints,197
 bojnurd,exceptions,13
-bojnurd,hold_slack_ns,-0.224196
+bojnurd,hold_slack_ns,-0.046382
 bojnurd,max_delays_ns,10.909
 bojnurd,period_ns,0.909
-bojnurd,power_mw,69.9504
-bojnurd,setup_slack_ns,0.011044
-bojnurd,synth_cells,117608
-bojnurd,timed_endpoints,62766
-bojnurd,wire_length_um,541097
+bojnurd,power_mw,77.1592
+bojnurd,setup_slack_ns,-0.016406
+bojnurd,synth_cells,117835
+bojnurd,timed_endpoints,63050
+bojnurd,wire_length_um,537758
