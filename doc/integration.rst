@@ -326,3 +326,8 @@ The models hold no derate, since write_timing_model leaves the constraints' 5% O
 own derate to the model's arcs as to any cell's, which gives the block's own derated timing back. The model's
 clock-to-output is the late figure only, so a hold check at the top on the block's outputs must use the early
 arrival from the block's flat timing instead.
+
+The models are written from the functional constraints without their driving cells and output loads. The top
+times the drivers and loads at its own pins, and write_timing_model counts an output's load from the constraints
+into the arrival on which its load table is built, so that load would be counted twice (16 ps on ``rd_rsp_valid``
+at SS in signoff-2's views). Each output's clock-to-output table is read at the load that the top puts on the pin.

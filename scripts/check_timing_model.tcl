@@ -417,6 +417,7 @@ set failed [catch {
 
     # CONSTRAINTS
     set model_sdc [file dirname $report_path]/check_timing_model_$suffix.sdc
+    set keep_loads 1
     source flow/model_constraints.tcl
 
     # write_timing_model leaves out the derates, and the top applies its own
