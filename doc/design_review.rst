@@ -221,3 +221,61 @@ and FF, enable setup, shift mode, clock-pin slew, the gated share and the floorp
      - Not taken: the blockage, the obstructions and the abstract's outline lie exactly at 0.6W and 0.55H, and the
        rows are cut back to the whole site and row below them, so the free notch is never smaller than planned.
      - floorplan check in CI; sign-off ``lock`` and outline
+
+Clock revision after signoff-2
+------------------------------
+
+Run signoff-2 showed the double-width rule leaving part of the upper clock nets on M4 and M5, the tree stage's
+wire estimate reading half the extracted resistance, ``clk_fab`` padded with delay cells against wire-heavy
+partners, and an enable register on a long signal-layer wire. The revised plan (specification, section Clock
+gating) was read against the requirements alone, working insertion, skew, the ``clk_fab`` offset and shift-mode
+hold at SS and FF, and clock-pin slew, with assumed FF scaling of 0.55 for cells and 0.9 to 1.0 for wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With single-width wires the trunk stage (about 210 um) and the region distribution (about 360 um) come to
+       about 99 and 91 ps against budgets of 70 and 60, so insertion is about 365 ps against 350.
+     - high
+     - Not fixed in this revision. Double width lost resistance to the M4 and M5 detours in signoff-2 (trunk net
+       4.2 kohm against 3.2 kohm at single width). The tree stage now estimates the wires as extracted, and the
+       stage tables show the overrun per region.
+     - ``make clock-report`` insertion and stage tables, run signoff-3
+   * - C2
+     - The trunk's far pin and a 180 um distribution arm see 68 to 82 ps of slew at TT, over 60.
+     - medium
+     - No change. The limit that sign-off holds applies to register clock pins, which stand behind at least three
+       more buffers, and the project's constraints set no clock-path slew limit of their own.
+     - sign-off clock slew at TT, run signoff-3
+   * - C3
+     - ``clk_fab`` padded with delay cells to wire-heavy partners in ``gate_fetch`` matches at SS but is 48 to
+       56 ps early at FF against 40.
+     - high
+     - ``clk_fab`` and ``clk_reg`` now start with a copy of the ``clk_core`` stages above the distribution buffer
+       that serves most of their partners, the same cells beside the originals, so their wire follows
+       ``clk_core``'s. Pads trim only the rest.
+     - ``make clock-report`` ``clk_fab`` offset at SS and FF
+   * - C4
+     - A second ``scan_clk`` buffer for the fabric and register muxes makes them 23 to 28 ps later in shift mode
+       than in functional mode; no pad count fits both modes, and ``clk_reg`` runs ahead of its partners at FF in
+       shift mode.
+     - medium
+     - The three muxes now stand together beside the ``clk_core`` pin and ``scan_clk`` feeds them directly, so
+       every tree starts from the same net in shift mode. ``clk_reg``'s padding target allows for its own pin's
+       wire, measured in the tree stage.
+     - shift-mode hold in sign-off timing; ``make clock-report`` shift mode
+   * - C5
+     - A register moved behind its own buffer from an upper net is 75 ps ahead of the other leaves.
+     - high
+     - Not taken: the new buffer is of the same cell as the net's other loads, which are leaf buffers, so the
+       register sits at leaf level. The ungated region, enable registers included, reads 27 ps of skew at SS in
+       the tree stage.
+     - ``make clock-report`` skew per region
+

@@ -435,7 +435,7 @@ Clock gating
 
 ``clk_core`` runs from the west pin through a trunk of repeated stages to the regional gates, and from each gate
 through a distribution of matched stages to subtrees of about one lane pair's size. Every sink is the same number of
-stages from the pin, and every long wire is above the leaves, on M6 and M7 at double width and spacing.
+stages from the pin, and every long wire is above the leaves, on M6 and M7.
 
 .. list-table::
    :header-rows: 1
@@ -470,17 +470,24 @@ stages from the pin, and every long wire is above the leaves, on M6 and M7 at do
 
 A region is a gate's registers or the ungated registers. It is cut by location into branches, so that the big
 regions (``gate_xbar``, ``gate_fetch`` and the ungated tree, about 4,500, 4,300 and 1,800 sinks) get subtrees as
-shallow as a lane pair's. The trunk's stage length follows from M6 at double width, about 6 ohm and 0.18 fF per um at
-SS: 150 um of it is 0.9 kohm and 27 fF, which adds about 14 ps by Elmore with the pin load, so the trunk root and
-three trunk branches reach every region root in two stages. A gate drives long wires slowly, so it stands at the centre of its region and a
-BUFx24 beside it drives the distribution wires. Clock cells are SLVT, and the clock ports' input buffers are
-BUFx12f, because in shift mode the ``scan_clk`` buffer drives all three muxes.
+shallow as a lane pair's. The wires above the leaves are single width on M6 and M7. In run signoff-2, extraction gave
+them 15.0 to 15.7 ohm and 0.118 to 0.125 fF per um with their vias at SS, and the tree stage estimates them so:
+150 um of it is 2.3 kohm and 18 fF, which adds about 26 ps by Elmore with a 2 fF pin load, so the trunk root and three
+trunk branches reach every region root in two stages. A gate drives long wires slowly, so it stands at the centre of
+its region and a BUFx24 beside it drives the distribution wires. Clock cells are SLVT. The clock ports' input buffers
+are BUFx12f, and a second BUFx12f beside the ``scan_clk`` buffer drives the fabric and register muxes, so that the
+``clk_core`` mux sees a short net in shift mode.
 
-The double-width rule names M6 and M7 only, and in run signoff-2 the global router laid the nets that carry it on
-M4 and M5 at single width, while the clock nets without it went up to M6 and M7. The ECO therefore takes the rule off
-those nets and routes them again within the clock layers, at single width (about 12 ohm per um on M6, where M4 has
-20). Double width on the upper layers is open: the rule must either cover every layer that the router may choose, or
-the router must be held to the clock layers for these nets.
+The plan put these wires at double width and spacing. In run signoff-2 the router kept about a quarter of the nets
+that carried that rule on M4 and M5 at single width (the rule named M6 and M7 only): the trunk net came out at
+4.2 kohm, against 3.2 kohm for the same net routed again at single width within M6 and M7, and ``clk_core``'s
+insertion at 399 ps against 366.5 ps. The tree stage had estimated those nets at half the resistance, so padding
+and the ``clk_fab`` and ``clk_reg`` roots were set on arrivals 25 to 40 ps early. The rule was therefore dropped, and
+the estimate follows the extraction.
+
+A register that the tree tool hangs alone on an upper net of its subtree (an enable register beside its gate, far
+from the ungated registers) gets a buffer of its own beside it, of the same cell as that net's other loads, so that
+the net stays on the clock layers and no clock pin sees a long signal-layer wire.
 
 The insertion budget at SS is per stage, each with the wire it drives:
 
@@ -509,9 +516,10 @@ The insertion budget at SS is per stage, each with the wire it drives:
 After the tree is built, each branch whose mean arrival is early gets delay buffers at its input until it is within
 half a buffer (about 10 ps) of the latest branch. The pads are cells like the stages they stand in for, so the match
 holds at FF, where a wire-heavy path would not scale with the cells. ``clk_fab`` and ``clk_reg`` are padded at their
-roots to ``clk_core``'s mean arrival. ``clk_fab`` must match at the crossing registers. ``clk_reg`` is asynchronous in
-functional mode, but in shift mode ``scan_clk`` drives all three trees, and a ``clk_reg`` tree ahead of ``clk_core``'s
-fails hold on the handshake paths between them.
+roots until the middle of their arrivals meets the middle of the arrivals of the ``clk_core`` registers that exchange
+data with them. For ``clk_fab`` these are the crossing registers in ``fetch_core``, which sit in ``gate_fetch`` and
+arrive later than ``clk_core``'s mean. ``clk_reg`` is asynchronous in functional mode, but in shift mode ``scan_clk``
+drives all three trees, and a ``clk_reg`` tree ahead of its handshake partners fails hold on the paths between them.
 
 Regional gates:
 

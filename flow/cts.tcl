@@ -372,7 +372,7 @@ dict for {name sinks} $region_sinks {
 
 # TRUNK
 # The root buffer beside the mux drives one buffer per trunk branch over M6
-# and M7 at double width and spacing, and each trunk branch buffer drives the
+# and M7, and each trunk branch buffer drives the
 # region roots (gates and the free-tree root) around it. A region root stands
 # at the centre of its distribution buffers, with its enable register and
 # inverter beside it, since a gate drives long wires more slowly than a trunk
@@ -413,21 +413,6 @@ foreach cluster [cluster_points $region_points $trunk_branches] {
     incr index
 }
 
-# Trunk wires take double width and spacing on M6 and M7.
-set widths {}
-set spacings {}
-foreach name {M6 M7} {
-    set layer [[$db getTech] findLayer $name]
-    lappend widths $name [expr {2 * [um [$layer getWidth]]}]
-    lappend spacings $name [expr {2 * [um [$layer getSpacing]]}]
-}
-create_ndr -name trunk -width $widths -spacing $spacings
-assign_ndr -ndr trunk -net [$trunk_net getName]
-assign_ndr -ndr trunk -net [$root_net getName]
-foreach net $distribution_nets {
-    assign_ndr -ndr trunk -net [$net getName]
-}
-
 detailed_placement
 set fixed [list $trunk_root]
 foreach inst [$block getInsts] {
@@ -443,9 +428,38 @@ foreach inst $fixed {
 }
 
 # CLOCK INPUTS
-# Port buffering left a BUFx2 on each clock input. In shift mode the one on
-# scan_clk drives all three muxes, 64 ps at the slow corner.
-foreach port {clk_core clk_fab clk_reg scan_clk} {
+# The three muxes stand together beside the clk_core pin, with the scan_clk
+# pin between the clk_core and clk_fab pins, and scan_clk feeds them directly.
+# In shift mode every tree then starts from the same short net, as clk_core's
+# does in functional mode. The clk_reg pin at the north end reaches its mux
+# over 100 um of wire, which only delays an asynchronous clock.
+set core_point [centre $core_mux]
+set row 1
+foreach name {fab_clock_mux.mux reg_clock_mux.mux} {
+    set mux [$block findInst $name]
+    $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+    place_at $mux [legal_point [list [lindex $core_point 0] [expr {[lindex $core_point 1] - $row * $row_height}]]]
+    incr row
+}
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+foreach name {core_clock_mux.mux fab_clock_mux.mux reg_clock_mux.mux} {
+    set iterm [[$block findInst $name] findITerm B1]
+    set net [$iterm getNet]
+    if {[$net getName] eq [$scan_port_net getName]} {
+        continue
+    }
+    set buffer [driver_inst $net]
+    if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]
+        || [[[$buffer findITerm A] getNet] getName] ne [$scan_port_net getName]} {
+        error "$name/B1 is not fed from scan_clk through one input buffer"
+    }
+    $iterm connect $scan_port_net
+    if {[llength [load_iterms $net]] == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+foreach port {clk_core clk_fab clk_reg} {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
@@ -454,13 +468,132 @@ foreach port {clk_core clk_fab clk_reg scan_clk} {
     }
 }
 
+# MATCHED ROOTS FOR CLK_FAB AND CLK_REG
+# The clk_core registers that exchange data with clk_fab sit in gate_fetch,
+# eight stages and 300 um of clock wire from the mux, while the clk_fab tree
+# alone is four stages deep. Padded with delay cells alone, clk_fab matched
+# at SS and came out 58 ps early at FF, because cells speed up more than wires
+# there. Each of the two trees therefore starts with a copy of the clk_core
+# stages above the distribution buffer that serves most of its partners: same
+# cells, placed beside the originals, so that its wires follow theirs. The
+# gate is copied as a BUFx12f, as in the ungated region. Padding then only
+# trims the rest.
+set core_registers {}
+dict for {name sinks} $region_sinks {
+    foreach iterm $sinks {
+        dict set core_registers [get_full_name [get_cells -of_objects [sta_pin $iterm]]] $iterm
+    }
+}
+
+proc crossing_partners {sinks} {
+    set partners {}
+    foreach sink $sinks {
+        set cell [get_cells -of_objects [sta_pin $sink]]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set inputs {}
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {![get_property $pin is_clock] && [get_property $pin lib_pin_name] ni {SI SE}} {
+                lappend inputs $pin
+            }
+        }
+        set ends [get_fanout -from $outputs -endpoints_only -flat]
+        if {[llength $inputs] > 0} {
+            lappend ends {*}[get_fanin -to $inputs -startpoints_only -flat]
+        }
+        foreach pin $ends {
+            if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] in {SI SE}} {
+                continue
+            }
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $::core_registers $name]} {
+                dict set partners $name [dict get $::core_registers $name]
+            }
+        }
+    }
+    return [dict values $partners]
+}
+
+# Clock cells from a sink up to the clk_core mux, nearest first
+proc clock_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while 1 {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL"} {
+            error "clock net [$net getName] has no driver"
+        }
+        if {[$driver getName] eq "core_clock_mux.mux"} {
+            return $path
+        }
+        lappend path $driver
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+}
+
+set twin_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set partner_sets {}
+set tree_roots {}
+foreach {label mux_name} {clk_fab fab_clock_mux.mux clk_reg reg_clock_mux.mux} {
+    set net [[[$block findInst $mux_name] findITerm Y] getNet]
+    set sinks [load_iterms $net]
+    set partners [crossing_partners $sinks]
+    if {[llength $partners] == 0} {
+        error "no clk_core register exchanges data with $label"
+    }
+    dict set partner_sets $label $partners
+    set votes {}
+    set paths {}
+    foreach partner $partners {
+        set path [clock_path $partner]
+        set distribution [[lindex $path 1] getName]
+        dict incr votes $distribution
+        dict set paths $distribution $path
+    }
+    set distribution [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set path [dict get $paths $distribution]
+    foreach sink $sinks {
+        $sink disconnect
+    }
+    set index 0
+    foreach original [lreverse [lrange $path 1 end]] {
+        set master [$original getMaster]
+        if {[string match ICG* [$master getName]]} {
+            set master $twin_master
+        }
+        set twin [odb::dbInst_create $block $master clock_twin_${label}_$index]
+        set twin_net [odb::dbNet_create $block clock_twin_net_${label}_$index]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect $net
+        [$twin findITerm Y] connect $twin_net
+        lassign [centre $original] x y
+        place_at $twin [legal_point [list $x [expr {$y + $row_height}]]]
+        set net $twin_net
+        incr index
+    }
+    foreach sink $sinks {
+        $sink connect $net
+    }
+    dict set tree_roots $label $net
+    puts "$label: [llength $partners] clk_core partners, most under $distribution; $index stages copied"
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clock_twin_* [$inst getName]] || [string match *_clock_mux.mux [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # CLOCK TREES
-# Every clock net above the leaves is routed on M6 and M7 at double width and
-# spacing, and is estimated so: the platform's M6 figures (0.0119 kohm and
-# 0.176 fF per micron) with the resistance halved.
-set_wire_rc -clock -resistance 0.0059 -capacitance 0.176
-set fab_net [[[$block findInst fab_clock_mux.mux] findITerm Y] getNet]
-set reg_net [[[$block findInst reg_clock_mux.mux] findITerm Y] getNet]
+# Every clock net above the leaves is routed on M6 and M7 at single width.
+# They are estimated with the figures extracted on those nets in signoff-2,
+# 15.0 to 15.7 ohm and 0.118 to 0.125 fF per micron with their vias, where the
+# platform's M6 figures give 11.9 ohm and 0.176 fF. Padding and the fabric
+# and register roots are set on this estimate, so it must match the routed
+# wires.
+set_wire_rc -clock -resistance 0.0155 -capacitance 0.122
+set fab_net [dict get $tree_roots clk_fab]
+set reg_net [dict get $tree_roots clk_reg]
 set tree_nets [concat $branch_nets [list $fab_net $reg_net]]
 # Leaf clusters are bounded in diameter as well as in count, so that no leaf
 # buffer drives a long wire along an SRAM pin channel.
@@ -473,26 +606,49 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 20 \
     -apply_ndr none
 
-# Tree nets that drive only buffers take the trunk rule too.
+# SINKS ON UPPER LEVELS
+# The builder hangs a lone register far from the others, such as an enable
+# register beside its gate, on a net of an upper level among its buffers.
+# That net then counts as a leaf, is routed on the signal layers to the
+# register, and its far pins broke the clock slew limit at the typical corner
+# (75 ps against 60 in signoff-2). The registers of each such net move to a
+# buffer of their own beside them, of the same cell as the net's other loads,
+# and the net is left to buffers.
+set sink_buffers 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set loads [load_iterms $net]
-    if {[llength $loads] == 0} {
-        continue
-    }
-    set upper 1
-    foreach iterm $loads {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set upper 0
-            break
+    set buffer_loads {}
+    set register_loads {}
+    set other_loads 0
+    foreach iterm [load_iterms $net] {
+        set name [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $name]} {
+            lappend buffer_loads $iterm
+        } elseif {[regexp {^(SDF|DFF)} $name]} {
+            lappend register_loads $iterm
+        } else {
+            incr other_loads
         }
     }
-    if {$upper} {
-        assign_ndr -ndr trunk -net [$net getName]
+    if {$other_loads > 0 || [llength $buffer_loads] == 0 || [llength $register_loads] == 0} {
+        continue
     }
+    set master [[[lindex $buffer_loads 0] getInst] getMaster]
+    set buffer [odb::dbInst_create $block $master clock_sink_buffer_$sink_buffers]
+    set sink_net [odb::dbNet_create $block clock_sink_net_$sink_buffers]
+    $sink_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sink_net
+    foreach iterm $register_loads {
+        $iterm connect $sink_net
+    }
+    place_at $buffer [legal_point [mean_point [lmap iterm $register_loads {centre [$iterm getInst]}]]]
+    puts "[$net getName]: [llength $register_loads] registers moved behind [$buffer getName] ([$master getName])"
+    incr sink_buffers
 }
+puts "sink buffers: $sink_buffers"
 
 set sram_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set sram_count 0
@@ -605,19 +761,39 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
-set core_mean [report_regions "INSERTION AFTER PADDING (slow corner, late)"]
+report_regions "INSERTION AFTER PADDING (slow corner, late)"
 
 # FABRIC AND REGISTER CLOCKS
-# clk_fab is matched to clk_core's mean at the crossing registers. clk_reg is
-# asynchronous in functional mode, but in shift mode scan_clk drives all three
-# trees, and a clk_reg tree ahead of clk_core's fails hold on the handshake
-# paths; it is matched too.
-foreach {label net} [list clk_fab $fab_net clk_reg $reg_net] {
+# The middle of each tree's arrivals is brought to the middle of its
+# partners' arrivals. clk_reg matters in shift mode only, where scan_clk
+# reaches its mux as it reaches clk_core's, while clk_reg's own pin is 100 um
+# away. Its target is moved by what scan_clk's path to its mux differs from
+# clk_reg's, against clk_core's.
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+proc pin_arrival {name} {
+    set value [get_property [sta::find_pin $name] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "no clock arrives at $name"
+    }
+    return $value
+}
+set shift_extra [expr {[pin_arrival reg_clock_mux.mux/B1] - [pin_arrival core_clock_mux.mux/B1]
+    - [pin_arrival reg_clock_mux.mux/A1] + [pin_arrival core_clock_mux.mux/A1]}]
+delete_clock [get_clocks scan_probe]
+puts [format "clk_reg mux reached %.1f ps later in shift mode than in functional mode, against clk_core's" $shift_extra]
+
+foreach {label net offset} [list clk_fab $fab_net 0.0 clk_reg $reg_net $shift_extra] {
     set sinks [clock_sinks $net]
+    set partners [dict get $partner_sets $label]
     for {set round 0} {$round < 3} {incr round} {
-        set mean [lindex [arrivals $sinks] 2]
-        set count [expr {int(($core_mean - $mean) / 20.0 + 0.5)}]
-        puts [format "%s mean %.1f ps against clk_core %.1f ps, %d pad buffers" $label $mean $core_mean [expr {max($count, 0)}]]
+        lassign [arrivals $partners] partner_count partner_low partner_mean partner_high
+        lassign [arrivals $sinks] count low mean high
+        set target [expr {($partner_low + $partner_high) / 2.0 - $offset}]
+        set middle [expr {($low + $high) / 2.0}]
+        set count [expr {int(($target - $middle) / $pad_delay + 0.5)}]
+        puts [format "%s: %.1f to %.1f ps against %d clk_core partners at %.1f to %.1f ps, %d pad buffers" \
+            $label $low $high $partner_count $partner_low $partner_high [expr {max($count, 0)}]]
         if {$count <= 0} {
             break
         }
@@ -630,8 +806,6 @@ foreach {label net} [list clk_fab $fab_net clk_reg $reg_net] {
         detailed_placement
         estimate_parasitics -placement
     }
-    lassign [arrivals $sinks] count low mean high
-    puts [format "%s: %d sinks, %.1f to %.1f ps, mean %.1f ps" $label $count $low $high $mean]
 }
 puts "pad buffers: $pad_count"
 

@@ -42,19 +42,6 @@ foreach net [$block getNets] {
     dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
-# CLOCK WIRES
-# The global router laid the clock nets that carry the double-width rule on
-# M4 and M5 at single width (the rule names M6 and M7 only), while the clock
-# nets without it went up to M6 and M7. These nets lose the rule here, and
-# their wires below, and are routed again within the clock layers.
-set clock_nets {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        lappend clock_nets $net
-    }
-}
-puts "clock nets routed again on the clock layers: [llength $clock_nets]"
 global_route -start_incremental
 
 # Synthesis leaves one tie cell for every constant of a kind, so one TIEHI
@@ -104,9 +91,6 @@ foreach inst $changed {
             dict set nets [$net getName] $net
         }
     }
-}
-foreach net $clock_nets {
-    dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {

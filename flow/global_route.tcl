@@ -23,9 +23,7 @@ global_route -congestion_iterations 50 \
 # REPAIR
 # Slew and capacitance on the routed estimate first, then setup at both
 # corners. Clock cells stay where the tree stage put them. Each repair is
-# followed by a whole new route rather than an incremental one: ripping up a
-# net with the trunk's double-width rule drove an edge's usage below zero
-# (GRT-0229, usage 65535) in the incremental route.
+# followed by a whole new route, which takes about two minutes.
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {

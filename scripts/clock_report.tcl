@@ -335,11 +335,11 @@ set failed [catch {
         say "parasitics: $::env(SPEF)"
     } else {
         # Clock wires above the leaves are estimated as in the clock tree
-        # stage: M6 at double width.
+        # stage, from the figures extracted on M6 and M7.
         source $platform/setRC.tcl
-        set_wire_rc -clock -resistance 0.0059 -capacitance 0.176
+        set_wire_rc -clock -resistance 0.0155 -capacitance 0.122
         estimate_parasitics -placement
-        say "parasitics: estimated from placement, clock wires on M6 at double width"
+        say "parasitics: estimated from placement, clock wires as extracted on M6 and M7"
     }
 
     # SINKS
