@@ -21,3 +21,4 @@ ci-3,CI check,,,,,,
 ir-1,grid trial on signoff-1,,,,,,
 ci-4,CI check,,,,,,
 signoff-2,finished layout,-16.4,-379.2,-46.4,0,0,13868
+cts-5,clock tree (trial 13),4.2,0,10.1,,,16627
