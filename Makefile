@@ -238,7 +238,8 @@ ci:
 # SIGN-OFF
 # Rebuilds every stage to GDS and the hand-off views, runs the project's own
 # checks on the final layout and netlist, then the whole sign-off. Every part
-# runs, and the target fails if any of them does.
+# runs, and the target fails if any of them does. Sign-off records its main
+# figures in runs/signoff.csv, which is committed with the run's record.
 signoff: gds views
 	@status=0; \
 	$(MAKE) gated-share || status=1; \
@@ -247,7 +248,7 @@ signoff: gds views
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-timing-model || status=1; \
 	$(MAKE) check-final || status=1; \
-	signoff run signoff/bojnurd.toml -j $(THREADS) || status=1; \
+	signoff run signoff/bojnurd.toml -j $(THREADS) --record || status=1; \
 	exit $$status
 
 .PHONY: gated-share reset-sim clock-report check-timing-model scan-sim check-final ci signoff model
