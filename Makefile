@@ -12,7 +12,7 @@ export RTL_FILES
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON := flow/settings.tcl flow/read_design.tcl
 
-.PHONY: all synth floorplan tapcell pdn global_place scan place cts global_route route route_rc eco finish gds \
+.PHONY: all synth floorplan tapcell pdn global_place scan place cts global_route route route_rc eco eco_drc finish gds \
 	ci-flow ci-checks check-floorplan early clean-flow
 
 all: place
@@ -72,8 +72,12 @@ route_rc: route
 eco: route_rc
 	$(call stage,eco,flow/eco.tcl $(COMMON) constraints/func.sdc $(BUILD)/route.odb $(BUILD)/route_rc/bojnurd.spef,$(BUILD)/eco.odb,$(OPENROAD) flow/eco.tcl)
 
-finish: eco
-	$(call stage,finish,flow/finish.tcl $(COMMON) $(BUILD)/eco.odb,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
+# Markers that the ECO's route left are routed again from new guides.
+eco_drc: eco
+	$(call stage,eco_drc,flow/eco_drc.tcl $(COMMON) $(BUILD)/eco.odb,$(BUILD)/eco_drc.odb,$(OPENROAD) flow/eco_drc.tcl)
+
+finish: eco_drc
+	$(call stage,finish,flow/finish.tcl $(COMMON) $(BUILD)/eco_drc.odb,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)
 
 gds: finish
 	$(call stage,gds,flow/stream.sh $(BUILD)/final.def,$(BUILD)/final.gds,flow/stream.sh)

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set checkpoint $build/eco.odb
+set checkpoint $build/eco_drc.odb
 source flow/read_design.tcl
 set block [ord::get_db_block]
 
