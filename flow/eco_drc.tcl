@@ -28,6 +28,50 @@ proc marker_nets {report} {
     return [list $markers [dict keys $names]]
 }
 
+# The router can stop on a pin that has lost its access point (DRT-1231), as
+# in the ECO stage. Every net of the cell that it names loses its wires and is
+# routed again, up to three times.
+proc route_again {report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $report \
+                -droute_end_iter 24 \
+                -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {![string match *DRT-1231* $message] || [llength $blocked] == 0 || $attempt == 4} {
+            error $message
+        }
+        global_route -start_incremental
+        foreach {line pin_name} $blocked {
+            set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $pin_name, which is not in the database"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+                    continue
+                }
+                puts "routing again after DRT-1231 at $pin_name: [$net getName]"
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
+}
+
 set report $build/eco_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
     lassign [marker_nets $report] markers names
@@ -54,10 +98,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "nets routed again: $count"
     global_route -end_incremental
     set report $build/eco_drc_$round.rpt
-    detailed_route \
-        -output_drc $report \
-        -droute_end_iter 24 \
-        -verbose 1
+    route_again $report
 }
 lassign [marker_nets $report] markers names
 if {$markers > 0} {
