@@ -474,9 +474,15 @@ shallow as a lane pair's. The wires above the leaves are single width on M6 and 
 them 15.0 to 15.7 ohm and 0.118 to 0.125 fF per um with their vias at SS, and the tree stage estimates them so:
 150 um of it is 2.3 kohm and 18 fF, which adds about 26 ps by Elmore with a 2 fF pin load, so the trunk root and three
 trunk branches reach every region root in two stages. A gate drives long wires slowly, so it stands at the centre of
-its region and a BUFx24 beside it drives the distribution wires. Clock cells are SLVT. The clock ports' input buffers
-are BUFx12f, and a second BUFx12f beside the ``scan_clk`` buffer drives the fabric and register muxes, so that the
-``clk_core`` mux sees a short net in shift mode.
+its region and a BUFx24 beside it drives the distribution wires. Clock cells are SLVT.
+
+The three clock muxes stand together beside the ``clk_core`` pin, and the ``scan_clk`` pin, which lies between the
+``clk_core`` and ``clk_fab`` pins, feeds them directly. In shift mode every tree then starts from the same short
+net, as ``clk_core``'s does in functional mode. The ``clk_reg`` pin at the north end reaches its mux over about
+100 um of wire, which only delays an asynchronous clock. ``clk_fab`` and ``clk_reg`` then pass through a copy of the
+``clk_core`` stages above the distribution buffer that serves most of their partner registers: the same cells,
+placed beside the originals, with the gate copied as a BUFx12f. Their wire follows ``clk_core``'s, so the match holds
+at FF, where delay cells alone would shrink more than ``clk_core``'s wire-heavy path.
 
 The plan put these wires at double width and spacing. In run signoff-2 the router kept about a quarter of the nets
 that carried that rule on M4 and M5 at single width (the rule named M6 and M7 only): the trunk net came out at
