@@ -6,9 +6,9 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Floorplan of bojnurd by clock region (run signoff-2)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-3)](doc/images/layout.png)
 
-The picture is the finished layout of run signoff-2, drawn by `make picture`. A register is coloured by the clock
+The picture is the finished layout of run signoff-3, drawn by `make picture`. A register is coloured by the clock
 region that reaches its clock pin (one of the six regional gates, the free tree, `clk_fab` or `clk_reg`), and a logic
 cell by the nearest register that it drives. The eight SRAMs stand under the notch, which is outlined and kept free.
 The thick lines are the routed `clk_core` trunk from the west pin to the three trunk branch buffers, and the thin
@@ -16,59 +16,65 @@ lines each region's distribution from its gate to its branch buffers.
 
 ## Status
 
-The block is not signed off. The last whole run, signoff-2, built the layout from a clean clone of commit bde85b6
-with the two ECO fixes of commits 2531640 and cd08d8d, and sign-off ended `SIGNOFF FAIL`
-with 25 checks passing and crossings, slack and clocks (clock-pin slew) failing. Compared with signoff-1, the
-register comparison with the RTL and static IR drop now pass, clock insertion fell from 463.7 to 366.5 ps, clock-pin
-slew from 88.6 to 75.3 ps, and shift-mode hold from -224 to -46 ps. The RTL is frozen at commit 5fda4f3. Main has moved on since bde85b6 (see Open below), and its layout has not been rebuilt.
+The block is not signed off. Two runs stand behind the figures below.
+
+- signoff-2, commit bde85b6 with the ECO fixes 2531640 and cd08d8d: the last run to GDS with the whole sign-off,
+  `SIGNOFF FAIL` with 25 checks passing (record `runs/signoff-2.rst`, figures in `runs/signoff.csv`).
+- signoff-3, `make signoff` from a clean clone of commit d321eff (the new clock structure and timing models). It
+  reached the ECO, whose route left 112 router markers, and the stage that routes them again (`make eco_drc`,
+  commit 427cbf9) was still running when these figures were taken. The ECO's database was finished and timed in a
+  copy of the build with `signoff run --only slack,clocks,crossings`, the clock report and the timing-model check
+  (record `runs/signoff-3.rst`). Checks of layout, power and function were not run on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | -16.4 ps at SS on 80 endpoints in `fetch_core` (open); TT and FF met | signoff-2 |
-| hold, functional mode | met at SS, TT and FF | -7.4 ps at FF on 12 scan inputs (open); SS and TT met | signoff-2 |
-| hold, shift mode | met | -11.6 ps at SS, -25.5 ps at TT, -46.4 ps at FF on `clk_reg` to `clk_core` handshake paths (open) | signoff-2 |
+| setup, functional mode | met at SS, TT and FF | -1.8 ps at SS on 2 endpoints, `rd_req_region[10]` into the scoreboard (open); TT and FF met | signoff-3, ECO database |
+| hold, functional mode | met at SS, TT and FF | -1.0 ps at FF on one scan input in the crossbar (open); SS and TT met | signoff-3, ECO database |
+| hold, shift mode | met | -1.0 ps at FF on the same scan input (open); SS and TT met, the register handshake met | signoff-3, ECO database |
+| output hold, shift mode | met | met | signoff-3, ECO database |
 | cycles per pass, workload | at most 30 | 25.15 | signoff-2, bench `workload` |
-| clk_core insertion | at most 350 ps | 366.5 ps at SS (open), 264.5 ps at FF; 388.8 ps at SS in shift mode (open) | signoff-2, `make clock-report` |
-| clk_core skew over registers and SRAMs | at most 80 ps | 83.9 ps at SS (open), 76.9 ps at FF | signoff-2, `make clock-report` |
-| clk_fab against clk_core at crossing registers | within 40 ps | 87.9 ps at SS, 98.4 ps at FF (open) | signoff-2, `make clock-report` |
+| clk_core insertion | at most 350 ps | 358.3 ps at SS (open), 255.9 ps at FF; 359.3 ps at SS in shift mode (open) | signoff-3, ECO database, `make clock-report` |
+| clk_core skew over registers and SRAMs | at most 80 ps | 68.5 ps at SS, 65.7 ps at FF | signoff-3, ECO database |
+| clk_fab against clk_core at crossing registers | within 40 ps | 32.2 ps at SS, 30.6 ps at FF | signoff-3, ECO database |
 | enable slack per gate | met | 350.7 to 546.1 ps at SS | signoff-2, `make clock-report` |
 | clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-2 |
 | utilization of the L | 52% at the start | 52.0% at the floorplan, 58.2% finished | signoff-2 |
 | SLVT share | at most 25% of cells | 1.4% | signoff-2 |
 | placed cells | about 52,000 | 92,038; the specification corrects the plan to about 92,000 | signoff-2 |
-| global-route overflow, router markers | none | none, none | signoff-2 |
+| global-route overflow, router markers | none | none after global and detailed route; 112 markers after the ECO (open, repair stage added) | signoff-3 |
 | scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-2 |
 | reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-2 |
 | register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-2 |
 | static IR drop | at most 3% per rail | 1.69% (11.9 mV), both rails pass | signoff-2 |
-| clock-pin slew at TT | at most 60 ps | up to 75.3 ps at 56 of 15,411 pins (open) | signoff-2 |
+| clock-pin slew at TT | at most 60 ps | CLOCKSLEW | CLOCKRUN |
 | power at the workload | | 77.2 mW (estimate) | signoff-2 |
 | DRC, LVS, routing, electrical, grid, placement | clean | clean (DRC 0 beyond the stock classes, LVS 7 of 7) | signoff-2 |
 | equivalence, structure | proved | proved | signoff-2 |
-| crossings | every crossing by a listed scheme | the reordered `clk_reg` chain ended on `access_wdata` (open, mended in d02b8e9) | signoff-2 |
+| crossings | every crossing by a listed scheme | every item passes | signoff-3, ECO database |
 | bench on RTL and final netlist | passes | 16 of 16 runs on RTL, 20 of 20 items on the final netlist | signoff-2 |
 | mutants caught, general and control draws | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff-2 |
 | coverage of lines and branches | at least 90% | 100% and 100% | signoff-2 |
-| SS and FF timing models against the flat layout | within 2% or 2 ps | setup and hold agree; clock-to-output 2.0 to 3.0% high on 7 port groups (open) | signoff-2 views, `make check-timing-model` |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF; clock-to-output within -4.5 ps at SS and -2.5 ps at FF of the flat timing (`reg_rdata`) | signoff-3, ECO database, `make check-timing-model` |
 
-Figures of signoff-2 come from commit bde85b6 with the ECO of commits 2531640 and cd08d8d applied to the clone. Sign-off ran by hand with `--record`
-(`runs/signoff.csv`) on the finished database while make built the views, and the own checks ran by their make
-targets; the record `runs/signoff-2.rst` says what differs from one `make signoff`. Timing and power figures rest on
-the SRAM's single typical view, so they are estimates. Open items with their figures and causes are in
-`signoff/pending`.
+Timing and power figures rest on the SRAM's single typical view, so they are estimates. Open items with their
+figures and causes are in `signoff/pending`. The hand-off views under `views/` are those of signoff-3's final database, after the marker repair.
 
-Closed: the interface note and the specification, the review tables (the plan, and the new clock trunk), the two
-Murphi models, the RTL and its freeze, the self-checking testbench with resets at their minimum length from a random
-state and a gate-enable checker, coverage and mutants, the flow from synthesis to GDS with an ECO stage, register
-names through synthesis, the power grid, the scan order by leaf buffer, the hand-off views (committed under
-`views/`), the integration notes, and the scan shift and reset simulations of the final netlist.
+Closed: the interface note and the specification, the review tables (the plan, the clock trunk, and the clock
+revision after signoff-2), the two Murphi models, the RTL and its freeze, the self-checking testbench with resets at
+their minimum length from a random state and a gate-enable checker, coverage and mutants, the flow from synthesis to
+GDS with an ECO stage, register names through synthesis, the power grid, the scan order by leaf buffer, clock skew
+and the `clk_fab` offset in both modes at SS and FF, shift-mode hold on the register handshake, the crossings, the
+timing models' clock-to-output, the integration notes, and the scan shift and reset simulations of the final
+netlist.
 
-Open: clock insertion, skew and the `clk_fab` offset, because the router laid the double-width clock nets on M4 and
-M5 and the ECO could only route them again at single width on M6 and M7, after its timing repair; the setup and
-hold misses that this late change of clock wires left; shift-mode hold on the register handshake, which the flow
-does not repair; the timing models' clock-to-output; and the crossing of the `clk_reg` chain's end, mended in main
-but not yet rebuilt. Main also holds the new bench runs (`register_resets`, `fetch_resets`, the gate bench) and the
-corrected interface note on acknowledges during a core reset, which signoff-2 did not run.
+Open:
+
+- Clock insertion, 358.3 ps at SS against 350, after three attempts (463.7, 366.5 and 358.3 ps in signoff-1 to
+  signoff-3). `gate_fetch` spans the die, and its trunk and distribution stages carry 41 and 32 ps of wire.
+- The last picoseconds of setup and hold (-1.8 and -1.0 ps, three endpoints), which the ECO's reroute leaves
+  after a repair to zero setup margin.
+- The ECO's 112 router markers, for which a repair stage now follows the ECO; its first full run was not finished.
+- A complete sign-off of signoff-3's final database, and with it release 1.0 and `signoff run --release`.
 
 ## Tools
 
