@@ -46,7 +46,7 @@ The block is not signed off. Two runs stand behind the figures below.
 | reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-2 |
 | register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-2 |
 | static IR drop | at most 3% per rail | 1.69% (11.9 mV), both rails pass | signoff-2 |
-| clock-pin slew at TT | at most 60 ps | CLOCKSLEW | CLOCKRUN |
+| clock-pin slew at TT | at most 60 ps | up to 75.3 ps at 56 of 15,411 pins (open; the lone-register buffers of signoff-3 address the worst net) | signoff-2 |
 | power at the workload | | 77.2 mW (estimate) | signoff-2 |
 | DRC, LVS, routing, electrical, grid, placement | clean | clean (DRC 0 beyond the stock classes, LVS 7 of 7) | signoff-2 |
 | equivalence, structure | proved | proved | signoff-2 |
