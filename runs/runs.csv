@@ -22,3 +22,4 @@ ir-1,grid trial on signoff-1,,,,,,
 ci-4,CI check,,,,,,
 signoff-2,finished layout,-16.4,-379.2,-46.4,0,0,13868
 cts-5,clock tree (trial 13),4.2,0,10.1,,,16627
+signoff-3,finished layout,-1.8,-3.3,-1.0,0,0,13566

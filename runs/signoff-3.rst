@@ -106,9 +106,38 @@ database agrees with the flat timing on every port group (worst -4.5 ps on
 ``reg_rdata`` against a 10.8 ps limit), where signoff-2's failed by 2.0 to
 3.0% on seven groups.
 
+Sign-off of the final database
+------------------------------
+
+``make signoff`` at commit 6d3b031 on the final database (after the marker
+repair), with ``--record``::
+
+    SIGNOFF FAIL bojnurd (not signed off): 26 passed; failed: electrical; open: slack, clocks
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+    fail setup/func/SS: -1.8 ps, rd_req_region[10] to scoreboard.entry_match[4]; 2 of 31,171 endpoints
+    fail hold/func/FF and hold/shift/FF: -1.0 ps, crossbar.result_data[89] to crossbar.buffer[2161]/SI
+    fail slew/func/TT and slew/shift/TT: 66.8 ps (at most 60), banks[4].control.hold_addr[7]/CLK; 51 of 15,411 pins
+
+drc, lvs, routing, ir (1.66%, 11.6 mV), power (76.7 mW, estimate), rtl,
+equiv, structure, crossings, bench (18 of 18), gatesim (24 of 24), mutants,
+coverage, rebuilt (the committed views equal the built ones) and the rest
+pass. The marker repair moved no figure of the timing or clock checks from
+the ECO database by more than 0.1 ps.
+
+The ``scan_clk`` port buffer is a new miss of this run's clock change: the
+input buffer was taken out so that ``scan_clk`` reaches all three muxes over
+the same short net. One input buffer beside the muxes, driving all three,
+keeps that and gives the port its buffer. The slew misses are leaf nets in
+the channels between SRAM pairs (signoff-2's worst, the enable register on an
+upper net, is gone).
+
+Own checks of ``make signoff``: gated share, reset simulation (330 cycles),
+scan shift simulation (16 chains, no mismatch), ``check-final`` (57.2% of
+the L, SLVT 1.6%) and the timing models at SS and FF pass; the clock report
+fails on insertion alone (358.3 ps at SS, 359.3 ps in shift mode).
+
 Not done
 --------
 
-Sign-off's clocks check on the ECO database was stopped unfinished when the
-final database was ready. The figures of the final database's own checks and
-sign-off are added below when they are read.
+One uninterrupted ``make signoff`` from a clean checkout; release 1.0 and
+``signoff run --release``, which need a signed-off run.

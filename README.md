@@ -16,45 +16,42 @@ lines each region's distribution from its gate to its branch buffers.
 
 ## Status
 
-The block is not signed off. Two runs stand behind the figures below.
-
-- signoff-2, commit bde85b6 with the ECO fixes 2531640 and cd08d8d: the last run to GDS with the whole sign-off,
-  `SIGNOFF FAIL` with 25 checks passing (record `runs/signoff-2.rst`, figures in `runs/signoff.csv`).
-- signoff-3, `make signoff` from a clean clone of commit d321eff (the new clock structure and timing models). It
-  reached the ECO, whose route left 112 router markers, and the stage that routes them again (`make eco_drc`,
-  commit 427cbf9) was still running when these figures were taken. The ECO's database was finished and timed in a
-  copy of the build with `signoff run --only slack,clocks,crossings`, the clock report and the timing-model check
-  (record `runs/signoff-3.rst`). Checks of layout, power and function were not run on it.
+The block is not signed off. The last run, signoff-3, built the layout from a clean clone of commit d321eff with a
+fresh build link, and its sign-off ran at commit 6d3b031 on that build (record `runs/signoff-3.rst`, figures in
+`runs/signoff.csv`). It was not one uninterrupted `make signoff`: the ECO left 112 router markers, a stage that routes
+them again was added (commit 427cbf9), and make resumed in the same build with every earlier stage reused. Sign-off
+ended `SIGNOFF FAIL` with 26 checks passing, electrical failing on the `scan_clk` port buffer, and slack and clock-pin
+slew open by small margins. Of the project's own checks only clock insertion fails.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | -1.8 ps at SS on 2 endpoints, `rd_req_region[10]` into the scoreboard (open); TT and FF met | signoff-3, ECO database |
-| hold, functional mode | met at SS, TT and FF | -1.0 ps at FF on one scan input in the crossbar (open); SS and TT met | signoff-3, ECO database |
-| hold, shift mode | met | -1.0 ps at FF on the same scan input (open); SS and TT met, the register handshake met | signoff-3, ECO database |
-| output hold, shift mode | met | met | signoff-3, ECO database |
-| cycles per pass, workload | at most 30 | 25.15 | signoff-2, bench `workload` |
-| clk_core insertion | at most 350 ps | 358.3 ps at SS (open), 255.9 ps at FF; 359.3 ps at SS in shift mode (open) | signoff-3, ECO database, `make clock-report` |
-| clk_core skew over registers and SRAMs | at most 80 ps | 68.5 ps at SS, 65.7 ps at FF | signoff-3, ECO database |
-| clk_fab against clk_core at crossing registers | within 40 ps | 32.2 ps at SS, 30.6 ps at FF | signoff-3, ECO database |
-| enable slack per gate | met | 350.7 to 546.1 ps at SS | signoff-2, `make clock-report` |
-| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-2 |
-| utilization of the L | 52% at the start | 52.0% at the floorplan, 58.2% finished | signoff-2 |
-| SLVT share | at most 25% of cells | 1.4% | signoff-2 |
-| placed cells | about 52,000 | 92,038; the specification corrects the plan to about 92,000 | signoff-2 |
-| global-route overflow, router markers | none | none after global and detailed route; 112 markers after the ECO (open, repair stage added) | signoff-3 |
-| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-2 |
-| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-2 |
-| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-2 |
-| static IR drop | at most 3% per rail | 1.69% (11.9 mV), both rails pass | signoff-2 |
-| clock-pin slew at TT | at most 60 ps | up to 75.3 ps at 56 of 15,411 pins (open; the lone-register buffers of signoff-3 address the worst net) | signoff-2 |
-| power at the workload | | 77.2 mW (estimate) | signoff-2 |
-| DRC, LVS, routing, electrical, grid, placement | clean | clean (DRC 0 beyond the stock classes, LVS 7 of 7) | signoff-2 |
-| equivalence, structure | proved | proved | signoff-2 |
-| crossings | every crossing by a listed scheme | every item passes | signoff-3, ECO database |
-| bench on RTL and final netlist | passes | 16 of 16 runs on RTL, 20 of 20 items on the final netlist | signoff-2 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff-2 |
-| coverage of lines and branches | at least 90% | 100% and 100% | signoff-2 |
-| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF; clock-to-output within -4.5 ps at SS and -2.5 ps at FF of the flat timing (`reg_rdata`) | signoff-3, ECO database, `make check-timing-model` |
+| setup, functional mode | met at SS, TT and FF | -1.8 ps at SS on 2 endpoints, `rd_req_region[10]` into the scoreboard (open); TT and FF met | signoff-3 |
+| hold, functional mode | met at SS, TT and FF | -1.0 ps at FF on one scan input in the crossbar (open); SS and TT met | signoff-3 |
+| hold, shift mode | met | -1.0 ps at FF on the same scan input (open); SS and TT met, the register handshake met | signoff-3 |
+| output hold, shift mode | met | met | signoff-3 |
+| cycles per pass, workload | at most 30 | 25.15 | signoff-3, bench `workload` |
+| clk_core insertion | at most 350 ps | 358.3 ps at SS (open), 255.9 ps at FF; 359.3 ps at SS in shift mode (open) | signoff-3, `make clock-report` |
+| clk_core skew over registers and SRAMs | at most 80 ps | 68.5 ps at SS, 65.7 ps at FF | signoff-3, `make clock-report` |
+| clk_fab against clk_core at crossing registers | within 40 ps | 32.2 ps at SS, 30.6 ps at FF | signoff-3, `make clock-report` |
+| enable slack per gate | met | 341.6 to 554.6 ps at SS | signoff-3, `make clock-report` |
+| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-3 |
+| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.2% finished | signoff-3 |
+| SLVT share | at most 25% of cells | 1.6% | signoff-3 |
+| placed cells | about 52,000 | 87,861 (92,038 in signoff-2); the specification corrects the plan to about 92,000 | signoff-3 |
+| global-route overflow, router markers | none | none; the ECO's 112 markers routed away by the repair stage | signoff-3 |
+| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-3 |
+| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-3 |
+| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-3 |
+| static IR drop | at most 3% per rail | 1.66% (11.6 mV), both rails pass | signoff-3 |
+| clock-pin slew at TT | at most 60 ps | up to 66.8 ps at 51 of 15,411 pins, in an SRAM pin channel (open; 75.3 ps in signoff-2) | signoff-3 |
+| power at the workload | | 76.7 mW (estimate) | signoff-3 |
+| DRC, LVS, routing, electrical, grid, placement | clean, except electrical's port buffer on `scan_clk` (open) | signoff-3 |
+| equivalence, structure | proved | proved | signoff-3 |
+| crossings | every crossing by a listed scheme | every item passes | signoff-3 |
+| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-3 |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 100% of both draws | signoff-3 |
+| coverage of lines and branches | at least 90% | 100% and 100% | signoff-3 |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-3, `make check-timing-model` |
 
 Timing and power figures rest on the SRAM's single typical view, so they are estimates. Open items with their
 figures and causes are in `signoff/pending`. The hand-off views under `views/` are those of signoff-3's final database, after the marker repair.
@@ -71,10 +68,11 @@ Open:
 
 - Clock insertion, 358.3 ps at SS against 350, after three attempts (463.7, 366.5 and 358.3 ps in signoff-1 to
   signoff-3). `gate_fetch` spans the die, and its trunk and distribution stages carry 41 and 32 ps of wire.
-- The last picoseconds of setup and hold (-1.8 and -1.0 ps, three endpoints), which the ECO's reroute leaves
-  after a repair to zero setup margin.
-- The ECO's 112 router markers, for which a repair stage now follows the ECO; its first full run was not finished.
-- A complete sign-off of signoff-3's final database, and with it release 1.0 and `signoff run --release`.
+- Setup -1.8 ps at two endpoints and hold -1.0 ps at one scan input, which the ECO's reroute leaves after a repair
+  to zero setup margin.
+- Clock-pin slew at TT, 66.8 ps at 51 pins on leaf nets in the SRAM pin channels.
+- The `scan_clk` port, which now meets the three muxes with no buffer between (sign-off's port-buffer item).
+- Release 1.0 and `signoff run --release`, which wait for a signed-off run.
 
 ## Tools
 
