@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 BUILD := build/flow
 export BUILD_DIR := $(BUILD)
-THREADS := 8
+THREADS := 12
 export THREADS
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -241,18 +241,24 @@ ci:
 
 # SIGN-OFF
 # Rebuilds every stage to GDS and the hand-off views, runs the project's own
-# checks on the final layout and netlist, then the whole sign-off. Every part
-# runs, and the target fails if any of them does. Sign-off records its main
-# figures in runs/signoff.csv, which is committed with the run's record.
+# checks on the final layout and netlist beside the whole sign-off, which
+# reads the same files and writes only its own folder. Every part runs, and
+# the target fails if any of them does. Sign-off records its main figures in
+# runs/signoff.csv, which is committed with the run's record.
+CHECK_THREADS := 3
+
 signoff: gds views
+	@mkdir -p build
 	@status=0; \
-	$(MAKE) gated-share || status=1; \
-	$(MAKE) reset-sim RESET_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) check-timing-model || status=1; \
-	$(MAKE) check-final || status=1; \
-	signoff run signoff/bojnurd.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/bojnurd.toml -j $(THREADS) --record > build/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) gated-share THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) reset-sim RESET_NETLIST=$(BUILD)/final.v THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) scan-sim THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) clock-report THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) check-timing-model THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) check-final THREADS=$(CHECK_THREADS) || status=1; \
+	wait $$run || status=1; \
+	tail -60 build/signoff.log; \
 	exit $$status
 
 .PHONY: gated-share reset-sim clock-report check-timing-model scan-sim check-final ci signoff model

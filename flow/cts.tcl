@@ -429,10 +429,11 @@ foreach inst $fixed {
 
 # CLOCK INPUTS
 # The three muxes stand together beside the clk_core pin, with the scan_clk
-# pin between the clk_core and clk_fab pins, and scan_clk feeds them directly.
-# In shift mode every tree then starts from the same short net, as clk_core's
-# does in functional mode. The clk_reg pin at the north end reaches its mux
-# over 100 um of wire, which only delays an asynchronous clock.
+# pin between the clk_core and clk_fab pins. One scan_clk input buffer beside
+# them drives all three, so that in shift mode every tree starts from the same
+# short net, as clk_core's does in functional mode. The clk_reg pin at the
+# north end reaches its mux over 100 um of wire, which only delays an
+# asynchronous clock.
 set core_point [centre $core_mux]
 set row 1
 foreach name {fab_clock_mux.mux reg_clock_mux.mux} {
@@ -442,23 +443,34 @@ foreach name {fab_clock_mux.mux reg_clock_mux.mux} {
     incr row
 }
 set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_buffer NULL
 foreach name {core_clock_mux.mux fab_clock_mux.mux reg_clock_mux.mux} {
     set iterm [[$block findInst $name] findITerm B1]
     set net [$iterm getNet]
-    if {[$net getName] eq [$scan_port_net getName]} {
-        continue
-    }
     set buffer [driver_inst $net]
     if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]
         || [[[$buffer findITerm A] getNet] getName] ne [$scan_port_net getName]} {
         error "$name/B1 is not fed from scan_clk through one input buffer"
     }
-    $iterm connect $scan_port_net
+    if {$scan_buffer eq "NULL"} {
+        set scan_buffer $buffer
+        set scan_net $net
+        continue
+    }
+    if {$buffer eq $scan_buffer} {
+        continue
+    }
+    $iterm connect $scan_net
     if {[llength [load_iterms $net]] == 0} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
     }
 }
+if {[llength [load_iterms $scan_net]] != 3} {
+    error "the scan_clk input buffer drives [llength [load_iterms $scan_net]] pins, not the three muxes"
+}
+$scan_buffer swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL]
+place_at $scan_buffer [legal_point [list [expr {[lindex $core_point 0] - 2.0}] [expr {[lindex $core_point 1] - $row_height}]]]
 foreach port {clk_core clk_fab clk_reg} {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         set inst [$iterm getInst]
@@ -605,6 +617,47 @@ clock_tree_synthesis \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 20 \
     -apply_ndr none
+
+# LEAF BUFFERS
+# The builder keeps its buffers out of the SRAMs' halos, so a leaf buffer
+# whose registers stand in a pin channel between two SRAMs lands at the
+# channel's mouth, up to 41 um from them. Its leaf net then runs the length
+# of the channel on the signal layers, and the far pins broke the clock slew
+# limit at the typical corner (66.8 ps against 60 in signoff-3). Such a
+# buffer moves to the centre of its registers, which leaves the long wire on
+# the clock layers above it. The channels have room, since the floorplan
+# check holds them to 70% after placement.
+set leaf_reach 10.0
+set leaf_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [load_iterms $net]
+    set leaf_buffer [driver_inst $net]
+    if {[llength $loads] == 0 || $leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        continue
+    }
+    set registers 1
+    foreach iterm $loads {
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            set registers 0
+            break
+        }
+    }
+    if {!$registers} {
+        continue
+    }
+    set point [mean_point [lmap iterm $loads {centre [$iterm getInst]}]]
+    set offset [expr {abs([lindex $point 0] - [lindex [centre $leaf_buffer] 0]) + abs([lindex $point 1] - [lindex [centre $leaf_buffer] 1])}]
+    if {$offset <= $leaf_reach} {
+        continue
+    }
+    place_at $leaf_buffer [legal_point $point]
+    puts [format "%s: moved %.1f um to its %d registers" [$leaf_buffer getName] $offset [llength $loads]]
+    incr leaf_moves
+}
+puts "leaf buffers moved: $leaf_moves"
 
 # SINKS ON UPPER LEVELS
 # The builder hangs a lone register far from the others, such as an enable

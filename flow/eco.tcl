@@ -50,9 +50,14 @@ global_route -start_incremental
 foreach port [list [join $tie_high /] [join $tie_low /]] {
     repair_tie_fanout -separation 0.5 $port
 }
+# The margins cover what the reroute below takes back. With none on setup and
+# 5 ps on hold, signoff-3 ended 1.8 ps short on setup at SS and 1.0 ps short
+# on hold at FF. Setup is repaired again after hold, since a hold buffer on a
+# path with little setup slack can cost it.
 repair_design
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -4,7 +4,7 @@ set build build/flow
 if {[info exists ::env(BUILD_DIR)]} {
     set build $::env(BUILD_DIR)
 }
-set threads 8
+set threads 12
 if {[info exists ::env(THREADS)]} {
     set threads $::env(THREADS)
 }
