@@ -267,8 +267,9 @@ hold at SS and FF, and clock-pin slew, with assumed FF scaling of 0.55 for cells
        than in functional mode; no pad count fits both modes, and ``clk_reg`` runs ahead of its partners at FF in
        shift mode.
      - medium
-     - The three muxes now stand together beside the ``clk_core`` pin and ``scan_clk`` feeds them directly, so
-       every tree starts from the same net in shift mode. ``clk_reg``'s padding target allows for its own pin's
+     - The three muxes now stand together beside the ``clk_core`` pin, and one ``scan_clk`` input buffer beside
+       them drives all three, so every tree starts from the same net in shift mode. (In signoff-3 ``scan_clk`` fed
+       the muxes with no buffer, which sign-off's port-buffer item fails.) ``clk_reg``'s padding target allows for its own pin's
        wire, measured in the tree stage.
      - shift-mode hold in sign-off timing; ``make clock-report`` shift mode
    * - C5

@@ -476,9 +476,10 @@ them 15.0 to 15.7 ohm and 0.118 to 0.125 fF per um with their vias at SS, and th
 trunk branches reach every region root in two stages. A gate drives long wires slowly, so it stands at the centre of
 its region and a BUFx24 beside it drives the distribution wires. Clock cells are SLVT.
 
-The three clock muxes stand together beside the ``clk_core`` pin, and the ``scan_clk`` pin, which lies between the
-``clk_core`` and ``clk_fab`` pins, feeds them directly. In shift mode every tree then starts from the same short
-net, as ``clk_core``'s does in functional mode. The ``clk_reg`` pin at the north end reaches its mux over about
+The three clock muxes stand together beside the ``clk_core`` pin. The ``scan_clk`` pin lies between the ``clk_core``
+and ``clk_fab`` pins, and one input buffer beside the muxes drives all three, just as one input buffer drives
+``clk_core``'s mux. In shift mode every tree then starts from the same short net, as ``clk_core``'s does in
+functional mode. The ``clk_reg`` pin at the north end reaches its mux over about
 100 um of wire, which only delays an asynchronous clock. ``clk_fab`` and ``clk_reg`` then pass through a copy of the
 ``clk_core`` stages above the distribution buffer that serves most of their partner registers: the same cells,
 placed beside the originals, with the gate copied as a BUFx12f. Their wire follows ``clk_core``'s, so the match holds
@@ -493,7 +494,10 @@ the estimate follows the extraction.
 
 A register that the tree tool hangs alone on an upper net of its subtree (an enable register beside its gate, far
 from the ungated registers) gets a buffer of its own beside it, of the same cell as that net's other loads, so that
-the net stays on the clock layers and no clock pin sees a long signal-layer wire.
+the net stays on the clock layers and no clock pin sees a long signal-layer wire. The tree tool also keeps its
+buffers out of the SRAMs' halos, so the leaf buffers of the port registers in a pin channel stand at the channel's
+mouth, up to 41 um from their registers. Every leaf buffer more than 10 um from the centre of its registers is moved
+there, and the long wire is left to the net above it, on the clock layers.
 
 The insertion budget at SS is per stage, each with the wire it drives:
 
