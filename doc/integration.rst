@@ -7,7 +7,7 @@ give what the top must provide at the block's boundary and what it gets there. T
 specified in the interface note, and the structure behind it in the specification.
 
 The top receives the hand-off views that ``make views`` writes: GDS, the LEF abstract of the L, SS and FF timing
-models, the netlist, SPEF, constraints for each mode and the pin order. Figures marked signoff-1 come from the
+models, the netlist, SPEF, constraints for each mode and the pin order. Figures marked signoff-4 come from the
 finished layout of that run and its views, and they change with the next run. Every timing figure rests on the
 SRAM's single typical timing view, so it is an estimate.
 
@@ -44,9 +44,9 @@ The top balances its tree to the insertion below, the delay of the rising edge f
 SRAM clock pins, earliest and latest over all of them. The figures are taken with extracted parasitics, without
 on-chip-variation derate and without a driving cell at the pin, as the timing models give them. The three
 functional clocks are read from the SS and FF timing models. ``scan_clk`` is not in those models, which cover the
-functional mode, so its row comes from timing the same final database in shift mode in the same way.
+functional mode, so its row comes from the shift-mode clock report of the same final database.
 
-.. list-table:: Clock insertion (ps), run signoff-1, to be refreshed
+.. list-table:: Clock insertion (ps), run signoff-4
    :header-rows: 1
 
    * - pin
@@ -55,28 +55,30 @@ functional mode, so its row comes from timing the same final database in shift m
      - FF earliest
      - FF latest
    * - ``clk_core``
-     - 352.5
-     - 439.8
-     - 214.5
-     - 310.4
+     - 261.0
+     - 350.5
+     - 174.4
+     - 251.2
    * - ``clk_fab``
-     - 361.5
-     - 397.3
-     - 212.5
-     - 235.6
+     - 296.2
+     - 331.7
+     - 207.5
+     - 232.3
    * - ``clk_reg``
-     - 119.7
-     - 150.8
-     - 87.1
-     - 111.9
-   * - ``scan_clk`` (shift mode)
-     - 190.6
-     - 503.1
-     - 118.8
-     - 335.3
+     - 289.6
+     - 321.0
+     - 203.8
+     - 226.8
+   * - ``scan_clk`` (shift mode, ``clk_core`` registers)
+     - 309.4
+     - 386.4
+     - 203.7
+     - 275.2
 
-In signoff-1 the latest ``clk_core`` arrival at SS is over the specification's limit of 350 ps (463.7 ps with
-derate), and the ``clk_fab`` offset at the crossing registers is 54.4 ps at FF against 40 ps. Both are open.
+The ``scan_clk`` row is read from the shift-mode clock report (``make clock-report``), which keeps the constraints'
+5% derate, so it is about 5% wider than the other rows would be on the same terms. With that derate the latest
+``clk_core`` arrival at SS is 369.8 ps, over the specification's limit of 350 ps, and it is open. ``clk_fab`` meets
+``clk_core`` at the crossing registers within 37.9 ps at SS and 34.6 ps at FF, against 40 ps.
 
 Resets
 ------
@@ -255,24 +257,23 @@ Static IR drop adds up over the levels of the hierarchy. The block takes 3% of t
 pins to its cells (specification, section Power), so the top holds its own drop to those pins to the rest of the
 chip's budget. The grid was sized for 2 mW per SRAM.
 
-.. list-table:: Static IR drop and power, run signoff-1, to be refreshed
+.. list-table:: Static IR drop and power, run signoff-4
    :header-rows: 1
 
    * - figure
      - limit
-     - signoff-1
+     - signoff-4
    * - static drop, VDD
      - 3%
-     - 24.2% (169 mV), open
+     - 0.93% (6.5 mV)
    * - static drop, VSS
      - 3%
-     - 24.2% (169 mV), open
+     - 1.34% (9.4 mV)
    * - power at the sustained workload
      -
-     - 69.95 mW (estimate)
+     - 76.9 mW (estimate)
 
-The signoff-1 drop is confined to the rails under the M8 straps, which the power grid stage is to mend. The other
-rows drop under 1%.
+Sign-off feeds the grid at its M9 pin shapes as ideal supplies, so the top's own drop to those pins comes on top.
 
 Scan
 ----
@@ -286,7 +287,7 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the risin
 mixes clock domains. Each register passes its inverted output (QN) to the next, so a chain of odd length returns
 its pattern inverted. Outside shift mode ``scan_out`` is undefined.
 
-.. list-table:: Scan chains, run signoff-1
+.. list-table:: Scan chains, run signoff-4
    :header-rows: 1
 
    * - chains
@@ -305,13 +306,9 @@ its pattern inverted. Outside shift mode ``scan_out`` is undefined.
      - ``clk_fab``
      - 944
      - as shifted in
-   * - 9
+   * - 2 to 9, 11, 12, 14, 15
      - ``clk_core``
-     - 1,035
-     - inverted
-   * - 2 to 8, 11, 12, 14, 15
-     - ``clk_core``
-     - 1,034
+     - 1,040
      - as shifted in
 
 Timing models

@@ -6,9 +6,9 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Floorplan of bojnurd by clock region (run signoff-3)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-4)](doc/images/layout.png)
 
-The picture is the finished layout of run signoff-3, drawn by `make picture`. A register is coloured by the clock
+The picture is the finished layout of run signoff-4, drawn by `make picture`. A register is coloured by the clock
 region that reaches its clock pin (one of the six regional gates, the free tree, `clk_fab` or `clk_reg`), and a logic
 cell by the nearest register that it drives. The eight SRAMs stand under the notch, which is outlined and kept free.
 The thick lines are the routed `clk_core` trunk from the west pin to the three trunk branch buffers, and the thin
@@ -16,63 +16,92 @@ lines each region's distribution from its gate to its branch buffers.
 
 ## Status
 
-The block is not signed off. The last run, signoff-3, built the layout from a clean clone of commit d321eff with a
-fresh build link, and its sign-off ran at commit 6d3b031 on that build (record `runs/signoff-3.rst`, figures in
-`runs/signoff.csv`). It was not one uninterrupted `make signoff`: the ECO left 112 router markers, a stage that routes
-them again was added (commit 427cbf9), and make resumed in the same build with every earlier stage reused. Sign-off
-ended `SIGNOFF FAIL` with 26 checks passing, electrical failing on the `scan_clk` port buffer, and slack and clock-pin
-slew open by small margins. Of the project's own checks only clock insertion fails.
+The block is not signed off. The last run, signoff-4, was one uninterrupted `make signoff` in a clean clone of
+commit f7bcee6 with a fresh build link (record `runs/signoff-4.rst`). Its hand-off views were then committed
+(f571b75), the pending list brought up to date, and sign-off ran again on the same build at commit 6347e41, whose
+flow, constraints and RTL equal f7bcee6's (figures in `runs/signoff.csv`). That run ended `SIGNOFF OPEN` with 28 checks passing and slack open. Of the
+project's own checks only clock insertion fails. The figures below come from signoff-4 unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | -1.8 ps at SS on 2 endpoints, `rd_req_region[10]` into the scoreboard (open); TT and FF met | signoff-3 |
-| hold, functional mode | met at SS, TT and FF | -1.0 ps at FF on one scan input in the crossbar (open); SS and TT met | signoff-3 |
-| hold, shift mode | met | -1.0 ps at FF on the same scan input (open); SS and TT met, the register handshake met | signoff-3 |
-| output hold, shift mode | met | met | signoff-3 |
-| cycles per pass, workload | at most 30 | 25.15 | signoff-3, bench `workload` |
-| clk_core insertion | at most 350 ps | 358.3 ps at SS (open), 255.9 ps at FF; 359.3 ps at SS in shift mode (open) | signoff-3, `make clock-report` |
-| clk_core skew over registers and SRAMs | at most 80 ps | 68.5 ps at SS, 65.7 ps at FF | signoff-3, `make clock-report` |
-| clk_fab against clk_core at crossing registers | within 40 ps | 32.2 ps at SS, 30.6 ps at FF | signoff-3, `make clock-report` |
-| enable slack per gate | met | 341.6 to 554.6 ps at SS | signoff-3, `make clock-report` |
-| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-3 |
-| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.2% finished | signoff-3 |
-| SLVT share | at most 25% of cells | 1.6% | signoff-3 |
-| placed cells | about 52,000 | 87,861 (92,038 in signoff-2); the specification corrects the plan to about 92,000 | signoff-3 |
-| global-route overflow, router markers | none | none; the ECO's 112 markers routed away by the repair stage | signoff-3 |
-| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-3 |
-| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-3 |
-| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-3 |
-| static IR drop | at most 3% per rail | 1.66% (11.6 mV), both rails pass | signoff-3 |
-| clock-pin slew at TT | at most 60 ps | up to 66.8 ps at 51 of 15,411 pins, in an SRAM pin channel (open; 75.3 ps in signoff-2) | signoff-3 |
-| power at the workload | | 76.7 mW (estimate) | signoff-3 |
-| DRC, LVS, routing, electrical, grid, placement | clean, except electrical's port buffer on `scan_clk` (open) | signoff-3 |
-| equivalence, structure | proved | proved | signoff-3 |
-| crossings | every crossing by a listed scheme | every item passes | signoff-3 |
-| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-3 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 100% of both draws | signoff-3 |
-| coverage of lines and branches | at least 90% | 100% and 100% | signoff-3 |
-| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-3, `make check-timing-model` |
+| setup, functional mode | met at SS, TT and FF | -0.3 ps at SS on 2 endpoints, `rd_req_region[9]` into the scoreboard (open); TT and FF met | signoff-4 |
+| hold, functional mode | met at SS, TT and FF | met | signoff-4 |
+| hold, shift mode | met | -8.9 ps at FF on 12 endpoints of the register handshake (open); SS and TT met | signoff-4 |
+| output hold, shift mode | met | met | signoff-4 |
+| cycles per pass, workload | at most 30 | 25.15 | signoff-4, bench `workload` |
+| clk_core insertion | at most 350 ps | 369.8 ps at SS (open), 264.6 ps at FF; 386.4 ps at SS in shift mode (open); best 358.3 ps in signoff-3 | signoff-4, `make clock-report` |
+| clk_core skew over registers and SRAMs | at most 80 ps | 77.0 ps at SS, 71.4 ps at FF | signoff-4, `make clock-report` |
+| clk_fab against clk_core at crossing registers | within 40 ps | 37.9 ps at SS, 34.6 ps at FF | signoff-4, `make clock-report` |
+| enable slack per gate | met | 348.3 to 549.4 ps at SS | signoff-4, `make clock-report` |
+| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-4 |
+| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.5% finished | signoff-4 |
+| SLVT share | at most 25% of cells | 1.5% | signoff-4 |
+| placed cells | about 52,000 | 89,097; the specification corrects the plan to about 92,000 | signoff-4 |
+| global-route overflow, router markers | none | none; the ECO's 1,423 markers routed away by the repair stage | signoff-4 |
+| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-4 |
+| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-4 |
+| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-4 |
+| static IR drop | at most 3% per rail | 1.34% on VSS (9.4 mV), 0.93% on VDD (6.5 mV) | signoff-4 |
+| clock-pin slew at TT | at most 60 ps | up to 58.0 ps, at an enable register (66.8 ps at 51 pins in signoff-3) | signoff-4 |
+| power at the workload | | 76.9 mW (estimate) | signoff-4 |
+| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-4 |
+| equivalence, structure | proved | proved | signoff-4 |
+| crossings | every crossing by a listed scheme | every item passes | signoff-4 |
+| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-4 |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-4 |
+| coverage of lines and branches | at least 90% | 100% and 100% | signoff-4 |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-4, `make check-timing-model` |
 
 Timing and power figures rest on the SRAM's single typical view, so they are estimates. Open items with their
-figures and causes are in `signoff/pending`. The hand-off views under `views/` are those of signoff-3's final database, after the marker repair.
+figures and causes are in `signoff/pending`.
 
 Closed: the interface note and the specification, the review tables (the plan, the clock trunk, and the clock
 revision after signoff-2), the two Murphi models, the RTL and its freeze, the self-checking testbench with resets at
 their minimum length from a random state and a gate-enable checker, coverage and mutants, the flow from synthesis to
-GDS with an ECO stage, register names through synthesis, the power grid, the scan order by leaf buffer, clock skew
-and the `clk_fab` offset in both modes at SS and FF, shift-mode hold on the register handshake, the crossings, the
-timing models' clock-to-output, the integration notes, and the scan shift and reset simulations of the final
-netlist.
+GDS with an ECO stage and a marker repair stage, register names through synthesis, the power grid, the scan order by
+leaf buffer, the `scan_clk` port buffer, clock-pin slew at TT, functional hold at every corner, clock skew and the
+`clk_fab` offset in both modes at SS and FF, the crossings, the timing models, the integration notes, the hand-off
+views, and the scan shift and reset simulations of the final netlist.
 
 Open:
 
-- Clock insertion, 358.3 ps at SS against 350, after three attempts (463.7, 366.5 and 358.3 ps in signoff-1 to
-  signoff-3). `gate_fetch` spans the die, and its trunk and distribution stages carry 41 and 32 ps of wire.
-- Setup -1.8 ps at two endpoints and hold -1.0 ps at one scan input, which the ECO's reroute leaves after a repair
-  to zero setup margin.
-- Clock-pin slew at TT, 66.8 ps at 51 pins on leaf nets in the SRAM pin channels.
-- The `scan_clk` port, which now meets the three muxes with no buffer between (sign-off's port-buffer item).
-- Release 1.0 and `signoff run --release`, which wait for a signed-off run.
+- Clock insertion, 369.8 ps at SS against 350 in signoff-4, after four runs (463.7, 366.5, 358.3 and 369.8 ps in
+  signoff-1 to signoff-4). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of
+  wire. The same tree came out 11.5 ps later than in signoff-3 because the ECO and the marker stage each routed the
+  whole design again, the trunk included.
+- Shift-mode hold, -8.9 ps at FF on the register handshake: the ECO repairs hold with the functional constraints
+  only, where these paths cross asynchronously, and after the reroutes `clk_reg` stands 12 ps ahead of `clk_core`
+  under `scan_clk`.
+- Setup, -0.3 ps at two endpoints, left by the same whole-design reroutes after the ECO's repair.
+- The ECO's router stops on DRT-1231 at a scan-enable pin, and its retry routes every net again (45 minutes, and the
+  clock's figures move by about 10 ps).
+- `signoff run --release`, which waits for a signed-off run.
+
+## Hand-off views
+
+`make views` writes every view from the final database into `build/flow/views`. The small text views that the top
+reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-4.
+
+| view | file | corner or mode | make target | in `views/` |
+|---|---|---|---|---|
+| layout | `bojnurd.gds` | | `make gds`, copied by `make views` | no |
+| abstract of the L, notch obstructed | `bojnurd.lef` | | `make abstract` | yes |
+| pin order | `bojnurd_pins.csv` | | `make abstract` | yes |
+| timing model | `bojnurd_ss.lib` | SS, functional mode | `make timing-models` | yes |
+| timing model | `bojnurd_ff.lib` | FF, functional mode | `make timing-models` | yes |
+| constraints | `bojnurd_func.sdc`, `bojnurd_shift.sdc` | functional and shift mode | `make view-constraints` | yes |
+| netlist | `bojnurd.v` | | `make abstract` | no |
+| parasitics | `bojnurd.spef` | every corner (one set of extraction rules) | `make spef` | no |
+
+## Release notes
+
+Version 1.0 is the design of commit f7bcee6 as run signoff-4 built it, with its text views committed at f571b75.
+Later commits change only views, records and documents, so `make signoff` from any of them runs the same flow at
+twelve threads; whether it gives the same database again has not been tried. The hand-off holds the views above and
+the integration notes (`doc/integration.rst`).
+The block is not signed off: clock insertion, shift-mode hold on the register handshake and setup by 0.3 ps are
+open, as listed above, and `signoff run --release` was not run. Every timing and power figure rests on the SRAM's
+single typical view and is an estimate.
 
 ## Tools
 
