@@ -19,8 +19,9 @@ lines each region's distribution from its gate to its branch buffers.
 The block is not signed off. The last run, signoff-4, was one uninterrupted `make signoff` in a clean clone of
 commit f7bcee6 with a fresh build link (record `runs/signoff-4.rst`). Its hand-off views were then committed
 (f571b75), the pending list brought up to date, and sign-off ran again on the same build at commit 6347e41, whose
-flow, constraints and RTL equal f7bcee6's (figures in `runs/signoff.csv`). That run ended `SIGNOFF OPEN` with 28 checks passing and slack open. Of the
-project's own checks only clock insertion fails. The figures below come from signoff-4 unless a row says otherwise.
+flow, constraints and RTL equal f7bcee6's (figures in `runs/signoff.csv`). That run ended `SIGNOFF OPEN` with 28
+checks passing and slack open. Of the project's own checks only clock insertion fails. The figures below come from
+signoff-4 unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -96,10 +97,9 @@ reads are committed in `views/`, and sign-off holds them equal to the ones just 
 ## Release notes
 
 Version 1.0 is the design of commit f7bcee6 as run signoff-4 built it, with its text views committed at f571b75.
-Later commits change only views, records and documents, so `make signoff` from any of them runs the same flow at
-twelve threads; whether it gives the same database again has not been tried. The hand-off holds the views above and
-the integration notes (`doc/integration.rst`).
-The block is not signed off: clock insertion, shift-mode hold on the register handshake and setup by 0.3 ps are
+Later commits change only the views, the pending list, records and documents, so `make signoff` from any of them runs
+the same flow at twelve threads; whether it gives the same database again has not been tried. The hand-off holds the
+views above and the integration notes (`doc/integration.rst`). The block is not signed off: clock insertion, shift-mode hold on the register handshake and setup by 0.3 ps are
 open, as listed above, and `signoff run --release` was not run. Every timing and power figure rests on the SRAM's
 single typical view and is an estimate.
 
