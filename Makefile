@@ -12,7 +12,7 @@ export RTL_FILES
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON := flow/settings.tcl flow/read_design.tcl
 
-.PHONY: all synth floorplan tapcell pdn global_place scan place cts global_route route route_rc eco eco_drc finish gds \
+.PHONY: all synth floorplan tapcell pdn global_place scan place cts global_route route route_rc eco_shift eco eco_route eco_drc finish gds \
 	ci-flow ci-checks check-floorplan early clean-flow
 
 all: place
@@ -69,12 +69,20 @@ route: global_route
 route_rc: route
 	$(call stage,route_rc,flow/extract.tcl $(COMMON) $(BUILD)/route.odb,$(BUILD)/route_rc/bojnurd.spef,DATABASE=$(BUILD)/route.odb VIEWS=$(BUILD)/route_rc $(OPENROAD) flow/extract.tcl)
 
-eco: route_rc
-	$(call stage,eco,flow/eco.tcl $(COMMON) constraints/func.sdc $(BUILD)/route.odb $(BUILD)/route_rc/bojnurd.spef,$(BUILD)/eco.odb,$(OPENROAD) flow/eco.tcl)
+# Hold in shift mode first, then the functional round, then the route in
+# sessions of its own.
+eco_shift: route_rc
+	$(call stage,eco_shift,flow/eco_shift.tcl flow/eco_edit.tcl $(COMMON) constraints/shift.sdc $(BUILD)/route.odb $(BUILD)/route_rc/bojnurd.spef,$(BUILD)/eco_shift.odb,$(OPENROAD) flow/eco_shift.tcl)
+
+eco: eco_shift
+	$(call stage,eco,flow/eco.tcl flow/eco_edit.tcl $(COMMON) constraints/func.sdc $(BUILD)/eco_shift.odb $(BUILD)/route_rc/bojnurd.spef,$(BUILD)/eco_place.odb,$(OPENROAD) flow/eco.tcl)
+
+eco_route: eco
+	$(call stage,eco_route,flow/eco_route.tcl flow/blocked_pins.tcl flow/route_retry.sh $(COMMON) constraints/func.sdc $(BUILD)/eco_place.odb,$(BUILD)/eco.odb,flow/route_retry.sh flow/eco_route.tcl $(BUILD)/eco_blocked.txt)
 
 # Markers that the ECO's route left are routed again from new guides.
-eco_drc: eco
-	$(call stage,eco_drc,flow/eco_drc.tcl $(COMMON) $(BUILD)/eco.odb,$(BUILD)/eco_drc.odb,$(OPENROAD) flow/eco_drc.tcl)
+eco_drc: eco_route
+	$(call stage,eco_drc,flow/eco_drc.tcl flow/blocked_pins.tcl flow/route_retry.sh $(COMMON) $(BUILD)/eco.odb,$(BUILD)/eco_drc.odb,flow/route_retry.sh flow/eco_drc.tcl $(BUILD)/eco_drc_blocked.txt)
 
 finish: eco_drc
 	$(call stage,finish,flow/finish.tcl $(COMMON) $(BUILD)/eco_drc.odb,$(BUILD)/final.odb,$(OPENROAD) flow/finish.tcl)

@@ -28,49 +28,8 @@ proc marker_nets {report} {
     return [list $markers [dict keys $names]]
 }
 
-# The router can stop on a pin that has lost its access point (DRT-1231), as
-# in the ECO stage. Every net of the cell that it names loses its wires and is
-# routed again, up to three times.
-proc route_again {report} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $report \
-                -droute_end_iter 24 \
-                -verbose 1
-        } message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {![string match *DRT-1231* $message] || [llength $blocked] == 0 || $attempt == 4} {
-            error $message
-        }
-        global_route -start_incremental
-        foreach {line pin_name} $blocked {
-            set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $inst_name]]
-            }
-            if {$inst eq "NULL"} {
-                error "DRT-1231 names $pin_name, which is not in the database"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-                    continue
-                }
-                puts "routing again after DRT-1231 at $pin_name: [$net getName]"
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental
-    }
-}
+source flow/blocked_pins.tcl
+set blocked $build/eco_drc_blocked.txt
 
 set report $build/eco_drc.rpt
 for {set round 1} {$round <= 3} {incr round} {
@@ -81,6 +40,15 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     global_route -start_incremental
     set count 0
+    if {$round == 1} {
+        set extra [blocked_nets $blocked]
+        dict for {name net} $extra {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+    }
     foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -98,7 +66,10 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "nets routed again: $count"
     global_route -end_incremental
     set report $build/eco_drc_$round.rpt
-    route_again $report
+    route_or_exit $blocked \
+        -output_drc $report \
+        -droute_end_iter 24 \
+        -verbose 1
 }
 lassign [marker_nets $report] markers names
 if {$markers > 0} {

@@ -1,0 +1,72 @@
+# BLOCKED PINS
+# The router can stop on a pin that has lost its access point (DRT-1231), on a
+# net that kept its wires. A second route in the same session then routed
+# the whole design again (signoff-4, 45 minutes, and the clock moved). The
+# pins are therefore kept in a file, the session ends, and the next session
+# routes again from the database written before the route, with the wires
+# of the named pins' nets taken up.
+# A pin named a second time also loses the other signal nets of its cell.
+
+proc read_blocked {file} {
+    if {![file exists $file]} {
+        return {}
+    }
+    set source [open $file]
+    set pins [split [string trim [read $source]] "\n"]
+    close $source
+    return $pins
+}
+
+proc blocked_nets {file} {
+    set block [ord::get_db_block]
+    set pins [read_blocked $file]
+    set nets {}
+    foreach pin_name [lsort -unique $pins] {
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set term_name [string range $pin_name [expr {$split + 1}] end]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "DRT-1231 named $pin_name, which is not in the database"
+        }
+        set repeated [expr {[llength [lsearch -all -exact $pins $pin_name]] > 1}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq $term_name
+                || ($repeated && [$net getSigType] ne "CLOCK")} {
+                puts "routing again after DRT-1231 at $pin_name: [$net getName]"
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
+# Runs detailed_route with the given options. On DRT-1231 the pins are added
+# to the file and the session exits with status 3, which the Makefile's
+# route_retry.sh takes as a request for a new session.
+proc route_or_exit {file args} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![string match *DRT-1231* $message] || [llength $blocked] == 0} {
+        error $message
+    }
+    set sink [open $file a]
+    foreach {line pin_name} $blocked {
+        puts $sink $pin_name
+    }
+    close $sink
+    puts "DRT-1231: [expr {[llength $blocked] / 2}] pins added to $file, routing again in a new session"
+    exit 3
+}
