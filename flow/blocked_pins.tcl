@@ -6,6 +6,11 @@
 # routes again from the database written before the route, with the wires
 # of the named pins' nets taken up.
 # A pin named a second time also loses the other signal nets of its cell.
+# Stops came one at a time, at new pins each time (a trial of the ECO route
+# stopped at an SE pin, then another SE pin, then an SI pin, each 10 to 17
+# minutes in). From the second pin on, every signal net loses its wires and
+# is routed again from its guides. The clock nets keep theirs, so that the
+# tree's insertion does not move.
 
 proc read_blocked {file} {
     if {![file exists $file]} {
@@ -21,6 +26,15 @@ proc blocked_nets {file} {
     set block [ord::get_db_block]
     set pins [read_blocked $file]
     set nets {}
+    if {[llength [lsort -unique $pins]] >= 2} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+        puts "DRT-1231 at [llength [lsort -unique $pins]] pins: every signal net is routed again"
+        return $nets
+    }
     foreach pin_name [lsort -unique $pins] {
         set split [string last / $pin_name]
         set inst_name [string range $pin_name 0 [expr {$split - 1}]]
