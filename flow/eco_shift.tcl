@@ -1,5 +1,37 @@
 source flow/settings.tcl
 set checkpoint $build/route.odb
+
+# CLOCK GATE ARCS
+# The kit's clock gates pass the clock only "when" ENA or SE is 1, and
+# OpenSTA drops such an arc once SE is a constant. In shift mode, with SE
+# tied high through test_mode, every register behind a regional gate was
+# left without a clock here, so this round saw no hold check at them
+# (signoff-5 then failed the register handshake by 9.1 ps at FF). The
+# sequential libraries are read from copies without that condition.
+file mkdir $build/liberty
+rename cell_libs kit_cell_libs
+proc cell_libs {corner vt} {
+    set libs {}
+    foreach lib [kit_cell_libs $corner $vt] {
+        if {[string match *_SEQ_* $lib]} {
+            set copy $::build/liberty/[file tail $lib]
+            set source [open $lib]
+            set text [read $source]
+            close $source
+            set count [regsub -all {(timing_type : combinational_(?:rise|fall);\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+                $text {\1} text]
+            if {$count == 0} {
+                error "no clock gate condition found in $lib"
+            }
+            set sink [open $copy w]
+            puts -nonewline $sink $text
+            close $sink
+            set lib $copy
+        }
+        lappend libs $lib
+    }
+    return $libs
+}
 set corners {slow fast typical}
 source flow/read_design.tcl
 source $platform/setRC.tcl
