@@ -143,3 +143,14 @@ design after DRT-1231 (for example a retry in a session of its own, from the
 database written before the route), and a shift-mode hold repair in the ECO. Release
 1.0 is made from this run's database with its misses listed; ``signoff run
 --release`` was not run, since the block is not signed off.
+
+Correction
+----------
+
+The cause given above for the later clock is wrong. In the trial of the
+next run's ECO stages, on this run's routed database, no net was routed
+twice, and the clock report still read 369.9 ps of insertion at SS and
+``clk_reg`` 12.3 ps ahead of ``clk_core`` in shift mode. This run's routed
+database before the ECO already read 369.9 ps. The 11.5 ps against signoff-3
+therefore come from the main route of this run's tree (moved leaf buffers,
+the new input buffer), not from the ECO's reroutes.
