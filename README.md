@@ -6,9 +6,9 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Floorplan of bojnurd by clock region (run signoff-4)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-5)](doc/images/layout.png)
 
-The picture is the finished layout of run signoff-4, drawn by `make picture`. A register is coloured by the clock
+The picture is the finished layout of run signoff-5, drawn by `make picture`. A register is coloured by the clock
 region that reaches its clock pin (one of the six regional gates, the free tree, `clk_fab` or `clk_reg`), and a logic
 cell by the nearest register that it drives. The eight SRAMs stand under the notch, which is outlined and kept free.
 The thick lines are the routed `clk_core` trunk from the west pin to the three trunk branch buffers, and the thin
@@ -16,42 +16,43 @@ lines each region's distribution from its gate to its branch buffers.
 
 ## Status
 
-The block is not signed off. The last run, signoff-4, was one uninterrupted `make signoff` in a clean clone of
-commit f7bcee6 with a fresh build link (record `runs/signoff-4.rst`). Its hand-off views were then committed
-(f571b75), the pending list brought up to date, and sign-off ran again on the same build at commit 6347e41, whose
-flow, constraints and RTL equal f7bcee6's (figures in `runs/signoff.csv`). That run ended `SIGNOFF OPEN` with 28
-checks passing and slack open. Of the project's own checks only clock insertion fails. The figures below come from
-signoff-4 unless a row says otherwise.
+The block is not signed off. The last run, signoff-5, was one uninterrupted `make signoff` in a clean clone of
+commit 6db8f60 with a fresh build link (record `runs/signoff-5.rst`, figures in `runs/signoff.csv`). It ended
+`SIGNOFF FAIL` with 27 checks passing: its hand-off views differed from the committed ones (committed afterwards,
+014d04f), one pending row was stale because setup now passes, and shift-mode hold failed on the register handshake.
+Sign-off was not run again on that build. Of the project's own checks only clock insertion fails. The fix for the
+shift-mode hold miss (a1ee50a) came after the run and has not been through a full run. The figures below come from
+signoff-5 unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | -0.3 ps at SS on 2 endpoints, `rd_req_region[9]` into the scoreboard (open); TT and FF met | signoff-4 |
-| hold, functional mode | met at SS, TT and FF | met | signoff-4 |
-| hold, shift mode | met | -8.9 ps at FF on 12 endpoints of the register handshake (open); SS and TT met | signoff-4 |
-| output hold, shift mode | met | met | signoff-4 |
-| cycles per pass, workload | at most 30 | 25.15 | signoff-4, bench `workload` |
-| clk_core insertion | at most 350 ps | 369.8 ps at SS (open), 264.6 ps at FF; 386.4 ps at SS in shift mode (open); best 358.3 ps in signoff-3 | signoff-4, `make clock-report` |
-| clk_core skew over registers and SRAMs | at most 80 ps | 77.0 ps at SS, 71.4 ps at FF | signoff-4, `make clock-report` |
-| clk_fab against clk_core at crossing registers | within 40 ps | 37.9 ps at SS, 34.6 ps at FF | signoff-4, `make clock-report` |
-| enable slack per gate | met | 348.3 to 549.4 ps at SS | signoff-4, `make clock-report` |
-| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-4 |
-| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.5% finished | signoff-4 |
-| SLVT share | at most 25% of cells | 1.5% | signoff-4 |
-| placed cells | about 52,000 | 89,097; the specification corrects the plan to about 92,000 | signoff-4 |
-| global-route overflow, router markers | none | none; the ECO's 1,423 markers routed away by the repair stage | signoff-4 |
-| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-4 |
-| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-4 |
-| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-4 |
-| static IR drop | at most 3% per rail | 1.34% on VSS (9.4 mV), 0.93% on VDD (6.5 mV) | signoff-4 |
-| clock-pin slew at TT | at most 60 ps | up to 58.0 ps, at an enable register (66.8 ps at 51 pins in signoff-3) | signoff-4 |
-| power at the workload | | 76.9 mW (estimate) | signoff-4 |
-| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-4 |
-| equivalence, structure | proved | proved | signoff-4 |
-| crossings | every crossing by a listed scheme | every item passes | signoff-4 |
-| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-4 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-4 |
-| coverage of lines and branches | at least 90% | 100% and 100% | signoff-4 |
-| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-4, `make check-timing-model` |
+| setup, functional mode | met at SS, TT and FF | +4.0 ps at SS (-0.3 ps in signoff-4); TT and FF met | signoff-5 |
+| hold, functional mode | met at SS, TT and FF | met | signoff-5 |
+| hold, shift mode | met | -9.1 ps at FF on 11 endpoints of the register handshake (open); SS and TT met | signoff-5 |
+| output hold, shift mode | met | met | signoff-5 |
+| cycles per pass, workload | at most 30 | 25.15 | signoff-5, bench `workload` |
+| clk_core insertion | at most 350 ps | 369.9 ps at SS (open), 264.6 ps at FF; 386.4 ps at SS in shift mode (open); best 358.3 ps in signoff-3 | signoff-5, `make clock-report` |
+| clk_core skew over registers and SRAMs | at most 80 ps | 76.8 ps at SS, 71.3 ps at FF | signoff-5, `make clock-report` |
+| clk_fab against clk_core at crossing registers | within 40 ps | 37.6 ps at SS, 34.3 ps at FF | signoff-5, `make clock-report` |
+| enable slack per gate | met | 349.9 to 546.7 ps at SS | signoff-5, `make clock-report` |
+| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-5 |
+| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.7% finished | signoff-5 |
+| SLVT share | at most 25% of cells | 1.5% | signoff-5 |
+| placed cells | about 52,000 | 89,857; the specification corrects the plan to about 92,000 | signoff-5 |
+| global-route overflow, router markers | none | none | signoff-5 |
+| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-5 |
+| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-5 |
+| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-5 |
+| static IR drop | at most 3% per rail | 1.34% on VSS (9.4 mV), 0.93% on VDD (6.5 mV) | signoff-5 |
+| clock-pin slew at TT | at most 60 ps | up to 55.8 ps, at an enable register | signoff-5 |
+| power at the workload | | 77.1 mW (estimate) | signoff-5 |
+| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-5 |
+| equivalence, structure | proved | proved | signoff-5 |
+| crossings | every crossing by a listed scheme | every item passes | signoff-5 |
+| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-5 |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-5 |
+| coverage of lines and branches | at least 90% | 100% and 100% | signoff-5 |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-5, `make check-timing-model` |
 
 Timing and power figures rest on the SRAM's single typical view, so they are estimates. Open items with their
 figures and causes are in `signoff/pending`.
@@ -59,29 +60,31 @@ figures and causes are in `signoff/pending`.
 Closed: the interface note and the specification, the review tables (the plan, the clock trunk, and the clock
 revision after signoff-2), the two Murphi models, the RTL and its freeze, the self-checking testbench with resets at
 their minimum length from a random state and a gate-enable checker, coverage and mutants, the flow from synthesis to
-GDS with an ECO stage and a marker repair stage, register names through synthesis, the power grid, the scan order by
-leaf buffer, the `scan_clk` port buffer, clock-pin slew at TT, functional hold at every corner, clock skew and the
+GDS with ECO stages for shift-mode hold, functional repair, routing and marker repair, register names through
+synthesis, the power grid, the scan order by leaf buffer, the `scan_clk` port buffer, clock-pin slew at TT,
+functional setup and hold at every corner, clock skew and the
 `clk_fab` offset in both modes at SS and FF, the crossings, the timing models, the integration notes, the hand-off
 views, and the scan shift and reset simulations of the final netlist.
 
 Open:
 
-- Clock insertion, 369.8 ps at SS against 350 in signoff-4, after four runs (463.7, 366.5, 358.3 and 369.8 ps in
-  signoff-1 to signoff-4). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of
-  wire. The same tree came out 11.5 ps later than in signoff-3 because the ECO and the marker stage each routed the
-  whole design again, the trunk included.
-- Shift-mode hold, -8.9 ps at FF on the register handshake: the ECO repairs hold with the functional constraints
-  only, where these paths cross asynchronously, and after the reroutes `clk_reg` stands 12 ps ahead of `clk_core`
-  under `scan_clk`.
-- Setup, -0.3 ps at two endpoints, left by the same whole-design reroutes after the ECO's repair.
-- The ECO's router stops on DRT-1231 at a scan-enable pin, and its retry routes every net again (45 minutes, and the
-  clock's figures move by about 10 ps).
+- Clock insertion, 369.9 ps at SS against 350 in signoff-5, after five runs (463.7, 366.5, 358.3, 369.8 and 369.9 ps
+  in signoff-1 to signoff-5). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of
+  wire. The tree stage reads 340.1 ps, and the main route of the tree since signoff-4 (moved leaf buffers, the
+  `scan_clk` input buffer) makes it 11.5 ps later than in signoff-3. The ECO moves no clock wire.
+- Shift-mode hold, -9.1 ps at FF on the register handshake. The ECO's shift-mode round read the kit's Liberty, in
+  which the clock gates pass no edge once their test enable is tied high, so it never saw the registers behind the
+  regional gates. Commit a1ee50a reads copies without that condition, as sign-off does; it has not been through a
+  full run.
+- The ECO's router stops on DRT-1231 at a pin of a scan flop whose net kept its wires (once in signoff-5). The
+  route now starts a new session and takes up that net's wires, which cost one session of about 40 minutes. The
+  cause of the lost access point is not known.
 - `signoff run --release`, which waits for a signed-off run.
 
 ## Hand-off views
 
 `make views` writes every view from the final database into `build/flow/views`. The small text views that the top
-reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-4.
+reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-5.
 
 | view | file | corner or mode | make target | in `views/` |
 |---|---|---|---|---|
@@ -96,12 +99,13 @@ reads are committed in `views/`, and sign-off holds them equal to the ones just 
 
 ## Release notes
 
-Version 1.0 is the design of commit f7bcee6 as run signoff-4 built it, with its text views committed at f571b75.
-Later commits change only the views, the pending list, records and documents, so `make signoff` from any of them runs
-the same flow at twelve threads; whether it gives the same database again has not been tried. The hand-off holds the
-views above and the integration notes (`doc/integration.rst`). The block is not signed off: clock insertion, shift-mode hold on the register handshake and setup by 0.3 ps are
-open, as listed above, and `signoff run --release` was not run. Every timing and power figure rests on the SRAM's
-single typical view and is an estimate.
+Version 1.0 is the design of commit 6db8f60 as run signoff-5 built it, with its text views committed at 014d04f.
+The one flow change between them, a1ee50a (the shift-mode round of the ECO), is not in that build, so `make
+signoff` from 6db8f60 rebuilds the released database, and from later commits it builds the fixed ECO, which has
+not been run in full. signoff-5 reproduced signoff-4's database byte for byte up to the main route. The hand-off
+holds the views above and the integration notes (`doc/integration.rst`). The block is not signed off: clock
+insertion and shift-mode hold on the register handshake are open, as listed above, and `signoff run --release` was
+not run. Every timing and power figure rests on the SRAM's single typical view and is an estimate.
 
 ## Tools
 
