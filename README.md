@@ -62,8 +62,7 @@ revision after signoff-2), the two Murphi models, the RTL and its freeze, the se
 their minimum length from a random state and a gate-enable checker, coverage and mutants, the flow from synthesis to
 GDS with ECO stages for shift-mode hold, functional repair, routing and marker repair, register names through
 synthesis, the power grid, the scan order by leaf buffer, the `scan_clk` port buffer, clock-pin slew at TT,
-functional setup and hold at every corner, clock skew and the
-`clk_fab` offset in both modes at SS and FF, the crossings, the timing models, the integration notes, the hand-off
+functional setup and hold at every corner, clock skew and the `clk_fab` offset in both modes at SS and FF, the crossings, the timing models, the integration notes, the hand-off
 views, and the scan shift and reset simulations of the final netlist.
 
 Open:
@@ -71,13 +70,14 @@ Open:
 - Clock insertion, 369.9 ps at SS against 350 in signoff-5, after five runs (463.7, 366.5, 358.3, 369.8 and 369.9 ps
   in signoff-1 to signoff-5). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of
   wire. The tree stage reads 340.1 ps, and the main route of the tree since signoff-4 (moved leaf buffers, the
-  `scan_clk` input buffer) makes it 11.5 ps later than in signoff-3. The ECO moves no clock wire.
+  `scan_clk` input buffer) makes it 11.5 ps later than in signoff-3. The ECO leaves it unchanged (369.9 ps before
+  and after).
 - Shift-mode hold, -9.1 ps at FF on the register handshake. The ECO's shift-mode round read the kit's Liberty, in
   which the clock gates pass no edge once their test enable is tied high, so it never saw the registers behind the
   regional gates. Commit a1ee50a reads copies without that condition, as sign-off does; it has not been through a
   full run.
 - The ECO's router stops on DRT-1231 at a pin of a scan flop whose net kept its wires (once in signoff-5). The
-  route now starts a new session and takes up that net's wires, which cost one session of about 40 minutes. The
+  route now starts a new session and takes up that net's wires; the stopped session cost 27 minutes. The
   cause of the lost access point is not known.
 - `signoff run --release`, which waits for a signed-off run.
 
