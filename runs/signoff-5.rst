@@ -86,8 +86,10 @@ counts 798 (below).
 The fix (a1ee50a) reads the sequential libraries from copies without the
 condition in that round. On this run's routed database the round then found
 798 endpoints below the margin, worst -17.2 ps at FF, about what the
-functional round sees, and repaired them with 9 buffers in its own timing.
-No full run has been made with it.
+functional round sees. It added 1,198 buffers (BUFx2, counted in the
+database; the repair's own summary says 9) and ended at +10.0 ps at FF in
+its own timing, with a warning that some checks stayed within the margin
+(RSZ-0064). No full run has been made with it.
 
 Own checks: gated share 85.8%, reset simulation (330 cycles), scan shift
 simulation (16 chains, no mismatch), ``check-final`` (57.7% of the L, SLVT
