@@ -26,3 +26,4 @@ signoff-3,finished layout,-1.8,-3.3,-1.0,0,0,13566
 signoff-4,finished layout,-0.3,-0.6,-8.9,0,0,13656
 ci-5,CI check,,,,,,
 signoff-5,finished layout,4.0,0,-9.1,0,0,13712
+ci-6,CI check,,,,,,
