@@ -7,7 +7,7 @@ give what the top must provide at the block's boundary and what it gets there. T
 specified in the interface note, and the structure behind it in the specification.
 
 The top receives the hand-off views that ``make views`` writes: GDS, the LEF abstract of the L, SS and FF timing
-models, the netlist, SPEF, constraints for each mode and the pin order. Figures marked signoff-5 come from the
+models, the netlist, SPEF, constraints for each mode and the pin order. Figures marked signoff-6 come from the
 finished layout of that run and its views, and they change with the next run. Every timing figure rests on the
 SRAM's single typical timing view, so it is an estimate.
 
@@ -46,7 +46,7 @@ on-chip-variation derate and without a driving cell at the pin, as the timing mo
 functional clocks are read from the SS and FF timing models. ``scan_clk`` is not in those models, which cover the
 functional mode, so its row comes from the shift-mode clock report of the same final database.
 
-.. list-table:: Clock insertion (ps), run signoff-5
+.. list-table:: Clock insertion (ps), run signoff-6
    :header-rows: 1
 
    * - pin
@@ -61,24 +61,24 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 251.2
    * - ``clk_fab``
      - 296.6
-     - 332.5
+     - 332.0
      - 207.7
-     - 232.8
+     - 232.5
    * - ``clk_reg``
-     - 289.5
-     - 320.7
-     - 203.6
-     - 226.6
+     - 290.0
+     - 321.2
+     - 204.0
+     - 227.0
    * - ``scan_clk`` (shift mode, ``clk_core`` registers)
-     - 309.7
+     - 309.6
      - 386.4
      - 203.9
      - 275.2
 
 The ``scan_clk`` row is read from the shift-mode clock report (``make clock-report``), which keeps the constraints'
 5% derate, so it is about 5% wider than the other rows would be on the same terms. With that derate the latest
-``clk_core`` arrival at SS is 369.9 ps, over the specification's limit of 350 ps, and it is open. ``clk_fab`` meets
-``clk_core`` at the crossing registers within 37.6 ps at SS and 34.3 ps at FF, against 40 ps.
+``clk_core`` arrival at SS is 369.8 ps, over the specification's limit of 350 ps, and it is open. ``clk_fab`` meets
+``clk_core`` at the crossing registers within 37.5 ps at SS and 34.2 ps at FF, against 40 ps.
 
 Resets
 ------
@@ -257,12 +257,12 @@ Static IR drop adds up over the levels of the hierarchy. The block takes 3% of t
 pins to its cells (specification, section Power), so the top holds its own drop to those pins to the rest of the
 chip's budget. The grid was sized for 2 mW per SRAM.
 
-.. list-table:: Static IR drop and power, run signoff-5
+.. list-table:: Static IR drop and power, run signoff-6
    :header-rows: 1
 
    * - figure
      - limit
-     - signoff-5
+     - signoff-6
    * - static drop, VDD
      - 3%
      - 0.93% (6.5 mV)
@@ -271,7 +271,7 @@ chip's budget. The grid was sized for 2 mW per SRAM.
      - 1.34% (9.4 mV)
    * - power at the sustained workload
      -
-     - 77.1 mW (estimate)
+     - 76.9 mW (estimate)
 
 Sign-off feeds the grid at its M9 pin shapes as ideal supplies, so the top's own drop to those pins comes on top.
 
@@ -287,7 +287,7 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the risin
 mixes clock domains. Each register passes its inverted output (QN) to the next, so a chain of odd length returns
 its pattern inverted. Outside shift mode ``scan_out`` is undefined.
 
-.. list-table:: Scan chains, run signoff-5
+.. list-table:: Scan chains, run signoff-6
    :header-rows: 1
 
    * - chains

@@ -27,3 +27,4 @@ signoff-4,finished layout,-0.3,-0.6,-8.9,0,0,13656
 ci-5,CI check,,,,,,
 signoff-5,finished layout,4.0,0,-9.1,0,0,13712
 ci-6,CI check,,,,,,
+signoff-6,finished layout,3.8,0,2.9,0,0,13651

@@ -16,43 +16,44 @@ lines each region's distribution from its gate to its branch buffers.
 
 ## Status
 
-The block is not signed off. The last run, signoff-5, was one uninterrupted `make signoff` in a clean clone of
-commit 6db8f60 with a fresh build link (record `runs/signoff-5.rst`, figures in `runs/signoff.csv`). It ended
-`SIGNOFF FAIL` with 27 checks passing: its hand-off views differed from the committed ones (committed afterwards,
-014d04f), one pending row was stale because setup now passes, and shift-mode hold failed on the register handshake.
-Sign-off was not run again on that build. Of the project's own checks only clock insertion fails. The fix for the
-shift-mode hold miss (a1ee50a) came after the run and has not been through a full run. The figures below come from
-signoff-5 unless a row says otherwise.
+The block is not signed off: clock insertion, one of the project's own checks, is open. The last clean run,
+signoff-5, was one uninterrupted `make signoff` in a clean clone of commit 6db8f60 with a fresh build link (record
+`runs/signoff-5.rst`). The next, signoff-6, ran `make signoff` at a1ee50a in the same build, which rebuilt the ECO
+and everything after it (record `runs/signoff-6.rst`, figures in `runs/signoff.csv`). Every timing check passed in
+both modes, and sign-off failed only on its stale pending rows and on the hand-off views, which were then
+committed (f3745c3); `signoff run --only rebuilt,slack` at that commit on the same build passed both. A full
+sign-off has not run with those views, and no run from a clean checkout has built a1ee50a. The figures below come
+from signoff-6 unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | +4.0 ps at SS (-0.3 ps in signoff-4); TT and FF met | signoff-5 |
-| hold, functional mode | met at SS, TT and FF | met | signoff-5 |
-| hold, shift mode | met | -9.1 ps at FF on 11 endpoints of the register handshake (open); SS and TT met | signoff-5 |
-| output hold, shift mode | met | met | signoff-5 |
-| cycles per pass, workload | at most 30 | 25.15 | signoff-5, bench `workload` |
-| clk_core insertion | at most 350 ps | 369.9 ps at SS (open), 264.6 ps at FF; 386.4 ps at SS in shift mode (open); best 358.3 ps in signoff-3 | signoff-5, `make clock-report` |
-| clk_core skew over registers and SRAMs | at most 80 ps | 76.8 ps at SS, 71.3 ps at FF | signoff-5, `make clock-report` |
-| clk_fab against clk_core at crossing registers | within 40 ps | 37.6 ps at SS, 34.3 ps at FF | signoff-5, `make clock-report` |
-| enable slack per gate | met | 349.9 to 546.7 ps at SS | signoff-5, `make clock-report` |
-| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-5 |
-| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.7% finished | signoff-5 |
-| SLVT share | at most 25% of cells | 1.5% | signoff-5 |
-| placed cells | about 52,000 | 89,857; the specification corrects the plan to about 92,000 | signoff-5 |
-| global-route overflow, router markers | none | none | signoff-5 |
-| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-5 |
-| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-5 |
-| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-5 |
-| static IR drop | at most 3% per rail | 1.34% on VSS (9.4 mV), 0.93% on VDD (6.5 mV) | signoff-5 |
-| clock-pin slew at TT | at most 60 ps | up to 55.8 ps, at an enable register | signoff-5 |
-| power at the workload | | 77.1 mW (estimate) | signoff-5 |
-| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-5 |
-| equivalence, structure | proved | proved | signoff-5 |
-| crossings | every crossing by a listed scheme | every item passes | signoff-5 |
-| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-5 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-5 |
-| coverage of lines and branches | at least 90% | 100% and 100% | signoff-5 |
-| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-5, `make check-timing-model` |
+| setup, functional mode | met at SS, TT and FF | +3.8 ps at SS (-0.3 ps in signoff-4); TT and FF met | signoff-6 |
+| hold, functional mode | met at SS, TT and FF | met | signoff-6 |
+| hold, shift mode | met | met (-9.1 ps at FF on the register handshake in signoff-5) | signoff-6 |
+| output hold, shift mode | met | met | signoff-6 |
+| cycles per pass, workload | at most 30 | 25.15 | signoff-6, bench `workload` |
+| clk_core insertion | at most 350 ps | 369.8 ps at SS (open), 264.5 ps at FF; 386.4 ps at SS in shift mode (open); best 358.3 ps in signoff-3 | signoff-6, `make clock-report` |
+| clk_core skew over registers and SRAMs | at most 80 ps | 76.8 ps at SS, 71.3 ps at FF | signoff-6, `make clock-report` |
+| clk_fab against clk_core at crossing registers | within 40 ps | 37.5 ps at SS, 34.2 ps at FF | signoff-6, `make clock-report` |
+| enable slack per gate | met | 350.0 to 550.8 ps at SS | signoff-6, `make clock-report` |
+| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-6 |
+| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.4% finished | signoff-6 |
+| SLVT share | at most 25% of cells | 1.5% | signoff-6 |
+| placed cells | about 52,000 | 89,023; the specification corrects the plan to about 92,000 | signoff-6 |
+| global-route overflow, router markers | none | none | signoff-6 |
+| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-6 |
+| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-6 |
+| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-6 |
+| static IR drop | at most 3% per rail | 1.34% on VSS (9.4 mV), 0.93% on VDD (6.5 mV) | signoff-6 |
+| clock-pin slew at TT | at most 60 ps | up to 54.5 ps, at an enable register | signoff-6 |
+| power at the workload | | 76.9 mW (estimate) | signoff-6 |
+| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-6 |
+| equivalence, structure | proved | proved | signoff-6 |
+| crossings | every crossing by a listed scheme | every item passes | signoff-6 |
+| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-6 |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-6 |
+| coverage of lines and branches | at least 90% | 100% and 100% | signoff-6 |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-6, `make check-timing-model` |
 
 Timing and power figures rest on the SRAM's single typical view, so they are estimates. Open items with their
 figures and causes are in `signoff/pending`.
@@ -67,16 +68,12 @@ views, and the scan shift and reset simulations of the final netlist.
 
 Open:
 
-- Clock insertion, 369.9 ps at SS against 350 in signoff-5, after five runs (463.7, 366.5, 358.3, 369.8 and 369.9 ps
-  in signoff-1 to signoff-5). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of
+- Clock insertion, 369.8 ps at SS against 350 in signoff-6, after six runs (463.7, 366.5, 358.3, 369.8, 369.9 and
+  369.8 ps in signoff-1 to signoff-6). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of
   wire. The tree stage reads 340.1 ps, and the main route of the tree since signoff-4 (moved leaf buffers, the
   `scan_clk` input buffer) makes it 11.5 ps later than in signoff-3. The ECO leaves it unchanged (369.9 ps before
   and after).
-- Shift-mode hold, -9.1 ps at FF on the register handshake. The ECO's shift-mode round read the kit's Liberty, in
-  which the clock gates pass no edge once their test enable is tied high, so it never saw the registers behind the
-  regional gates. Commit a1ee50a reads copies without that condition, as sign-off does; it has not been through a
-  full run.
-- The ECO's router stops on DRT-1231 at a pin of a scan flop whose net kept its wires (once in signoff-5). The
+- The ECO's router stops on DRT-1231 at a pin of a scan flop whose net kept its wires (once in signoff-5 and once in signoff-6). The
   route now starts a new session and takes up that net's wires; the stopped session cost 27 minutes. The
   cause of the lost access point is not known.
 - `signoff run --release`, which waits for a signed-off run.
@@ -84,7 +81,7 @@ Open:
 ## Hand-off views
 
 `make views` writes every view from the final database into `build/flow/views`. The small text views that the top
-reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-5.
+reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-6.
 
 | view | file | corner or mode | make target | in `views/` |
 |---|---|---|---|---|
@@ -99,13 +96,13 @@ reads are committed in `views/`, and sign-off holds them equal to the ones just 
 
 ## Release notes
 
-Version 1.0 is the design of commit 6db8f60 as run signoff-5 built it, with its text views committed at 014d04f.
-The one flow change between them, a1ee50a (the shift-mode round of the ECO), is not in that build, so `make
-signoff` from 6db8f60 rebuilds the released database, and from later commits it builds the fixed ECO, which has
-not been run in full. signoff-5 reproduced signoff-4's database byte for byte up to the main route. The hand-off
-holds the views above and the integration notes (`doc/integration.rst`). The block is not signed off: clock
-insertion and shift-mode hold on the register handshake are open, as listed above, and `signoff run --release` was
-not run. Every timing and power figure rests on the SRAM's single typical view and is an estimate.
+Version 1.0 is the design of commit a1ee50a as run signoff-6 built it, with its text views committed at f3745c3.
+signoff-6 took synthesis to the main route from signoff-5, a clean `make signoff` of 6db8f60, whose stages up to
+there are the same as a1ee50a's by content and came out byte for byte equal to signoff-4's; a1ee50a changes only
+the ECO's shift-mode round. `make signoff` from a1ee50a or later rebuilds the release; a run from a clean checkout of
+it has not been made. The hand-off holds the views above and the integration notes (`doc/integration.rst`). The
+block is not signed off: clock insertion is open, as listed above, and `signoff run --release` was not run. Every
+timing and power figure rests on the SRAM's single typical view and is an estimate.
 
 ## Tools
 
