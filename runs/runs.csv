@@ -28,3 +28,4 @@ ci-5,CI check,,,,,,
 signoff-5,finished layout,4.0,0,-9.1,0,0,13712
 ci-6,CI check,,,,,,
 signoff-6,finished layout,3.8,0,2.9,0,0,13651
+signoff-7,finished layout,3.8,0,2.9,0,0,13651

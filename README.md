@@ -6,9 +6,9 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Floorplan of bojnurd by clock region (run signoff-5)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-7)](doc/images/layout.png)
 
-The picture is the finished layout of run signoff-5, drawn by `make picture`. A register is coloured by the clock
+The picture is the finished layout of run signoff-7, drawn by `make picture`. A register is coloured by the clock
 region that reaches its clock pin (one of the six regional gates, the free tree, `clk_fab` or `clk_reg`), and a logic
 cell by the nearest register that it drives. The eight SRAMs stand under the notch, which is outlined and kept free.
 The thick lines are the routed `clk_core` trunk from the west pin to the three trunk branch buffers, and the thin
@@ -16,44 +16,42 @@ lines each region's distribution from its gate to its branch buffers.
 
 ## Status
 
-The block is not signed off: clock insertion, one of the project's own checks, is open. The last clean run,
-signoff-5, was one uninterrupted `make signoff` in a clean clone of commit 6db8f60 with a fresh build link (record
-`runs/signoff-5.rst`). The next, signoff-6, ran `make signoff` at a1ee50a in the same build, which rebuilt the ECO
-and everything after it (record `runs/signoff-6.rst`, figures in `runs/signoff.csv`). Every timing check passed in
-both modes, and sign-off failed only on its stale pending rows and on the hand-off views, which were then
-committed (f3745c3); `signoff run --only rebuilt,slack` at that commit on the same build passed both. A full
-sign-off has not run with those views, and no run from a clean checkout has built a1ee50a. The figures below come
-from signoff-6 unless a row says otherwise.
+The block is not signed off: clock insertion, one of the project's own checks, is open. Release 1.0 is commit
+fb3e969. Run signoff-7 was one uninterrupted `make signoff` in a clean clone of it with a fresh build link (record
+`runs/signoff-7.rst`, figures in `runs/signoff.csv`). Sign-off gave `SIGNOFF PASS` with 29 checks passed, and
+every own check passed except the clock report, which fails on insertion at SS in both modes, so `make signoff`
+exits with an error. The run reproduced signoff-6 exactly (the same final database and netlist). The figures below
+come from signoff-7 unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | +3.8 ps at SS (-0.3 ps in signoff-4); TT and FF met | signoff-6 |
-| hold, functional mode | met at SS, TT and FF | met | signoff-6 |
-| hold, shift mode | met | met (-9.1 ps at FF on the register handshake in signoff-5) | signoff-6 |
-| output hold, shift mode | met | met | signoff-6 |
-| cycles per pass, workload | at most 30 | 25.15 | signoff-6, bench `workload` |
-| clk_core insertion | at most 350 ps | 369.8 ps at SS (open), 264.5 ps at FF; 386.4 ps at SS in shift mode (open); best 358.3 ps in signoff-3 | signoff-6, `make clock-report` |
-| clk_core skew over registers and SRAMs | at most 80 ps | 76.8 ps at SS, 71.3 ps at FF | signoff-6, `make clock-report` |
-| clk_fab against clk_core at crossing registers | within 40 ps | 37.5 ps at SS, 34.2 ps at FF | signoff-6, `make clock-report` |
-| enable slack per gate | met | 350.0 to 550.8 ps at SS | signoff-6, `make clock-report` |
-| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-6 |
-| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.4% finished | signoff-6 |
-| SLVT share | at most 25% of cells | 1.5% | signoff-6 |
-| placed cells | about 52,000 | 89,023; the specification corrects the plan to about 92,000 | signoff-6 |
-| global-route overflow, router markers | none | none | signoff-6 |
-| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-6 |
-| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-6 |
-| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-6 |
-| static IR drop | at most 3% per rail | 1.34% on VSS (9.4 mV), 0.93% on VDD (6.5 mV) | signoff-6 |
-| clock-pin slew at TT | at most 60 ps | up to 54.5 ps, at an enable register | signoff-6 |
-| power at the workload | | 76.9 mW (estimate) | signoff-6 |
-| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-6 |
-| equivalence, structure | proved | proved | signoff-6 |
-| crossings | every crossing by a listed scheme | every item passes | signoff-6 |
-| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-6 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-6 |
-| coverage of lines and branches | at least 90% | 100% and 100% | signoff-6 |
-| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-6, `make check-timing-model` |
+| setup, functional mode | met at SS, TT and FF | +3.8 ps at SS (-0.3 ps in signoff-4); TT and FF met | signoff-7 |
+| hold, functional mode | met at SS, TT and FF | met | signoff-7 |
+| hold, shift mode | met | met (-9.1 ps at FF on the register handshake in signoff-5) | signoff-7 |
+| output hold, shift mode | met | met | signoff-7 |
+| cycles per pass, workload | at most 30 | 25.15 | signoff-7, bench `workload` |
+| clk_core insertion | at most 350 ps | 369.8 ps at SS (open), 264.5 ps at FF; 386.4 ps at SS in shift mode (open); best 358.3 ps in signoff-3 | signoff-7, `make clock-report` |
+| clk_core skew over registers and SRAMs | at most 80 ps | 76.8 ps at SS, 71.3 ps at FF | signoff-7, `make clock-report` |
+| clk_fab against clk_core at crossing registers | within 40 ps | 37.5 ps at SS, 34.2 ps at FF | signoff-7, `make clock-report` |
+| enable slack per gate | met | 350.0 to 550.8 ps at SS | signoff-7, `make clock-report` |
+| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-7 |
+| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.4% finished | signoff-7 |
+| SLVT share | at most 25% of cells | 1.5% | signoff-7 |
+| placed cells | about 52,000 | 89,023; the specification corrects the plan to about 92,000 | signoff-7 |
+| global-route overflow, router markers | none | none | signoff-7 |
+| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-7 |
+| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-7 |
+| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-7 |
+| static IR drop | at most 3% per rail | 1.34% on VSS (9.4 mV), 0.93% on VDD (6.5 mV) | signoff-7 |
+| clock-pin slew at TT | at most 60 ps | up to 54.5 ps, at an enable register | signoff-7 |
+| power at the workload | | 76.9 mW (estimate) | signoff-7 |
+| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-7 |
+| equivalence, structure | proved | proved | signoff-7 |
+| crossings | every crossing by a listed scheme | every item passes | signoff-7 |
+| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-7 |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-7 |
+| coverage of lines and branches | at least 90% | 100% and 100% | signoff-7 |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-7, `make check-timing-model` |
 
 Timing and power figures rest on the SRAM's single typical view, so they are estimates. Open items with their
 figures and causes are in `signoff/pending`.
@@ -68,20 +66,20 @@ views, and the scan shift and reset simulations of the final netlist.
 
 Open:
 
-- Clock insertion, 369.8 ps at SS against 350 in signoff-6, after six runs (463.7, 366.5, 358.3, 369.8, 369.9 and
-  369.8 ps in signoff-1 to signoff-6). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of
-  wire. The tree stage reads 340.1 ps, and the main route of the tree since signoff-4 (moved leaf buffers, the
-  `scan_clk` input buffer) makes it 11.5 ps later than in signoff-3. The ECO leaves it unchanged (369.9 ps before
-  and after).
-- The ECO's router stops on DRT-1231 at a pin of a scan flop whose net kept its wires (once in signoff-5 and once in signoff-6). The
-  route now starts a new session and takes up that net's wires; the stopped session cost 27 minutes. The
-  cause of the lost access point is not known.
-- `signoff run --release`, which waits for a signed-off run.
+- Clock insertion, 369.8 ps at SS against 350 in functional mode and 386.4 ps in shift mode (signoff-7), after
+  three different attempts and seven runs (463.7, 366.5, 358.3, 369.8, 369.9, 369.8 and 369.8 ps in signoff-1 to
+  signoff-7). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of wire. The tree
+  stage reads 340.1 ps, and the main route of the tree since signoff-4 (moved leaf buffers, the `scan_clk` input
+  buffer) makes it 11.5 ps later than in signoff-3. The ECO leaves it unchanged (369.9 ps before and after).
+- The ECO's router stops on DRT-1231 at a pin of a scan flop whose net kept its wires (once in each of signoff-5 to
+  signoff-7). The route then starts a new session and takes up that net's wires; the stopped session costs about
+  27 minutes. The cause of the lost access point is not known.
 
 ## Hand-off views
 
 `make views` writes every view from the final database into `build/flow/views`. The small text views that the top
-reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-6.
+reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-6,
+and signoff-7 built the same files from a clean checkout.
 
 | view | file | corner or mode | make target | in `views/` |
 |---|---|---|---|---|
@@ -96,13 +94,11 @@ reads are committed in `views/`, and sign-off holds them equal to the ones just 
 
 ## Release notes
 
-Version 1.0 is the design of commit a1ee50a as run signoff-6 built it, with its text views committed at f3745c3.
-signoff-6 took synthesis to the main route from signoff-5, a clean `make signoff` of 6db8f60, whose stages up to
-there are the same as a1ee50a's by content and came out byte for byte equal to signoff-4's; a1ee50a changes only
-the ECO's shift-mode round. `make signoff` from a1ee50a or later rebuilds the release; a run from a clean checkout of
-it has not been made. The hand-off holds the views above and the integration notes (`doc/integration.rst`). The
-block is not signed off: clock insertion is open, as listed above, and `signoff run --release` was not run. Every
-timing and power figure rests on the SRAM's single typical view and is an estimate.
+Version 1.0 is commit fb3e969, as run signoff-7 built it from a clean checkout. The hand-off holds the views above
+and the integration notes (`doc/integration.rst`). `make signoff` from a checkout of fb3e969 rebuilds the release.
+On signoff-7's build, `signoff run` and `signoff run --release` both gave `SIGNOFF PASS` (29 and 30 checks
+passed). The block is still not signed off, because the project's own clock report fails on insertion, as listed
+above. Every timing and power figure rests on the SRAM's single typical view and is an estimate.
 
 ## Tools
 
