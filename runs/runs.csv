@@ -29,3 +29,5 @@ signoff-5,finished layout,4.0,0,-9.1,0,0,13712
 ci-6,CI check,,,,,,
 signoff-6,finished layout,3.8,0,2.9,0,0,13651
 signoff-7,finished layout,3.8,0,2.9,0,0,13651
+cts-6,global route (trial 16),0.0,0,-7.7,,,16672
+cts-6,detailed route (trial 16),,,,,0,16672

@@ -70,7 +70,10 @@ Open:
   three different attempts and seven runs (463.7, 366.5, 358.3, 369.8, 369.9, 369.8 and 369.8 ps in signoff-1 to
   signoff-7). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of wire. The tree
   stage reads 340.1 ps, and the main route of the tree since signoff-4 (moved leaf buffers, the `scan_clk` input
-  buffer) makes it 11.5 ps later than in signoff-3. The ECO leaves it unchanged (369.9 ps before and after).
+  buffer) makes it 11.5 ps later than in signoff-3. The ECO leaves it unchanged (369.9 ps before and after). A
+  trial of a fourth tree on the same placement (record `runs/cts-6.rst`: branches of about 225 sinks, each drive
+  buffer beside its gate, trunk groups chosen by the longest wire path) routed at 349.3 ps in functional mode and
+  365.7 ps in shift mode, but left `clk_fab` 45.4 ps from its partners, so it is not in the flow.
 - The ECO's router stops on DRT-1231 at a pin of a scan flop whose net kept its wires (once in each of signoff-5 to
   signoff-7). The route then starts a new session and takes up that net's wires; the stopped session costs about
   27 minutes. The cause of the lost access point is not known.
