@@ -242,12 +242,10 @@ foreach gate $gates {
 
 # SRAM CLOCKS
 # SRAM clock pins leave the crossbar gate's net before the tree is built, so
-# that the builder makes no separate macro tree for them. After the tree each
-# gets a buffer of its own, fed from the net above the leaf buffer of the
-# register nearest its pin. On that leaf net itself, the SRAM pin and its wire
-# made the latest sinks of the first tree.
+# that the builder makes no separate macro tree for them. They are hung on
+# branches of their own after the tree.
 set xbar_net [[[lindex [dict get $gate_info gate_xbar.icg] 0] findITerm GCLK] getNet]
-set sram_neighbour {}
+set sram_pins {}
 foreach iterm [load_iterms $xbar_net] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] ne $ram_master} {
@@ -255,22 +253,9 @@ foreach iterm [load_iterms $xbar_net] {
     }
     set box [$iterm getBBox]
     set pin_point [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    set best ""
-    set best_distance 1e9
-    foreach other [load_iterms $xbar_net] {
-        set other_inst [$other getInst]
-        if {[[$other_inst getMaster] getName] eq $ram_master} {
-            continue
-        }
-        set d [distance $pin_point [centre $other_inst]]
-        if {$d < $best_distance} {
-            set best $other
-            set best_distance $d
-        }
-    }
-    dict set sram_neighbour $iterm [list $best $pin_point [lindex [centre $inst] 0]]
+    dict set sram_pins $iterm [list $pin_point [lindex [centre $inst] 0]]
 }
-foreach iterm [dict keys $sram_neighbour] {
+foreach iterm [dict keys $sram_pins] {
     $iterm disconnect
 }
 
@@ -291,17 +276,61 @@ foreach iterm $root_loads {
     $iterm disconnect
 }
 
+# GATE COPIES
+# gate_fetch serves the fetch strip on the west edge and the read-out band on
+# the south edge, and gate_xbar the crossbar at the inner corner and the bank
+# controls along the south arm. With one gate each, the region spanned the die
+# and its distribution wires set the latest arrivals. Each region is cut in two
+# by location. The half nearer the mux keeps the gate, and the other half gets
+# a copy of it on the same enable and test enable nets, so that every gate
+# stands at the centre of its own registers. The enable register stays beside
+# the original gate.
+proc nearer {point a b} {
+    return [expr {[distance $point [lindex $a 0]] < [distance $point [lindex $b 0]] ? -1 : 1}]
+}
+set split_gates {gate_fetch.icg gate_fetch.icg_readout gate_xbar.icg gate_xbar.icg_banks}
+set clones {}
+foreach {name clone_name} $split_gates {
+    lassign [dict get $gate_info $name] gate inverter enable
+    set sinks [dict get $region_sinks $name]
+    set points [lmap iterm $sinks {centre [$iterm getInst]}]
+    set halves [cluster_points $points 2]
+    if {[llength $halves] != 2} {
+        error "$name: its registers do not form two groups"
+    }
+    set halves [lsort -real -command [list nearer $mux_point] $halves]
+    set clone [odb::dbInst_create $block [$gate getMaster] $clone_name]
+    foreach pin {ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            [$clone findITerm $pin] connect $net
+        }
+    }
+    set clone_net [odb::dbNet_create $block ${clone_name}_out]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    lassign [lindex $halves 0] near_centre near_members
+    lassign [lindex $halves 1] far_centre far_members
+    dict set region_sinks $name [lmap member $near_members {lindex $sinks $member}]
+    dict set region_sinks $clone_name [lmap member $far_members {lindex $sinks $member}]
+    dict set gate_info $clone_name [list $clone $inverter $enable]
+    dict set clones $clone_name $name
+    puts [format "%s: %d sinks around (%.1f, %.1f); %s: %d sinks around (%.1f, %.1f)" \
+        $name [llength $near_members] {*}$near_centre $clone_name [llength $far_members] {*}$far_centre]
+}
+
 # BRANCHES
 # A region's root (gate or free-tree buffer) drives one large buffer beside
-# it, which drives the region's distribution wires. Every region is cut by location into branches of about 450 sinks, the size
-# of one lane pair, and no sink more than 40 um from its branch's centre. Each
-# branch gets a buffer at its centre that roots a subtree of its own. Up to four branches share a distribution buffer at their
-# centre, and the region's root (gate or free buffer) drives the distribution
-# buffers. Every region then has the same stages down to subtrees of the same
-# size, and the long wires lie above the leaves, on the clock layers.
-set branch_sinks 450
+# it, which drives the region's distribution wires. Every region is cut by
+# location into branches of about 225 sinks, no sink more than 40 um from its
+# branch's centre. Each branch gets a buffer at its centre that roots a
+# subtree of its own. Up to six branches share a distribution buffer at their
+# centre. Every region then has the same stages down to subtrees of the same
+# size, and the long wires lie above the leaves, on the clock layers. The tree
+# tool gave branches of more than about 400 sinks a second subtree level.
+set branch_sinks 225
 set branch_reach 40.0
-set branches_per_distribution 4
+set branches_per_distribution 6
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set distribution_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set branch_nets {}
@@ -371,12 +400,12 @@ dict for {name sinks} $region_sinks {
 }
 
 # TRUNK
-# The root buffer beside the mux drives one buffer per trunk branch over M6
-# and M7, and each trunk branch buffer drives the
-# region roots (gates and the free-tree root) around it. A region root stands
-# at the centre of its distribution buffers, with its enable register and
-# inverter beside it, since a gate drives long wires more slowly than a trunk
-# buffer. Every branch subtree is thus the same number of stages from the mux.
+# The root buffer beside the mux drives three trunk branch buffers over M6
+# and M7, and each trunk branch drives three region roots (gates and the
+# free-tree root). A region root stands at the centre of its distribution
+# buffers, with its enable register and inverter beside it, since a gate
+# drives long wires more slowly than a trunk buffer. Every branch subtree is
+# thus the same number of stages from the mux.
 set trunk_root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_trunk_root]
 place_at $trunk_root [list [expr {[lindex $mux_point 0] + 3.0}] [lindex $mux_point 1]]
 set trunk_net [odb::dbNet_create $block clock_trunk]
@@ -386,11 +415,87 @@ $trunk_net setSigType CLOCK
 set region_names [dict keys $region_roots]
 set region_points [lmap name $region_names {lindex [dict get $region_roots $name] 2}]
 set trunk_branches 3
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Farthest distribution buffer of each region from its root
+set reaches {}
+foreach name $region_names {
+    lassign [dict get $region_roots $name] root root_in anchor label region_net drive
+    set reach 0.0
+    foreach iterm [load_iterms $region_net] {
+        set reach [expr {max($reach, [manhattan $anchor [centre [$iterm getInst]]])}]
+    }
+    lappend reaches $reach
+}
+
+# A trunk branch stands where every path from the mux through it to one of its
+# roots is as short as the direct one: east as far as its westmost root, and
+# between the mux's height and each root's.
+proc tap_point {points} {
+    lassign $::mux_point mux_x mux_y
+    set x [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]]
+    set x [expr {max($x, $mux_x)}]
+    set low -1e9
+    set high 1e9
+    foreach point $points {
+        set y [lindex $point 1]
+        set low [expr {max($low, min($y, $mux_y))}]
+        set high [expr {min($high, max($y, $mux_y))}]
+    }
+    set y [lindex [mean_point $points] 1]
+    return [list $x [expr {min(max($y, $low), $high)}]]
+}
+
+# Every grouping of the roots three to a trunk branch is tried. The one with
+# the shortest longest path, from the mux through the trunk branch and the
+# root to the region's farthest distribution buffer, is kept, and of equals
+# the one with the least trunk wire. Grouping by nearness had sent
+# gate_fetch's clock 125 um east and back.
+set count [llength $region_names]
+set best_cost 1e18
+set best_wire 1e18
+set best_clusters {}
+set total [expr {int(pow($trunk_branches, $count))}]
+for {set code 0} {$code < $total} {incr code} {
+    set rest $code
+    set groups {}
+    for {set member 0} {$member < $count} {incr member} {
+        dict lappend groups [expr {$rest % $trunk_branches}] $member
+        set rest [expr {$rest / $trunk_branches}]
+    }
+    set sizes [lmap group [dict keys $groups] {llength [dict get $groups $group]}]
+    if {[dict size $groups] < $trunk_branches || [tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
+        continue
+    }
+    set cost 0.0
+    set wire 0.0
+    set clusters {}
+    dict for {group members} $groups {
+        set point [tap_point [lmap member $members {lindex $region_points $member}]]
+        set wire [expr {$wire + [manhattan $mux_point $point]}]
+        foreach member $members {
+            set length [manhattan $point [lindex $region_points $member]]
+            set path [expr {[manhattan $mux_point $point] + $length + [lindex $reaches $member]}]
+            set cost [expr {max($cost, $path)}]
+            set wire [expr {$wire + $length}]
+        }
+        lappend clusters [list $point $members]
+    }
+    set cost [expr {round($cost)}]
+    if {$cost < $best_cost || ($cost == $best_cost && $wire < $best_wire - 1e-6)} {
+        set best_cost $cost
+        set best_wire $wire
+        set best_clusters $clusters
+    }
+}
+puts [format "longest trunk and distribution path %.1f um, trunk wire %.1f um" $best_cost $best_wire]
 set index 0
-foreach cluster [cluster_points $region_points $trunk_branches] {
+foreach cluster $best_clusters {
     lassign $cluster point members
     set point [legal_point $point]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] clock_trunk_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_trunk_$index]
     set net [odb::dbNet_create $block clock_tap_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $trunk_net
@@ -403,7 +508,7 @@ foreach cluster [cluster_points $region_points $trunk_branches] {
         $root_in connect $net
         place_at $root $anchor
         place_at $drive [list [expr {[lindex $anchor 0] + 2.0}] [lindex $anchor 1]]
-        if {$name ne "free"} {
+        if {$name ne "free" && ![dict exists $clones $name]} {
             lassign [dict get $gate_info $name] gate inverter enable
             place_at $inverter [list [lindex $anchor 0] [expr {[lindex $anchor 1] + $row_height}]]
             place_at $enable [list [expr {[lindex $anchor 0] + 1.0}] [expr {[lindex $anchor 1] + 2 * $row_height}]]
@@ -414,6 +519,23 @@ foreach cluster [cluster_points $region_points $trunk_branches] {
 }
 
 detailed_placement
+
+# The legalizer can move a gate away from its drive buffer (12 um once, which
+# cost 8 ps on a two-pin net routed up through the via stacks). Such a drive
+# is placed again beside its root, and the root is held.
+dict for {name info} $region_roots {
+    lassign $info root root_in anchor label region_net drive
+    set box [$root getBBox]
+    if {[distance [centre $root] [centre $drive]] > 3.0} {
+        place_at $drive [list [expr {[um [$box xMax]] + 0.2}] [um [$box yMin]]]
+        $root setPlacementStatus FIRM
+    }
+}
+detailed_placement
+dict for {name info} $region_roots {
+    lassign $info root root_in anchor label region_net drive
+    puts [format "%s: gate to drive %.1f um" $name [distance [centre $root] [centre $drive]]]
+}
 set fixed [list $trunk_root]
 foreach inst [$block getInsts] {
     if {[regexp {^clock_(trunk|drive|distribution|branch|free_root)} [$inst getName]]} {
@@ -425,6 +547,32 @@ dict for {name info} $gate_info {
 }
 foreach inst $fixed {
     $inst setPlacementStatus FIRM
+}
+
+# Enable registers were sorted into free branches where they stood before
+# they moved beside their gates. Each now joins the free branch nearest to it.
+set free_branches {}
+foreach inst [$block getInsts] {
+    if {[string match clock_branch_free_* [$inst getName]]} {
+        lappend free_branches $inst
+    }
+}
+dict for {name info} $gate_info {
+    if {[dict exists $clones $name]} {
+        continue
+    }
+    set enable [lindex $info 2]
+    set nearest NULL
+    set nearest_distance 1e9
+    foreach inst $free_branches {
+        set d [distance [centre $enable] [centre $inst]]
+        if {$d < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $d
+        }
+    }
+    [$enable findITerm CLK] connect [[$nearest findITerm Y] getNet]
+    puts [format "%s: enable register on %s, %.1f um away" $name [$nearest getName] $nearest_distance]
 }
 
 # CLOCK INPUTS
@@ -703,26 +851,53 @@ foreach net [$block getNets] {
 }
 puts "sink buffers: $sink_buffers"
 
+# Each facing pair of SRAMs shares a pin channel, and the pair gets a branch
+# of its own: a buffer in the channel fed from the nearest distribution buffer
+# of gate_xbar, and a buffer beside each clock pin. Branch padding then treats
+# it like the others. Hung on the register branch above a neighbour, four SRAM
+# buffers loaded that branch's net and made its registers the latest.
 set sram_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set sram_count 0
-dict for {iterm info} $sram_neighbour {
-    lassign $info neighbour pin_point macro_x
-    set leaf_net [$neighbour getNet]
-    set leaf_buffer [driver_inst $leaf_net]
-    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-        $iterm connect $leaf_net
-        puts "[[$iterm getInst] getName]: on the leaf net [$leaf_net getName]"
-        continue
+set pin_points [lmap iterm [dict keys $sram_pins] {lindex [dict get $sram_pins $iterm] 0}]
+set xbar_distribution {}
+foreach inst [$block getInsts] {
+    if {[string match clock_distribution_gate_xbar_* [$inst getName]]} {
+        lappend xbar_distribution $inst
     }
-    set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_count]
-    set net [odb::dbNet_create $block clock_sram_net_$sram_count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    set side [expr {[lindex $pin_point 0] < $macro_x ? -2.0 : 2.0}]
-    place_at $buffer [list [expr {[lindex $pin_point 0] + $side}] [lindex $pin_point 1]]
-    incr sram_count
+}
+set sram_count 0
+set channel 0
+foreach cluster [cluster_points $pin_points [expr {[dict size $sram_pins] / 2}]] {
+    lassign $cluster point members
+    set nearest NULL
+    set nearest_distance 1e9
+    foreach inst $xbar_distribution {
+        set d [distance $point [centre $inst]]
+        if {$d < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $d
+        }
+    }
+    set channel_buffer [odb::dbInst_create $block $branch_master clock_branch_sram_$channel]
+    set channel_net [odb::dbNet_create $block clock_leaf_sram_$channel]
+    $channel_net setSigType CLOCK
+    [$channel_buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+    [$channel_buffer findITerm Y] connect $channel_net
+    place_at $channel_buffer [legal_point $point]
+    foreach member $members {
+        set iterm [lindex [dict keys $sram_pins] $member]
+        lassign [dict get $sram_pins $iterm] pin_point macro_x
+        set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_count]
+        set net [odb::dbNet_create $block clock_sram_net_$sram_count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $channel_net
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        set side [expr {[lindex $pin_point 0] < $macro_x ? -2.0 : 2.0}]
+        place_at $buffer [list [expr {[lindex $pin_point 0] + $side}] [lindex $pin_point 1]]
+        incr sram_count
+    }
+    puts [format "SRAM channel %d at (%.1f, %.1f): %d clock pins, fed from %s %.1f um away" $channel {*}$point [llength $members] [$nearest getName] $nearest_distance]
+    incr channel
 }
 puts "SRAM clock buffers: $sram_count"
 detailed_placement
