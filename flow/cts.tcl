@@ -276,6 +276,59 @@ foreach iterm $root_loads {
     $iterm disconnect
 }
 
+# CROSSING PARTNERS
+# Pairs of a register of another clock and a clk_core register joined by a
+# data path in either direction, scan pins aside, as the clock report pairs
+# them.
+set core_registers {}
+dict for {name sinks} $region_sinks {
+    foreach iterm $sinks {
+        dict set core_registers [get_full_name [get_cells -of_objects [sta_pin $iterm]]] $iterm
+    }
+}
+
+proc crossing_pairs {sinks} {
+    set pairs {}
+    foreach sink $sinks {
+        set cell [get_cells -of_objects [sta_pin $sink]]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set inputs {}
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {![get_property $pin is_clock] && [get_property $pin lib_pin_name] ni {SI SE}} {
+                lappend inputs $pin
+            }
+        }
+        set ends [get_fanout -from $outputs -endpoints_only -flat]
+        if {[llength $inputs] > 0} {
+            lappend ends {*}[get_fanin -to $inputs -startpoints_only -flat]
+        }
+        set names {}
+        foreach pin $ends {
+            if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] in {SI SE}} {
+                continue
+            }
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $::core_registers $name] && ![dict exists $names $name]} {
+                dict set names $name 1
+                lappend pairs [list $sink [dict get $::core_registers $name]]
+            }
+        }
+    }
+    return $pairs
+}
+
+proc crossing_partners {sinks} {
+    set partners {}
+    foreach pair [crossing_pairs $sinks] {
+        dict set partners [lindex $pair 1] 1
+    }
+    return [dict keys $partners]
+}
+set fab_partners {}
+foreach iterm [crossing_partners [load_iterms [[[$block findInst fab_clock_mux.mux] findITerm Y] getNet]]] {
+    dict set fab_partners $iterm 1
+}
+
 # GATE COPIES
 # gate_fetch serves the fetch strip on the west edge and the read-out band on
 # the south edge, and gate_xbar the crossbar at the inner corner and the bank
@@ -284,7 +337,9 @@ foreach iterm $root_loads {
 # by location. The half nearer the mux keeps the gate, and the other half gets
 # a copy of it on the same enable and test enable nets, so that every gate
 # stands at the centre of its own registers. The enable register stays beside
-# the original gate.
+# the original gate. Registers that exchange data with clk_fab stay on the
+# original gate too, since clk_fab is matched to them and a cut through them
+# would spread them over both gates' arrivals.
 proc nearer {point a b} {
     return [expr {[distance $point [lindex $a 0]] < [distance $point [lindex $b 0]] ? -1 : 1}]
 }
@@ -311,6 +366,18 @@ foreach {name clone_name} $split_gates {
     [$clone findITerm GCLK] connect $clone_net
     lassign [lindex $halves 0] near_centre near_members
     lassign [lindex $halves 1] far_centre far_members
+    set kept [lmap member $far_members {
+        if {![dict exists $fab_partners [lindex $sinks $member]]} continue
+        set member
+    }]
+    set far_members [lmap member $far_members {
+        if {[dict exists $fab_partners [lindex $sinks $member]]} continue
+        set member
+    }]
+    lappend near_members {*}$kept
+    if {[llength $kept] > 0} {
+        puts "$name: [llength $kept] clk_fab partners kept on the gate"
+    }
     dict set region_sinks $name [lmap member $near_members {lindex $sinks $member}]
     dict set region_sinks $clone_name [lmap member $far_members {lindex $sinks $member}]
     dict set gate_info $clone_name [list $clone $inverter $enable]
@@ -549,12 +616,16 @@ foreach inst $fixed {
     $inst setPlacementStatus FIRM
 }
 
+# ENABLE BRANCHES
 # Enable registers were sorted into free branches where they stood before
-# they moved beside their gates. Each now joins the free branch nearest to it.
-set free_branches {}
+# they moved beside their gates, and no free branch is near most gates. Each
+# enable register gets a branch buffer of its own beside it, fed from the
+# nearest free distribution buffer, and branch padding brings it level with
+# the other branches.
+set free_distribution {}
 foreach inst [$block getInsts] {
-    if {[string match clock_branch_free_* [$inst getName]]} {
-        lappend free_branches $inst
+    if {[string match clock_distribution_free_* [$inst getName]]} {
+        lappend free_distribution $inst
     }
 }
 dict for {name info} $gate_info {
@@ -564,16 +635,25 @@ dict for {name info} $gate_info {
     set enable [lindex $info 2]
     set nearest NULL
     set nearest_distance 1e9
-    foreach inst $free_branches {
+    foreach inst $free_distribution {
         set d [distance [centre $enable] [centre $inst]]
         if {$d < $nearest_distance} {
             set nearest $inst
             set nearest_distance $d
         }
     }
-    [$enable findITerm CLK] connect [[$nearest findITerm Y] getNet]
-    puts [format "%s: enable register on %s, %.1f um away" $name [$nearest getName] $nearest_distance]
+    set label [string map {\\ {} [ {} ] {} .icg {} .gate {} . _} $name]
+    set buffer [odb::dbInst_create $block $branch_master clock_branch_enable_$label]
+    set net [odb::dbNet_create $block clock_leaf_enable_$label]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm Y] getNet]
+    [$buffer findITerm Y] connect $net
+    [$enable findITerm CLK] connect $net
+    lassign [centre $enable] x y
+    place_at $buffer [legal_point [list [expr {$x + 2.0}] $y]]
+    puts [format "%s: enable register on its own branch, fed from %s %.1f um away" $name [$nearest getName] $nearest_distance]
 }
+detailed_placement
 
 # CLOCK INPUTS
 # The three muxes stand together beside the clk_core pin, with the scan_clk
@@ -638,41 +718,6 @@ foreach port {clk_core clk_fab clk_reg} {
 # cells, placed beside the originals, so that its wires follow theirs. The
 # gate is copied as a BUFx12f, as in the ungated region. Padding then only
 # trims the rest.
-set core_registers {}
-dict for {name sinks} $region_sinks {
-    foreach iterm $sinks {
-        dict set core_registers [get_full_name [get_cells -of_objects [sta_pin $iterm]]] $iterm
-    }
-}
-
-proc crossing_partners {sinks} {
-    set partners {}
-    foreach sink $sinks {
-        set cell [get_cells -of_objects [sta_pin $sink]]
-        set outputs [get_pins -of_objects $cell -filter "direction == output"]
-        set inputs {}
-        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-            if {![get_property $pin is_clock] && [get_property $pin lib_pin_name] ni {SI SE}} {
-                lappend inputs $pin
-            }
-        }
-        set ends [get_fanout -from $outputs -endpoints_only -flat]
-        if {[llength $inputs] > 0} {
-            lappend ends {*}[get_fanin -to $inputs -startpoints_only -flat]
-        }
-        foreach pin $ends {
-            if {[$pin is_top_level_port] || [get_property $pin lib_pin_name] in {SI SE}} {
-                continue
-            }
-            set name [get_full_name [get_cells -of_objects $pin]]
-            if {[dict exists $::core_registers $name]} {
-                dict set partners $name [dict get $::core_registers $name]
-            }
-        }
-    }
-    return [dict values $partners]
-}
-
 # Clock cells from a sink up to the clk_core mux, nearest first
 proc clock_path {iterm} {
     set path {}
@@ -992,11 +1037,11 @@ for {set round 0} {$round < 3} {incr round} {
 report_regions "INSERTION AFTER PADDING (slow corner, late)"
 
 # FABRIC AND REGISTER CLOCKS
-# The middle of each tree's arrivals is brought to the middle of its
-# partners' arrivals. clk_reg matters in shift mode only, where scan_clk
-# reaches its mux as it reaches clk_core's, while clk_reg's own pin is 100 um
-# away. Its target is moved by what scan_clk's path to its mux differs from
-# clk_reg's, against clk_core's.
+# Both roots get pad buffers until they sit in the middle of their partners.
+# clk_reg matters in shift mode only, where scan_clk reaches its mux as it
+# reaches clk_core's, while clk_reg's own pin is 100 um away. Its target is
+# moved by what scan_clk's path to its mux differs from clk_reg's, against
+# clk_core's.
 create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 proc pin_arrival {name} {
@@ -1011,29 +1056,73 @@ set shift_extra [expr {[pin_arrival reg_clock_mux.mux/B1] - [pin_arrival core_cl
 delete_clock [get_clocks scan_probe]
 puts [format "clk_reg mux reached %.1f ps later in shift mode than in functional mode, against clk_core's" $shift_extra]
 
-foreach {label net offset} [list clk_fab $fab_net 0.0 clk_reg $reg_net $shift_extra] {
-    set sinks [clock_sinks $net]
-    set partners [dict get $partner_sets $label]
-    for {set round 0} {$round < 3} {incr round} {
-        lassign [arrivals $partners] partner_count partner_low partner_mean partner_high
-        lassign [arrivals $sinks] count low mean high
-        set target [expr {($partner_low + $partner_high) / 2.0 - $offset}]
-        set middle [expr {($low + $high) / 2.0}]
-        set count [expr {int(($target - $middle) / $pad_delay + 0.5)}]
-        puts [format "%s: %.1f to %.1f ps against %d clk_core partners at %.1f to %.1f ps, %d pad buffers" \
-            $label $low $high $partner_count $partner_low $partner_high [expr {max($count, 0)}]]
-        if {$count <= 0} {
-            break
-        }
-        set point [centre [[lindex [load_iterms $net] 0] getInst]]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $pad_master -load_pins [lmap iterm [load_iterms $net] {sta_pin $iterm}] \
-                -location $point -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
-            incr pad_count
-        }
-        detailed_placement
-        estimate_parasitics -placement
+# clk_fab is centred on the spread of its pairs' differences, which is what
+# the offset limit bounds. Centring its own arrivals on its partners' left the
+# worst pair 4 ps further out in trial 21.
+proc pad_root {net count} {
+    set point [centre [[lindex [load_iterms $net] 0] getInst]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::pad_master -load_pins [lmap iterm [load_iterms $net] {sta_pin $iterm}] \
+            -location $point -buffer_name clock_pad_$::pad_count -net_name clock_pad_net_$::pad_count
+        incr ::pad_count
     }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+proc late {iterm} {
+    return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc fab_range {} {
+    set differences [lsort -real [lmap pair $::fab_pairs {expr {[late [lindex $pair 0]] - [late [lindex $pair 1]]}}]]
+    return [list [lindex $differences 0] [lindex $differences end]]
+}
+
+# Whole pads go in first, as many as fit under the shift wanted. A pad is
+# about 25 ps at SS, more than half the pair spread, so the rest is trimmed by
+# the size of the last copied stage, which drives the tree below it.
+set fab_pairs [crossing_pairs [clock_sinks $fab_net]]
+lassign [fab_range] low high
+set count [expr {int(floor(-($low + $high) / 2.0 / $pad_delay))}]
+puts [format "clk_fab: %d pairs, clk_fab minus clk_core %.1f to %.1f ps, %d pad buffers" \
+    [llength $fab_pairs] $low $high [expr {max($count, 0)}]]
+if {$count > 0} {
+    pad_root $fab_net $count
+}
+set last_stage [driver_inst $fab_net]
+set best_master [[$last_stage getMaster] getName]
+lassign [fab_range] low high
+set best_worst [expr {max(abs($low), abs($high))}]
+foreach name {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+    $last_stage swapMaster [$db findMaster ${name}_ASAP7_75t_SL]
+    lassign [fab_range] low high
+    set worst [expr {max(abs($low), abs($high))}]
+    if {$worst < $best_worst - 0.05} {
+        set best_worst $worst
+        set best_master ${name}_ASAP7_75t_SL
+    }
+}
+$last_stage swapMaster [$db findMaster $best_master]
+detailed_placement
+estimate_parasitics -placement
+lassign [fab_range] low high
+puts [format "clk_fab: last copied stage %s %s, clk_fab minus clk_core %.1f to %.1f ps" [$last_stage getName] $best_master $low $high]
+
+set sinks [clock_sinks $reg_net]
+set partners [dict get $partner_sets clk_reg]
+for {set round 0} {$round < 3} {incr round} {
+    lassign [arrivals $partners] partner_count partner_low partner_mean partner_high
+    lassign [arrivals $sinks] count low mean high
+    set target [expr {($partner_low + $partner_high) / 2.0 - $shift_extra}]
+    set middle [expr {($low + $high) / 2.0}]
+    set count [expr {int(($target - $middle) / $pad_delay + 0.5)}]
+    puts [format "clk_reg: %.1f to %.1f ps against %d clk_core partners at %.1f to %.1f ps, %d pad buffers" \
+        $low $high $partner_count $partner_low $partner_high [expr {max($count, 0)}]]
+    if {$count <= 0} {
+        break
+    }
+    pad_root $reg_net $count
 }
 puts "pad buffers: $pad_count"
 
