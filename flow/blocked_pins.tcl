@@ -84,3 +84,60 @@ proc route_or_exit {file args} {
     puts "DRT-1231: [expr {[llength $blocked] / 2}] pins added to $file, routing again in a new session"
     exit 3
 }
+
+# SPLIT ENDS ON PINS
+# The router stores a wire that it cut on a gcell line as two segments, and
+# the one beyond the line starts with a truncated end exactly on it. Read
+# back in a new session, such an end counts as a pin connection wherever it
+# lies on a pin of its own net. A route box whose edge is that line then
+# holds the pin but none of its access points, and the router stops on
+# DRT-1231. SDFH scan flops have M2 pins (SI reaches 2 nm past a line), so
+# every signal net with such an end on a standard-cell pin is routed again.
+proc split_end_nets {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set lines_x {}
+    foreach x [$grid getGridX] {
+        dict set lines_x $x 1
+    }
+    set lines_y {}
+    foreach y [$grid getGridY] {
+        dict set lines_y $y 1
+    }
+
+    set decoder [odb::dbWireDecoder]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set ends {}
+        $decoder begin [$net getWire]
+        for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+            if {$op != $odb::dbWireDecoder_POINT_EXT} {
+                continue
+            }
+            lassign [$decoder getPoint_ext] x y extension
+            if {$extension == 0 && ([dict exists $lines_x $x] || [dict exists $lines_y $y])} {
+                lappend ends [[$decoder getLayer] getName] $x $y
+            }
+        }
+        foreach {layer x y} $ends {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getInst] isBlock]} {
+                    continue
+                }
+                foreach shape [$iterm getGeometries] {
+                    lassign $shape shape_layer rect
+                    if {[$shape_layer getName] eq $layer
+                        && [$rect xMin] <= $x && $x <= [$rect xMax]
+                        && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+                        puts "split end at ($x $y) $layer on [$iterm getName]"
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}

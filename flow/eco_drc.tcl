@@ -41,7 +41,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     set count 0
     if {$round == 1} {
-        set extra [blocked_nets $blocked]
+        set extra [dict merge [blocked_nets $blocked] [split_end_nets]]
         dict for {name net} $extra {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]

@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
         dict set nets [$net getName] $net
     }
 }
+set nets [dict merge $nets [split_end_nets]]
 puts "nets routed again before the ECO route: [dict size $nets]"
 
 if {[dict size $nets] > 0} {
