@@ -280,3 +280,66 @@ hold at SS and FF, and clock-pin slew, with assumed FF scaling of 0.55 for cells
        the tree stage.
      - ``make clock-report`` skew per region
 
+
+Clock revision for release 1.1
+------------------------------
+
+Release 1.0 missed the insertion limit (369.8 ps at SS). The revised tree (specification, section Clock gating, and
+run record cts-7) copies the gates of the two regions that spanned the die, groups the trunk three roots to a
+branch on direct paths, and gives the SRAM pairs and enable registers branches of their own. It was read against the
+requirements and the specification, working the enable paths of the gate copies, the ``clk_fab`` pairs, the SRAM
+read and write timing, clock-pin slew at TT and shift-mode insertion, on trial 20 and 21 databases with one corner
+loaded at a time. Routed figures were predicted from the tree stage with the growth seen on four routed trees
+(insertion +27.1 to +29.7 ps, ``clk_fab`` offset +10.9 to +18.8 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The copy of ``gate_fetch`` was given its half of the registers by location, which cut ``fetch_core`` in
+       two: 273 of its registers and 909 of the 6,295 ``clk_fab`` pairs went to the copy, 30.7 ps later on average.
+       The pairs then fell on both sides of ``clk_fab`` (-20.8 to +29.2 ps at the tree stage in trial 21), which
+       predicts 40.1 to 48.0 ps routed against 40.
+     - high
+     - Registers that exchange data with ``clk_fab`` stay on the original gate. ``clk_fab`` is centred on the
+       spread of the pair differences rather than on its partners' arrivals, with whole pads and then the size
+       of its last copied stage. Trial 23: -16.3 to +24.2 ps at the tree stage.
+     - ``make clock-report``, ``clk_fab`` offset at SS and FF, run signoff-8
+   * - K2
+     - The ``scan_clk`` input buffer adds 17 ps in shift mode, so shift mode passes only if the functional tree
+       stage reads 303 ps or less. Trial 20 (307.3 ps, 350.3 ps shift on the global route) fails it; trial 21
+       (299.6 ps) predicts 343.7 to 346.3 ps routed in shift mode.
+     - medium
+     - Trial 20 is not taken. The tree stage is held to 303 ps functional and 320 ps shift before a tree goes to
+       routing. Feeding the muxes from the pin directly would win the 17 ps back, but sign-off's port-buffer item
+       failed ``scan_clk`` meeting the muxes with no buffer in run signoff-3, so the buffer stays.
+     - ``make clock-report`` shift mode at SS, run signoff-8
+   * - K3
+     - Enable registers joined the nearest ungated branch after they moved beside their gates, which left all six
+       on one branch 26 to 72 um away, beyond the 40 um reach. That branch's leaves read 65.7 ps of clock slew at
+       SS and 59.6 ps at TT, against 60.
+     - low
+     - Each enable register gets a branch buffer of its own beside it, fed from the nearest ungated distribution
+       buffer and padded like any branch.
+     - sign-off clock slew at TT; ``make clock-report`` skew of the ungated region, run signoff-8
+   * - K4
+     - A gate copy takes its enable from the one enable register and inverter beside the original gate, up to
+       117 um away, so the copy's enable sees 295 to 320 ps of slew at SS. Every enable still meets setup (404.9 ps
+       or more at the copies in trial 21) and hold at FF (197.5 ps or more), but the specification still said that
+       each gate is one cell with its enable register beside it.
+     - low
+     - The specification's Clock gating section now names the two cells of ``gate_fetch`` and ``gate_xbar`` and
+       says that a copy shares the enable register. The clock report lists enable slack for every gate cell.
+     - ``make clock-report`` enable slack per gate cell, run signoff-8
+
+Also read and found without fault: setup and hold into the SRAMs and from them into the read-out registers with
+the channel branches (hold into the SRAMs at FF 4.5 to 7.4 ps before repair), clock-pin slew at TT on the new nets
+(53 ps or less outside K3), skew (68 to 77 ps predicted routed), port-register skew (about 39 ps against 45.45),
+scan chains within one clock domain, the gated-share count, and the test enable of each copy, which is on its
+original gate's net.

@@ -450,30 +450,39 @@ stages from the pin, and every long wire is above the leaves, on M6 and M7.
      - one BUFx24
      - beside the mux
    * - trunk branch
-     - three BUFx16f
-     - each at the centre of the regions it serves
+     - three BUFx24, each driving three region roots
+     - on the direct path from the mux to its roots
    * - region root
-     - the gate (ICGx5), or a BUFx12f for the ungated tree
-     - at the centre of its region, enable register and inverter beside it
+     - the gate (ICGx5) or its copy, or a BUFx12f for the ungated tree
+     - at the centre of its region, enable register and inverter beside the gate
    * - region drive
      - one BUFx24
-     - beside the region root
+     - beside the region root, placed again there after legalization
    * - distribution
-     - one BUFx16f for up to four branches
+     - one BUFx16f for up to six branches
      - at the centre of its branches
    * - branch
-     - one BUFx12f for about 450 sinks
+     - one BUFx12f for about 225 sinks, or for one facing SRAM pair
      - at the centre of its sinks, none more than 40 um away
    * - subtree and leaf
      - built by the tree tool, clusters of at most 24 sinks and 20 um
      - over the branch's sinks
 
-A region is a gate's registers or the ungated registers. It is cut by location into branches, so that the big
-regions (``gate_xbar``, ``gate_fetch`` and the ungated tree, about 4,500, 4,300 and 1,800 sinks) get subtrees as
-shallow as a lane pair's. The wires above the leaves are single width on M6 and M7. In run signoff-2, extraction gave
+A region is the registers behind one gate cell, or the ungated registers. ``gate_fetch`` and ``gate_xbar`` each
+span two areas (the fetch strip and the read-out band, the crossbar and the east bank controls), so each has two
+gate cells: the gate, beside its enable register in the area nearer the mux, and a copy on the same enable and test
+enable nets at the centre of the other area. Their registers are cut between them by location (``gate_fetch``
+2,405 and 2,019, ``gate_xbar`` 3,427 and 990 in release 1.1). A region is then cut by location into branches of
+about 225 sinks, so that every region gets subtrees of the same shallow depth. The tree tool gave branches of more
+than about 400 sinks a second subtree level. The wires above the leaves are single width on M6 and M7. In run signoff-2, extraction gave
 them 15.0 to 15.7 ohm and 0.118 to 0.125 fF per um with their vias at SS, and the tree stage estimates them so:
 150 um of it is 2.3 kohm and 18 fF, which adds about 26 ps by Elmore with a 2 fF pin load, so the trunk root and three
-trunk branches reach every region root in two stages. A gate drives long wires slowly, so it stands at the centre of
+trunk branches reach every region root in two stages. The nine roots are grouped three to a trunk branch, so that
+the branches carry equal loads. Of all such groupings, the tree stage keeps the one with the shortest longest path
+from the mux through the trunk branch and the root to the region's farthest distribution buffer, and of equals the
+one with the least trunk wire. Each trunk branch stands where no path through it is longer than the direct
+Manhattan path from the mux to its roots: as far east as its westmost root, and between the mux's height and each
+root's. A trunk branch at the centre of its roots had sent the read-out band's clock east past its gate and back. A gate drives long wires slowly, so it stands at the centre of
 its region and a BUFx24 beside it drives the distribution wires. Clock cells are SLVT.
 
 The three clock muxes stand together beside the ``clk_core`` pin. The ``scan_clk`` pin lies between the ``clk_core``
@@ -525,10 +534,12 @@ The insertion budget at SS is per stage, each with the wire it drives:
 
 After the tree is built, each branch whose mean arrival is early gets delay buffers at its input until it is within
 half a buffer (about 10 ps) of the latest branch. The pads are cells like the stages they stand in for, so the match
-holds at FF, where a wire-heavy path would not scale with the cells. ``clk_fab`` and ``clk_reg`` are padded at their
-roots until the middle of their arrivals meets the middle of the arrivals of the ``clk_core`` registers that exchange
-data with them. For ``clk_fab`` these are the crossing registers in ``fetch_core``, which sit in ``gate_fetch`` and
-arrive later than ``clk_core``'s mean. ``clk_reg`` is asynchronous in functional mode, but in shift mode ``scan_clk``
+holds at FF, where a wire-heavy path would not scale with the cells. ``clk_fab`` is then set against every pair of a
+``clk_fab`` register and a ``clk_core`` register joined by a data path, as the offset limit reads. Its root gets as
+many whole pad buffers as fit under the shift that centres the spread of the pairs' differences, and the last
+copied stage is sized for the rest, since a pad (about 25 ps at SS) is more than half that spread. The ``clk_core``
+registers of these pairs sit in ``fetch_core`` and stay on the original ``gate_fetch`` cell when its region is cut.
+``clk_reg`` is padded until the middle of its arrivals meets the middle of its partners'. ``clk_reg`` is asynchronous in functional mode, but in shift mode ``scan_clk``
 drives all three trees, and a ``clk_reg`` tree ahead of its handshake partners fails hold on the paths between them.
 
 Regional gates:
@@ -542,17 +553,18 @@ Regional gates:
    * - ``gate_lane0`` to ``gate_lane3``
      - one lane pair each
      - a job released and not done
-   * - ``gate_xbar``
+   * - ``gate_xbar`` (cells ``gate_xbar.icg`` and ``gate_xbar.icg_banks``)
      - crossbar, bank control, SRAM clocks
      - a job in flight, a bank operation pending or in flight, or the scrub after reset
-   * - ``gate_fetch``
+   * - ``gate_fetch`` (cells ``gate_fetch.icg`` and ``gate_fetch.icg_readout``)
      - ``fetch_core``, ``readout``, ``config_regs``
      - a job in flight, a read buffered or in the pipeline, a register access or a setup activation pending
    * - none
      - scoreboard, request capture, enable registers, synchronizers
      -
 
-Each enable is a register placed beside its gate and clocked as a leaf of the ungated tree. Its input is computed in
+Each enable is a register placed beside its gate and clocked as a leaf of the ungated tree. A gate's copy shares
+the register and its inverter, and its enable wire runs to the other area. Its input is computed in
 the previous cycle from registered state and ORed with the core reset, so that every gate runs through a core reset and
 each gated register sees the edges of its synchronous reset. Its only load is the gate's enable pin. The gate's clock pin is ahead
 of the leaves by the stages below it, so the enable path gets a full period less that difference, about 700 ps at
@@ -560,8 +572,14 @@ SS. A gated unit that takes work from a free one qualifies its acceptance with i
 clock ticks only at the edge after that register is set.
 
 SRAM clock pins are left out when the tree is built, so that the tool does not build a separate macro tree for
-them. Each then gets a BUFx12f of its own beside the pin, fed from the net above the leaf buffer of its nearest
-register, because an SRAM clock pin on a leaf net made that leaf the latest of its region.
+them. Each facing pair of SRAMs then gets a branch of its own: a BUFx12f in the pair's pin channel, fed from the
+nearest ``gate_xbar`` distribution buffer, and a BUFx12f beside each clock pin. Branch padding treats it as any other
+branch. An SRAM buffer on a register branch loaded that branch's net and made its registers the latest of the
+region.
+
+An enable register stands beside its gate, where no other ungated register is near. Each therefore gets a branch
+buffer of its own beside it, fed from the nearest ungated distribution buffer, and branch padding brings it level
+with the other branches. In a shared ungated branch its leaf wire ran 26 to 72 um.
 
 Resets
 ------
