@@ -536,11 +536,12 @@ After the tree is built, each branch whose mean arrival is early gets delay buff
 half a buffer (about 10 ps) of the latest branch. The pads are cells like the stages they stand in for, so the match
 holds at FF, where a wire-heavy path would not scale with the cells. ``clk_fab`` is then set against every pair of a
 ``clk_fab`` register and a ``clk_core`` register joined by a data path, as the offset limit reads. Its root gets as
-many whole pad buffers as fit under the shift that centres the spread of the pairs' differences, and the last
-copied stage is sized for the rest, since a pad (about 25 ps at SS) is more than half that spread. The ``clk_core``
-registers of these pairs sit in ``fetch_core`` and stay on the original ``gate_fetch`` cell when its region is cut.
-``clk_reg`` is padded until the middle of its arrivals meets the middle of its partners'. ``clk_reg`` is asynchronous in functional mode, but in shift mode ``scan_clk``
-drives all three trees, and a ``clk_reg`` tree ahead of its handshake partners fails hold on the paths between them.
+many whole pad buffers as fit under the shift that centres the spread of the pairs' differences, and the last copied
+stage is sized for the rest, since a pad (about 25 ps at SS) is more than half that spread. The ``clk_core`` registers
+of these pairs sit in ``fetch_core`` and stay on the original ``gate_fetch`` cell when its region is cut. ``clk_reg``
+is padded until the middle of its arrivals meets the middle of its partners'. ``clk_reg`` is asynchronous in
+functional mode, but in shift mode ``scan_clk`` drives all three trees, and a ``clk_reg`` tree ahead of its handshake
+partners fails hold on the paths between them.
 
 Regional gates:
 
