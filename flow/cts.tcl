@@ -609,8 +609,11 @@ foreach inst [$block getInsts] {
         lappend fixed $inst
     }
 }
+# The enable inverter stays free to move: it drives the enable wire to a
+# gate's copy as well, and the repair after global routing resizes it.
 dict for {name info} $gate_info {
-    lappend fixed {*}$info
+    lassign $info gate inverter enable
+    lappend fixed $gate $enable
 }
 foreach inst $fixed {
     $inst setPlacementStatus FIRM
