@@ -139,7 +139,19 @@ Results
      - 349.3, 69.1
      - not routed
      - not routed
-     - signoff-8
+     - 313.9, 58.1 (signoff-8)
+   * - extracted after detailed route, shift
+     - 386.4
+     - 365.7
+     - not routed
+     - not routed
+     - 330.2 (signoff-8)
+   * - extracted after detailed route, FF functional
+     - 264.5, 71.3
+     - 255.5, 59.3
+     - not routed
+     - not routed
+     - 223.4, 46.7 (signoff-8)
    * - ``clk_fab`` offset at SS (tree stage, GR)
      - 26.6, 37.5 extracted
      - 26.6, 45.4 extracted
@@ -152,6 +164,12 @@ Results
      - 18.1
      - 24.2
      - 26.4
+   * - ``clk_fab`` offset after detailed route, SS and FF
+     - 37.5, 34.2
+     - 45.4, 47.6
+     - not routed
+     - not routed
+     - 29.1, 35.4 (signoff-8)
    * - pad buffers
      - 53
      - 19
@@ -176,6 +194,19 @@ functional and 343 to 346 ps shift. The ``clk_fab`` offset grew by 10.9 and
 to 43 ps at SS and 37 to 45 ps at FF, so that limit is the tighter one. The
 shift figure is the functional one plus the ``scan_clk`` input buffer and
 its wire, 16.6 to 17.0 ps in every trial.
+
+Routed in signoff-8 at twelve threads, the tree came out 14.8 ps above its
+tree stage in functional mode and 14.1 ps in shift mode, half the growth of
+the earlier trees, and 11 ps under its global route estimate. The ``clk_fab``
+offset grew by 4.9 ps at SS and 9.0 ps at FF, where the pair
+``core_reset_n`` to the fabric's reset synchronizer is the worst (-35.4 ps).
+The routed clock report of signoff-8's main route::
+
+    func,  SS   clk_core insertion_ps   313.9  PASS,  skew_ps 58.1  PASS,  clk_fab offset 29.1  PASS
+    func,  FF   clk_core insertion_ps   223.4  PASS,  skew_ps 46.7  PASS,  clk_fab offset 35.4  PASS
+    shift, SS   clk_core insertion_ps   330.2  PASS,  skew_ps 58.1  PASS
+    shift, FF   clk_core insertion_ps   233.9  PASS,  skew_ps 46.7  PASS
+    enable slack per gate cell at SS: 500.4 to 607.6 ps, every gate PASS
 
 Trial 23's latest paths at the tree stage are the read-out band (299.1 ps,
 trunk 92 ps with 29 ps of wire, a second subtree level in its branch) and the
