@@ -46,7 +46,7 @@ on-chip-variation derate and without a driving cell at the pin, as the timing mo
 functional clocks are read from the SS and FF timing models. ``scan_clk`` is not in those models, which cover the
 functional mode, so its row comes from the shift-mode clock report of the same final database.
 
-.. list-table:: Clock insertion (ps), run signoff-7
+.. list-table:: Clock insertion (ps), run signoff-8
    :header-rows: 1
 
    * - pin
@@ -55,30 +55,32 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - FF earliest
      - FF latest
    * - ``clk_core``
-     - 261.2
-     - 350.5
-     - 174.5
-     - 251.2
+     - 229.2
+     - 297.2
+     - 160.5
+     - 212.0
    * - ``clk_fab``
-     - 296.6
-     - 332.0
-     - 207.7
-     - 232.5
+     - 237.7
+     - 270.3
+     - 158.8
+     - 181.8
    * - ``clk_reg``
-     - 290.0
-     - 321.2
-     - 204.0
-     - 227.0
+     - 269.7
+     - 301.8
+     - 192.1
+     - 215.8
    * - ``scan_clk`` (shift mode, ``clk_core`` registers)
-     - 309.6
-     - 386.4
-     - 203.9
-     - 275.2
+     - 272.3
+     - 330.2
+     - 187.2
+     - 233.9
 
 The ``scan_clk`` row is read from the shift-mode clock report (``make clock-report``), which keeps the constraints'
-5% derate, so it is about 5% wider than the other rows would be on the same terms. With that derate the latest
-``clk_core`` arrival at SS is 369.8 ps, over the specification's limit of 350 ps, and it is open. ``clk_fab`` meets
-``clk_core`` at the crossing registers within 37.5 ps at SS and 34.2 ps at FF, against 40 ps.
+5% derate and the port's driving cell, so it is wider than the other rows would be on the same terms. On those
+terms the latest ``clk_core`` arrival at SS is 313.9 ps in functional mode and 330.2 ps in shift mode, within the
+specification's 350 ps. ``clk_fab`` meets ``clk_core`` at the crossing registers within 29.3 ps at SS and 35.5 ps at
+FF, against 40 ps. Release 1.0 (run signoff-7) gave 261.2 to 350.5 ps for ``clk_core`` at SS in the model and 369.8 ps
+with the derate, so a top that budgeted to 1.0 must take the new figures.
 
 Resets
 ------

@@ -508,29 +508,44 @@ buffers out of the SRAMs' halos, so the leaf buffers of the port registers in a 
 mouth, up to 41 um from their registers. Every leaf buffer more than 10 um from the centre of its registers is moved
 there, and the long wire is left to the net above it, on the clock layers.
 
-The insertion budget at SS is per stage, each with the wire it drives:
+The insertion budget at SS is per stage, each with the wire it drives. The measured column is the latest
+``clk_core`` path of the finished layout of run signoff-8 (``make clock-report``, functional mode, SS with the 5%
+derate), a read-out register under ``gate_fetch.icg_readout``. The trunk carries the overrun, with 34.1 ps of wire
+from the west pin to the read-out band's gate, and the register's branch got a second subtree level.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - budget (ps)
+     - measured, signoff-8 (ps)
    * - input and mux
      - 35
+     - 26.3
    * - trunk root and trunk branch
      - 70
+     - 97.9
    * - gate or ungated root
      - 25
+     - 23.6
    * - region drive and distribution
      - 60
+     - 66.2
    * - branch
      - 20
+     - 20.9
+   * - pad
+     - none
+     - 0
    * - subtree
      - 60
+     - 46.9
    * - leaf buffer and wire
      - 35
+     - 32.0
    * - total
      - 305, against the limit of 350
+     - 313.9
 
 After the tree is built, each branch whose mean arrival is early gets delay buffers at its input until it is within
 half a buffer (about 10 ps) of the latest branch. The pads are cells like the stages they stand in for, so the match
