@@ -6,83 +6,81 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Floorplan of bojnurd by clock region (run signoff-7)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-8)](doc/images/layout.png)
 
-The picture is the finished layout of run signoff-7, drawn by `make picture`. A register is coloured by the clock
-region that reaches its clock pin (one of the six regional gates, the free tree, `clk_fab` or `clk_reg`), and a logic
-cell by the nearest register that it drives. The eight SRAMs stand under the notch, which is outlined and kept free.
+The picture is the finished layout of run signoff-8, drawn by `make picture`. A register is coloured by the clock
+region that reaches its clock pin (one of the eight gate cells of the six regional gates, the free tree, `clk_fab` or
+`clk_reg`), and a logic cell by the nearest register that it drives. The eight SRAMs stand under the notch, which is outlined and kept free.
 The thick lines are the routed `clk_core` trunk from the west pin to the three trunk branch buffers, and the thin
 lines each region's distribution from its gate to its branch buffers.
 
 ## Status
 
-The block is not signed off: clock insertion, one of the project's own checks, is open. Release 1.0 is commit
-fb3e969. Run signoff-7 was one uninterrupted `make signoff` in a clean clone of it with a fresh build link (record
-`runs/signoff-7.rst`, figures in `runs/signoff.csv`). Sign-off gave `SIGNOFF PASS` with 29 checks passed, and
-every own check passed except the clock report, which fails on insertion at SS in both modes, so `make signoff`
-exits with an error. The run reproduced signoff-6 exactly (the same final database and netlist). The figures below
-come from signoff-7 unless a row says otherwise.
+The block is not signed off yet. Run signoff-8 built the revised clock tree (release 1.1 candidate, record
+`runs/signoff-8.rst`) and met every target of the specification: clock insertion, open since the first run, is
+313.9 ps at SS in functional mode and 330.2 ps in shift mode. Every own check passed, and sign-off passed every check
+but `rebuilt`, because the timing models and constraint views follow the new tree. Those views are now committed
+(1045cac), and `signoff run --only rebuilt` on that build passes with them. A `make signoff` from a clean checkout of
+the release commit has not run yet, and signoff-8 itself was not one: it stopped at the global route on a legalizer
+overlap, and after the fix (88b7ebf) it went on in the same build. That clean run, and `signoff run --release` after
+it, are the open items. The figures below come from signoff-8 unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | +3.8 ps at SS (-0.3 ps in signoff-4); TT and FF met | signoff-7 |
-| hold, functional mode | met at SS, TT and FF | met | signoff-7 |
-| hold, shift mode | met | met (-9.1 ps at FF on the register handshake in signoff-5) | signoff-7 |
-| output hold, shift mode | met | met | signoff-7 |
-| cycles per pass, workload | at most 30 | 25.15 | signoff-7, bench `workload` |
-| clk_core insertion | at most 350 ps | 369.8 ps at SS (open), 264.5 ps at FF; 386.4 ps at SS in shift mode (open); best 358.3 ps in signoff-3 | signoff-7, `make clock-report` |
-| clk_core skew over registers and SRAMs | at most 80 ps | 76.8 ps at SS, 71.3 ps at FF | signoff-7, `make clock-report` |
-| clk_fab against clk_core at crossing registers | within 40 ps | 37.5 ps at SS, 34.2 ps at FF | signoff-7, `make clock-report` |
-| enable slack per gate | met | 350.0 to 550.8 ps at SS | signoff-7, `make clock-report` |
-| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-7 |
-| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.4% finished | signoff-7 |
-| SLVT share | at most 25% of cells | 1.5% | signoff-7 |
-| placed cells | about 52,000 | 89,023; the specification corrects the plan to about 92,000 | signoff-7 |
-| global-route overflow, router markers | none | none | signoff-7 |
-| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-7 |
-| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-7 |
-| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-7 |
-| static IR drop | at most 3% per rail | 1.34% on VSS (9.4 mV), 0.93% on VDD (6.5 mV) | signoff-7 |
-| clock-pin slew at TT | at most 60 ps | up to 54.5 ps, at an enable register | signoff-7 |
-| power at the workload | | 76.9 mW (estimate) | signoff-7 |
-| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-7 |
-| equivalence, structure | proved | proved | signoff-7 |
-| crossings | every crossing by a listed scheme | every item passes | signoff-7 |
-| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-7 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-7 |
-| coverage of lines and branches | at least 90% | 100% and 100% | signoff-7 |
-| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-7, `make check-timing-model` |
+| setup, functional mode | met at SS, TT and FF | +12.0 ps at SS (+3.8 ps in release 1.0); TT and FF met | signoff-8 |
+| hold, functional mode | met at SS, TT and FF | met | signoff-8 |
+| hold, shift mode | met | met | signoff-8 |
+| output hold, shift mode | met | met | signoff-8 |
+| cycles per pass, workload | at most 30 | 25.15 | signoff-8, bench `workload` |
+| clk_core insertion | at most 350 ps | 313.9 ps at SS, 223.4 ps at FF; 330.2 ps at SS in shift mode (369.8 and 386.4 ps in release 1.0) | signoff-8, `make clock-report` |
+| clk_core skew over registers and SRAMs | at most 80 ps | 58.0 ps at SS, 46.7 ps at FF | signoff-8, `make clock-report` |
+| clk_fab against clk_core at crossing registers | within 40 ps | 29.3 ps at SS, 35.5 ps at FF | signoff-8, `make clock-report` |
+| enable slack per gate cell | met | 501.4 to 606.3 ps at SS | signoff-8, `make clock-report` |
+| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-8 |
+| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.2% finished | signoff-8 |
+| SLVT share | at most 25% of cells | 1.6% | signoff-8 |
+| placed cells | about 52,000 | 88,037; the specification corrects the plan to about 92,000 | signoff-8 |
+| global-route overflow, router markers | none | none | signoff-8 |
+| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-8 |
+| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-8 |
+| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-8 |
+| static IR drop | at most 3% per rail | 1.15% on VDD (8.1 mV), 0.80% on VSS (5.6 mV) | signoff-8 |
+| clock-pin slew at TT | at most 60 ps | up to 51.7 ps, at a `clk_reg` synchronizer | signoff-8 |
+| power at the workload | | 76.8 mW (estimate) | signoff-8 |
+| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-8 |
+| equivalence, structure | proved | proved | signoff-8 |
+| crossings | every crossing by a listed scheme | every item passes | signoff-8 |
+| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-8 |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-8 |
+| coverage of lines and branches | at least 90% | 100% and 100% | signoff-8 |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-8, `make check-timing-model` |
 
-Timing and power figures rest on the SRAM's single typical view, so they are estimates. Open items with their
-figures and causes are in `signoff/pending`.
+Timing and power figures rest on the SRAM's single typical view, so they are estimates. `signoff/pending` is empty:
+no check is known to fail.
 
-Closed: the interface note and the specification, the review tables (the plan, the clock trunk, and the clock
-revision after signoff-2), the two Murphi models, the RTL and its freeze, the self-checking testbench with resets at
-their minimum length from a random state and a gate-enable checker, coverage and mutants, the flow from synthesis to
-GDS with ECO stages for shift-mode hold, functional repair, routing and marker repair, register names through
-synthesis, the power grid, the scan order by leaf buffer, the `scan_clk` port buffer, clock-pin slew at TT,
-functional setup and hold at every corner, clock skew and the `clk_fab` offset in both modes at SS and FF, the crossings, the timing models, the integration notes, the hand-off
-views, and the scan shift and reset simulations of the final netlist.
+Closed: the interface note and the specification, the review tables (the plan, the clock trunk, the clock revision
+after signoff-2 and the clock revision for release 1.1), the two Murphi models, the RTL and its freeze, the
+self-checking testbench with resets at their minimum length from a random state and a gate-enable checker, coverage
+and mutants, the flow from synthesis to GDS with ECO stages for shift-mode hold, functional repair, routing and
+marker repair, register names through synthesis, the power grid, the scan order by leaf buffer, the `scan_clk` port
+buffer, clock insertion, skew and the `clk_fab` offset in both modes at SS and FF, clock-pin slew at TT, functional
+setup and hold at every corner, the crossings, the timing models, the integration notes, the hand-off views, and the
+scan shift and reset simulations of the final netlist. The ECO's route no longer stops on DRT-1231: nets whose wire
+the main route split on a gcell line at one of their own pins are routed again first (signoff-8 ran its ECO route in
+one session).
 
 Open:
 
-- Clock insertion, 369.8 ps at SS against 350 in functional mode and 386.4 ps in shift mode (signoff-7), after
-  three different attempts and seven runs (463.7, 366.5, 358.3, 369.8, 369.9, 369.8 and 369.8 ps in signoff-1 to
-  signoff-7). `gate_fetch` spans the die, and its trunk and distribution stages carry 46 and 32 ps of wire. The tree
-  stage reads 340.1 ps, and the main route of the tree since signoff-4 (moved leaf buffers, the `scan_clk` input
-  buffer) makes it 11.5 ps later than in signoff-3. The ECO leaves it unchanged (369.9 ps before and after). A
-  trial of a fourth tree on the same placement (record `runs/cts-6.rst`: branches of about 225 sinks, each drive
-  buffer beside its gate, trunk groups chosen by the longest wire path) routed at 349.3 ps in functional mode and
-  365.7 ps in shift mode, but left `clk_fab` 45.4 ps from its partners, so it is not in the flow.
-- The ECO's router stops on DRT-1231 at a pin of a scan flop whose net kept its wires (once in each of signoff-5 to
-  signoff-7). The route then starts a new session and takes up that net's wires; the stopped session costs about
-  27 minutes. The cause of the lost access point is not known.
+- One `make signoff` from a clean checkout of the release commit with a fresh build link, which should give
+  `SIGNOFF PASS` with the committed views, and `signoff run --release` on that build. Until then release 1.1 is a
+  candidate and the block is not signed off.
+- The `clk_fab` offset at FF has 4.5 ps to spare, set by the pair from `core_reset_n` to the fabric's reset
+  synchronizer.
 
 ## Hand-off views
 
 `make views` writes every view from the final database into `build/flow/views`. The small text views that the top
-reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-6,
-and signoff-7 built the same files from a clean checkout.
+reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-8.
 
 | view | file | corner or mode | make target | in `views/` |
 |---|---|---|---|---|
@@ -97,11 +95,25 @@ and signoff-7 built the same files from a clean checkout.
 
 ## Release notes
 
-Version 1.0 is commit fb3e969, as run signoff-7 built it from a clean checkout. The hand-off holds the views above
-and the integration notes (`doc/integration.rst`). `make signoff` from a checkout of fb3e969 rebuilds the release.
-On signoff-7's build, `signoff run` and `signoff run --release` both gave `SIGNOFF PASS` (29 and 30 checks
-passed). The block is still not signed off, because the project's own clock report fails on insertion, as listed
-above. Every timing and power figure rests on the SRAM's single typical view and is an estimate.
+Version 1.1 (candidate) is the design of release 1.0 with a rebuilt clock tree, at commit COMMIT_11 with the views
+of run signoff-8. The RTL, the ports and their order, the outline, the SRAM places and the power grid are those of
+1.0; the placed database is byte for byte the same. What changed:
+
+- `gate_fetch` and `gate_xbar` each have a second gate cell on the same enable register for their far area (the
+  read-out band, the east bank controls). Branches of about 225 sinks, trunk branches of three roots on the direct
+  path from the pin, SRAM pairs and enable registers on branches of their own, and `clk_fab` set against its pairs'
+  differences (specification, section Clock gating; run records `runs/cts-7.rst` and `runs/signoff-8.rst`).
+- `clk_core` insertion at SS fell from 369.8 to 313.9 ps (386.4 to 330.2 ps in shift mode), skew from 76.8 to
+  58.0 ps. The top's clock budget changes with it (integration note, section Clocks: the model gives 229.2 to
+  297.2 ps at SS, against 261.2 to 350.5 ps in 1.0). Hold buffers fell from 4,553 to 3,516.
+- The committed views: `bojnurd.lef` and `bojnurd_pins.csv` are unchanged; `bojnurd_ss.lib`, `bojnurd_ff.lib`,
+  `bojnurd_func.sdc` and `bojnurd_shift.sdc` changed (5,205 lines in each model, 2,168 and 2,174 lines in the
+  constraints, where the reference register of each port's delay moved with the tree).
+- The ECO's route takes up split wire ends before it routes, so it no longer stops on DRT-1231.
+
+Version 1.0 is commit fb3e969, as run signoff-7 built it from a clean checkout, and stays buildable from that commit
+with `make signoff`. It missed clock insertion (369.8 ps at SS) and was not signed off. Every timing and power figure
+rests on the SRAM's single typical view and is an estimate.
 
 ## Tools
 
