@@ -66,6 +66,28 @@ Stages
    * - own checks and sign-off
      - about 55 minutes side by side
 
+ECO route
+---------
+
+Every ECO route since signoff-5 had stopped on DRT-1231 at
+``projection[1].lane.scaled_col_sum[19]/SI``. Read from signoff-7's
+databases, the cell and its neighbours were unchanged by the ECO, and the
+net kept the main route's wire, which ended in two M2 segments split at
+x = 116.850 um, a gcell line. The segment beyond the line starts with a
+truncated end there, and the SI pin reaches 2 nm past the line while all its
+access points lie west of it. Read back in a new session, such an end counts
+as a connection to the pin, and in the second pass a route box whose west
+edge is that line held the pin but none of its access points. The main route
+never reads its wires back, so it does not stop. A scan of the database
+before the ECO route found 17 such ends on cell pins of their own nets, the
+same in every run. ``flow/blocked_pins.tcl`` now names the nets with such an
+end on a standard-cell pin, and the ECO route and the marker stage route them
+again with the nets they already take up. A four-thread ECO route of
+signoff-7's database ran through pass 3 with the scan and stopped in pass 2
+without it. In signoff-8 the scan found 5 nets before the route and 4 before
+the marker repair, and neither stopped. The restart in ``flow/route_retry.sh``
+stays for a pin that loses its access point some other way.
+
 Clock
 -----
 
