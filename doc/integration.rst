@@ -7,7 +7,7 @@ give what the top must provide at the block's boundary and what it gets there. T
 specified in the interface note, and the structure behind it in the specification.
 
 The top receives the hand-off views that ``make views`` writes: GDS, the LEF abstract of the L, SS and FF timing
-models, the netlist, SPEF, constraints for each mode and the pin order. Figures marked signoff-7 come from the
+models, the netlist, SPEF, constraints for each mode and the pin order. Figures marked signoff-8 come from the
 finished layout of that run and its views, and they change with the next run. Every timing figure rests on the
 SRAM's single typical timing view, so it is an estimate.
 
@@ -259,21 +259,21 @@ Static IR drop adds up over the levels of the hierarchy. The block takes 3% of t
 pins to its cells (specification, section Power), so the top holds its own drop to those pins to the rest of the
 chip's budget. The grid was sized for 2 mW per SRAM.
 
-.. list-table:: Static IR drop and power, run signoff-7
+.. list-table:: Static IR drop and power, run signoff-8
    :header-rows: 1
 
    * - figure
      - limit
-     - signoff-7
+     - signoff-8
    * - static drop, VDD
      - 3%
-     - 0.93% (6.5 mV)
+     - 1.15% (8.1 mV)
    * - static drop, VSS
      - 3%
-     - 1.34% (9.4 mV)
+     - 0.80% (5.6 mV)
    * - power at the sustained workload
      -
-     - 76.9 mW (estimate)
+     - 76.8 mW (estimate)
 
 Sign-off feeds the grid at its M9 pin shapes as ideal supplies, so the top's own drop to those pins comes on top.
 
@@ -289,7 +289,7 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift on the risin
 mixes clock domains. Each register passes its inverted output (QN) to the next, so a chain of odd length returns
 its pattern inverted. Outside shift mode ``scan_out`` is undefined.
 
-.. list-table:: Scan chains, run signoff-7
+.. list-table:: Scan chains, run signoff-8
    :header-rows: 1
 
    * - chains
