@@ -23,7 +23,8 @@ but `rebuilt`, because the timing models and constraint views follow the new tre
 (1045cac), and `signoff run --only rebuilt` on that build passes with them. A `make signoff` from a clean checkout of
 the release commit has not run yet, and signoff-8 itself was not one: it stopped at the global route on a legalizer
 overlap, and after the fix (88b7ebf) it went on in the same build. That clean run, and `signoff run --release` after
-it, are the open items. The figures below come from signoff-8 unless a row says otherwise.
+it, are the open items. The figures below come from signoff-8, which built commit 88b7ebf, unless a row says
+otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -95,8 +96,8 @@ reads are committed in `views/`, and sign-off holds them equal to the ones just 
 
 ## Release notes
 
-Version 1.1 (candidate) is the design of release 1.0 with a rebuilt clock tree, at commit COMMIT_11 with the views
-of run signoff-8. The RTL, the ports and their order, the outline, the SRAM places and the power grid are those of
+Version 1.1 (candidate) is the design of release 1.0 with a rebuilt clock tree: the flow of commit 88b7ebf with the
+views of run signoff-8, committed in 1045cac. Later commits change records, documents and the picture's legend only. The RTL, the ports and their order, the outline, the SRAM places and the power grid are those of
 1.0; the placed database is byte for byte the same. What changed:
 
 - `gate_fetch` and `gate_xbar` each have a second gate cell on the same enable register for their far area (the
