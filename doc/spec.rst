@@ -579,13 +579,14 @@ Regional gates:
      - scoreboard, request capture, enable registers, synchronizers
      -
 
-Each enable is a register placed beside its gate and clocked as a leaf of the ungated tree. A gate's copy shares
-the register and its inverter, and its enable wire runs to the other area. Its input is computed in
-the previous cycle from registered state and ORed with the core reset, so that every gate runs through a core reset and
-each gated register sees the edges of its synchronous reset. Its only load is the gate's enable pin. The gate's clock pin is ahead
-of the leaves by the stages below it, so the enable path gets a full period less that difference, about 700 ps at
-SS. A gated unit that takes work from a free one qualifies its acceptance with its own enable register, because its
-clock ticks only at the edge after that register is set.
+Each enable is a register placed beside its gate and clocked as a leaf of the ungated tree, on a branch of its own.
+Its input is computed in the previous cycle from registered state and ORed with the core reset, so that every gate
+runs through a core reset and each gated register sees the edges of its synchronous reset. Its only load is the
+inverter that drives the gate's enable pin, and for ``gate_fetch`` and ``gate_xbar`` also the enable pin of the gate's
+copy at the centre of the other area, up to about 120 um away. The gate's clock pin is ahead of the leaves by the
+stages below it, so the enable path gets a full period less that difference, about 700 ps at SS (the copies' enables
+kept 501.4 ps or more in run signoff-8). A gated unit that takes work from a free one qualifies its acceptance with
+its own enable register, because its clock ticks only at the edge after that register is set.
 
 SRAM clock pins are left out when the tree is built, so that the tool does not build a separate macro tree for
 them. Each facing pair of SRAMs then gets a branch of its own: a BUFx12f in the pair's pin channel, fed from the
