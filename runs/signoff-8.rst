@@ -172,10 +172,27 @@ build (1045cac), and ``runs/signoff.csv`` takes this run's figures
 ``rd_req_region[9]`` into ``scoreboard.entry_match[4]`` at +3.8 ps, passes at
 TT and SS.
 
+Release check on this build
+---------------------------
+
+With the views committed, ``signoff run signoff/bojnurd.toml --release -j 12``
+ran on this build from a checkout of 4951c22, 00:51 to 01:34::
+
+    PASS  rebuilt      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 3 (all): rtl/bojnurd.sv:145: gate_xbar_enable stuck at 1
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS bojnurd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The surviving mutant is the one named in signoff-7's record: the design's own
+bench sees only the ports, and the gate bench, which does not count at a
+release, catches it.
+
 Not done
 --------
 
-This was not one ``make signoff`` from a clean checkout of the release commit,
-and sign-off did not pass with the views that were committed before the run,
-so ``signoff run --release`` was not run and the block is not signed off. The
-next step is that clean run of the commit that holds these views.
+This was not one ``make signoff`` from a clean checkout of the release commit:
+it resumed after the global route fix, and its views were committed after it.
+The release verdict above is on this build with those views, so the block is
+not yet signed off. The next step is one clean ``make signoff`` of the commit
+that holds these views, and ``signoff run --release`` on that build.

@@ -20,7 +20,8 @@ The block is not signed off yet. Run signoff-8 built the revised clock tree (rel
 `runs/signoff-8.rst`) and met every target of the specification: clock insertion, open since the first run, is
 313.9 ps at SS in functional mode and 330.2 ps in shift mode. Every own check passed, and sign-off passed every check
 but `rebuilt`, because the timing models and constraint views follow the new tree. Those views are now committed
-(1045cac), and `signoff run --only rebuilt` on that build passes with them. A `make signoff` from a clean checkout of
+(1045cac), and on that build with them `signoff run --only rebuilt` passes and `signoff run --release` gives
+`SIGNOFF PASS` (30 checks passed). A `make signoff` from a clean checkout of
 the release commit has not run yet, and signoff-8 itself was not one: it stopped at the global route on a legalizer
 overlap, and after the fix (88b7ebf) it went on in the same build. That clean run, and `signoff run --release` after
 it, are the open items. The figures below come from signoff-8, which built commit 88b7ebf, unless a row says
