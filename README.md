@@ -6,9 +6,9 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Floorplan of bojnurd by clock region (run signoff-8)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-9)](doc/images/layout.png)
 
-The picture is the finished layout of run signoff-8, drawn by `make picture`. A register is coloured by the clock
+The picture is the finished layout of run signoff-9, drawn by `make picture`. A register is coloured by the clock
 region that reaches its clock pin (one of the eight gate cells of the six regional gates, the free tree, `clk_fab` or
 `clk_reg`), and a logic cell by the nearest register that it drives. The eight SRAMs stand under the notch, which is outlined and kept free.
 The thick lines are the routed `clk_core` trunk from the west pin to the three trunk branch buffers, and the thin
@@ -16,46 +16,42 @@ lines each region's distribution from its gate to its branch buffers.
 
 ## Status
 
-The block is not signed off yet. Run signoff-8 built the revised clock tree (release 1.1 candidate, record
-`runs/signoff-8.rst`) and met every target of the specification: clock insertion, open since the first run, is
-313.9 ps at SS in functional mode and 330.2 ps in shift mode. Every own check passed, and sign-off passed every check
-but `rebuilt`, because the timing models and constraint views follow the new tree. Those views are now committed
-(1045cac), and on that build with them `signoff run --only rebuilt` passes and `signoff run --release` gives
-`SIGNOFF PASS` (30 checks passed). A `make signoff` from a clean checkout of
-the release commit has not run yet, and signoff-8 itself was not one: it stopped at the global route on a legalizer
-overlap, and after the fix (88b7ebf) it went on in the same build. That clean run, and `signoff run --release` after
-it, are the open items. The figures below come from signoff-8, which built commit 88b7ebf, unless a row says
-otherwise.
+The block is signed off as release 1.1, commit e00f5ec. Run signoff-9 (record `runs/signoff-9.rst`) was one
+`make signoff` of that commit from a clean checkout, with `build/` a fresh link, at twelve threads. It exited 0 with
+`SIGNOFF PASS` (29 checks passed, the committed views equal to the ones built) and every own check passing, clock
+insertion among them. `signoff run --release` on the same build then gave `SIGNOFF PASS` with 30 checks passed.
+Every database of signoff-9 is byte for byte that of signoff-8, the run that first built the revised tree. The
+figures below come from signoff-9.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | +12.0 ps at SS (+3.8 ps in release 1.0); TT and FF met | signoff-8 |
-| hold, functional mode | met at SS, TT and FF | met | signoff-8 |
-| hold, shift mode | met | met | signoff-8 |
-| output hold, shift mode | met | met | signoff-8 |
-| cycles per pass, workload | at most 30 | 25.15 | signoff-8, bench `workload` |
-| clk_core insertion | at most 350 ps | 313.9 ps at SS, 223.4 ps at FF; 330.2 ps at SS in shift mode (369.8 and 386.4 ps in release 1.0) | signoff-8, `make clock-report` |
-| clk_core skew over registers and SRAMs | at most 80 ps | 58.0 ps at SS, 46.7 ps at FF | signoff-8, `make clock-report` |
-| clk_fab against clk_core at crossing registers | within 40 ps | 29.3 ps at SS, 35.5 ps at FF | signoff-8, `make clock-report` |
-| enable slack per gate cell | met | 501.4 to 606.3 ps at SS | signoff-8, `make clock-report` |
-| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-8 |
-| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.2% finished | signoff-8 |
-| SLVT share | at most 25% of cells | 1.6% | signoff-8 |
-| placed cells | about 52,000 | 88,037; the specification corrects the plan to about 92,000 | signoff-8 |
-| global-route overflow, router markers | none | none | signoff-8 |
-| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-8 |
-| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-8 |
-| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-8 |
-| static IR drop | at most 3% per rail | 1.15% on VDD (8.1 mV), 0.80% on VSS (5.6 mV) | signoff-8 |
-| clock-pin slew at TT | at most 60 ps | up to 51.7 ps, at a `clk_reg` synchronizer | signoff-8 |
-| power at the workload | | 76.8 mW (estimate) | signoff-8 |
-| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-8 |
-| equivalence, structure | proved | proved | signoff-8 |
-| crossings | every crossing by a listed scheme | every item passes | signoff-8 |
-| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-8 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-8 |
-| coverage of lines and branches | at least 90% | 100% and 100% | signoff-8 |
-| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-8, `make check-timing-model` |
+| setup, functional mode | met at SS, TT and FF | +12.0 ps at SS (+3.8 ps in release 1.0); TT and FF met | signoff-9 |
+| hold, functional mode | met at SS, TT and FF | met | signoff-9 |
+| hold, shift mode | met | met | signoff-9 |
+| output hold, shift mode | met | met | signoff-9 |
+| cycles per pass, workload | at most 30 | 25.15 | signoff-9, bench `workload` |
+| clk_core insertion | at most 350 ps | 313.9 ps at SS, 223.4 ps at FF; 330.2 ps at SS in shift mode (369.8 and 386.4 ps in release 1.0) | signoff-9, `make clock-report` |
+| clk_core skew over registers and SRAMs | at most 80 ps | 58.0 ps at SS, 46.7 ps at FF | signoff-9, `make clock-report` |
+| clk_fab against clk_core at crossing registers | within 40 ps | 29.3 ps at SS, 35.5 ps at FF | signoff-9, `make clock-report` |
+| enable slack per gate cell | met | 501.4 to 606.3 ps at SS | signoff-9, `make clock-report` |
+| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-9 |
+| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.2% finished | signoff-9 |
+| SLVT share | at most 25% of cells | 1.6% | signoff-9 |
+| placed cells | about 52,000 | 88,037; the specification corrects the plan to about 92,000 | signoff-9 |
+| global-route overflow, router markers | none | none | signoff-9 |
+| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-9 |
+| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-9 |
+| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-9 |
+| static IR drop | at most 3% per rail | 1.15% on VDD (8.1 mV), 0.80% on VSS (5.6 mV) | signoff-9 |
+| clock-pin slew at TT | at most 60 ps | up to 51.7 ps, at a `clk_reg` synchronizer | signoff-9 |
+| power at the workload | | 76.8 mW (estimate) | signoff-9 |
+| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-9 |
+| equivalence, structure | proved | proved | signoff-9 |
+| crossings | every crossing by a listed scheme | every item passes | signoff-9 |
+| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-9 |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-9 |
+| coverage of lines and branches | at least 90% | 100% and 100% | signoff-9 |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-9, `make check-timing-model` |
 
 Timing and power figures rest on the SRAM's single typical view, so they are estimates. `signoff/pending` is empty:
 no check is known to fail.
@@ -68,21 +64,23 @@ marker repair, register names through synthesis, the power grid, the scan order 
 buffer, clock insertion, skew and the `clk_fab` offset in both modes at SS and FF, clock-pin slew at TT, functional
 setup and hold at every corner, the crossings, the timing models, the integration notes, the hand-off views, and the
 scan shift and reset simulations of the final netlist. The ECO's route no longer stops on DRT-1231: nets whose wire
-the main route split on a gcell line at one of their own pins are routed again first (signoff-8 ran its ECO route in
-one session).
+the main route split on a gcell line at one of their own pins are routed again first (signoff-8 and signoff-9 ran
+their ECO route in one session). Release 1.1 is signed off: one clean `make signoff` and `signoff run --release`.
 
-Open:
+Open: nothing. Known weaknesses:
 
-- One `make signoff` from a clean checkout of the release commit with a fresh build link, which should give
-  `SIGNOFF PASS` with the committed views, and `signoff run --release` on that build. Until then release 1.1 is a
-  candidate and the block is not signed off.
-- The `clk_fab` offset at FF has 4.5 ps to spare, set by the pair from `core_reset_n` to the fabric's reset
-  synchronizer.
+- Narrow margins. The `clk_fab` offset at FF has 4.5 ps to spare, set by the pair from `core_reset_n` to the
+  fabric's reset synchronizer. Setup at SS has 12.0 ps and hold at FF 7.0 ps.
+- At a release, the design's own bench lets one mutant survive (`gate_xbar`'s enable stuck at 1), because an open
+  gate changes nothing at the ports. The gate bench catches it but does not count at a release.
+- Sign-off's notes: its DRC ran on 75 of the die's 374 windows, and its register comparison left 18 of 46,947
+  compare points (`crossbar.buffer_rank`) to 20,000 random cycles rather than proof.
 
 ## Hand-off views
 
 `make views` writes every view from the final database into `build/flow/views`. The small text views that the top
-reads are committed in `views/`, and sign-off holds them equal to the ones just built. They come from run signoff-8.
+reads are committed in `views/`, and sign-off holds them equal to the ones just built. Run signoff-8 built them, and
+signoff-9 built them again from a clean checkout, equal.
 
 | view | file | corner or mode | make target | in `views/` |
 |---|---|---|---|---|
@@ -97,14 +95,16 @@ reads are committed in `views/`, and sign-off holds them equal to the ones just 
 
 ## Release notes
 
-Version 1.1 (candidate) is the design of release 1.0 with a rebuilt clock tree: the flow of commit 88b7ebf with the
-views of run signoff-8, committed in 1045cac. Later commits change records, documents and the picture's legend only. The RTL, the ports and their order, the outline, the SRAM places and the power grid are those of
-1.0; the placed database is byte for byte the same. What changed:
+Version 1.1 is commit e00f5ec, signed off by run signoff-9: `make signoff` from a clean checkout, then
+`signoff run --release`, both `SIGNOFF PASS`. It is the design of release 1.0 with a rebuilt clock tree (the flow of
+88b7ebf, the views committed in 1045cac). The RTL, the ports and their order, the outline, the SRAM places and the
+power grid are those of 1.0, and the placed database is byte for byte the same. Later commits change only the
+run records and this README. What changed:
 
 - `gate_fetch` and `gate_xbar` each have a second gate cell on the same enable register for their far area (the
   read-out band, the east bank controls). Branches of about 225 sinks, trunk branches of three roots on the direct
   path from the pin, SRAM pairs and enable registers on branches of their own, and `clk_fab` set against its pairs'
-  differences (specification, section Clock gating; run records `runs/cts-7.rst` and `runs/signoff-8.rst`).
+  differences (specification, section Clock gating; run records `runs/cts-7.rst`, `runs/signoff-8.rst` and `runs/signoff-9.rst`).
 - `clk_core` insertion at SS fell from 369.8 to 313.9 ps (386.4 to 330.2 ps in shift mode), skew from 76.8 to
   58.0 ps. The top's clock budget changes with it (integration note, section Clocks: the model gives 229.2 to
   297.2 ps at SS, against 261.2 to 350.5 ps in 1.0). Hold buffers fell from 4,553 to 3,516.
