@@ -54,9 +54,9 @@ with signoff-8's by checksum, and every one is equal.
 Own checks
 ----------
 
-::
+Condensed from make's output::
 
-    gated_share: PASS
+    gated_share_pct 85.8 (gated 10711, free 1771), PASS
     RESET_SIM PASS: 330 cycles checked
     SCAN_SHIFT PASS                       16 chains, no mismatch
     func,  SS   clk_core insertion_ps   313.9  PASS,  skew_ps 58.0  PASS,  clk_fab offset 29.3  PASS
