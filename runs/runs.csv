@@ -36,3 +36,4 @@ signoff-8,global route,-73.8,-227.8,-4.1,0,,16606
 signoff-8,finished layout,12.0,0,7.0,0,0,13590
 ci-8,CI check,,,,,,
 signoff-9,finished layout,12.0,0,7.0,0,0,13590
+ci-9,CI check,,,,,,
