@@ -235,7 +235,18 @@ size-breakdown:
 	@grep -v '^\[' build/own/size_breakdown.log
 	@grep -q '^SIZE PASS' build/own/size_breakdown.log
 
-.PHONY: size-breakdown
+# The same rows in mW, from sign-off's power of each instance on the workload,
+# with the clock and output activity of each register group.
+SIGNOFF_OUT ?= build/signoff/bojnurd
+
+power-breakdown:
+	@mkdir -p build/own
+	@DATABASE=$(SIZE_DATABASE) POWER_TABLE=$(SIGNOFF_OUT)/power/instances.tsv ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+		$(OPENROAD) scripts/size_breakdown.tcl > build/own/power_breakdown.log 2>&1 || { tail -5 build/own/power_breakdown.log; exit 1; }
+	@grep -v '^\[' build/own/power_breakdown.log
+	@grep -q '^SIZE PASS' build/own/power_breakdown.log
+
+.PHONY: size-breakdown power-breakdown
 
 # CONTINUOUS INTEGRATION
 # The README's test command: bench, mutants and coverage, the flow through global

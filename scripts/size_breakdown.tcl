@@ -288,4 +288,155 @@ foreach class $class_order {
     }
 }
 puts [format "%-32s %8d %10.1f" total $total_cells $total_area]
+
+# POWER
+# With POWER_TABLE set to sign-off's table of power per instance, the same
+# rows and classes are given in mW, and with ACTIVITY set to the activity that
+# sign-off computed it with, each register group gets the share of its own
+# clock's cycles in which its clock pin runs and in which its output changes.
+if {[info exists ::env(POWER_TABLE)] && $::env(POWER_TABLE) ne ""} {
+    set table [open $::env(POWER_TABLE)]
+    set header [gets $table]
+    if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+        fail "unexpected header in $::env(POWER_TABLE): $header"
+    }
+    set power_of {}
+    while {[gets $table line] >= 0} {
+        set fields [split $line \t]
+        if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+            fail "unreadable line in $::env(POWER_TABLE): $line"
+        }
+        dict set power_of [lindex $fields 0] [lindex $fields 5]
+    }
+    close $table
+    set table_total [tcl::mathop::+ 0.0 {*}[dict values $power_of]]
+
+    set row_power {}
+    set class_power {}
+    set found 0
+    set total_power 0.0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $power_of $name]} {
+            fail "$name has no row in $::env(POWER_TABLE)"
+        }
+        incr found
+        set watts [dict get $power_of $name]
+        set total_power [expr {$total_power + $watts}]
+        if {![info exists class_of($inst)]} {
+            if {$watts != 0.0} {
+                fail "$name is left out of the table but draws $watts W"
+            }
+            continue
+        }
+        set class $class_of($inst)
+        set unit $unit_name($inst)
+        if {$class eq "sram"} {
+            set row "SRAMs"
+        } elseif {$unit eq ""} {
+            set row "no unit: [dict get $class_titles $class]"
+        } else {
+            set row $unit
+        }
+        set part [expr {$class in {flops logic} ? $class : "other"}]
+        add_area row_power $row,$part $watts
+        add_area row_power $row,all $watts
+        add_area class_power $class $watts
+    }
+    if {$found != [dict size $power_of]} {
+        fail "[expr {[dict size $power_of] - $found}] rows of $::env(POWER_TABLE) name no instance of the database"
+    }
+    proc milliwatts {name key} {
+        upvar $name powers
+        if {[dict exists $powers $key]} {
+            return [expr {1e3 * [dict get $powers $key]}]
+        }
+        return 0.0
+    }
+    puts ""
+    puts [format "POWER %.2f mW over all instances (%s)" [expr {1e3 * $total_power}] $::env(POWER_TABLE)]
+    puts [format "%-32s %9s %9s %9s %9s %7s" unit flops_mW logic_mW other_mW all_mW share]
+    foreach row [concat $unit_order SRAMs [lmap class $class_order {string cat "no unit: " [dict get $class_titles $class]}]] {
+        if {![dict exists $row_power $row,all]} {
+            continue
+        }
+        set all [milliwatts row_power $row,all]
+        puts [format "%-32s %9.2f %9.2f %9.2f %9.2f %6.1f%%" $row [milliwatts row_power $row,flops] \
+            [milliwatts row_power $row,logic] [milliwatts row_power $row,other] $all [expr {100.0 * $all / (1e3 * $total_power)}]]
+    }
+    puts ""
+    puts [format "%-32s %9s %7s" class all_mW share]
+    foreach class [concat sram $class_order] {
+        if {[dict exists $class_power $class]} {
+            set all [milliwatts class_power $class]
+            set title [expr {$class eq "sram" ? "SRAMs" : [dict get $class_titles $class]}]
+            puts [format "%-32s %9.2f %6.1f%%" $title $all [expr {100.0 * $all / (1e3 * $total_power)}]]
+        }
+    }
+
+    # REGISTER GROUPS
+    # A group is a register's name without bit indices and the synthesis
+    # suffix. Its own clock is clk_fab in fetch_fabric, clk_reg in
+    # register_port and clk_core elsewhere.
+    if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {
+        set rates {}
+        set source [open $::env(ACTIVITY)]
+        # The file ends with the loop that applies the figures.
+        while {[gets $source line] >= 0} {
+            if {[string match "foreach *" $line]} {
+                break
+            }
+            if {![regexp {^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$} $line -> pin rate duty]} {
+                fail "unreadable line in $::env(ACTIVITY): $line"
+            }
+            dict set rates [string map {\\ {}} $pin] $rate
+        }
+        close $source
+        foreach clock {clk_core clk_fab clk_reg} {
+            if {![dict exists $rates $clock] || [dict get $rates $clock] <= 0.0} {
+                fail "no activity for $clock in $::env(ACTIVITY)"
+            }
+        }
+        set clock_of_unit {fetch_fabric clk_fab register_port clk_reg}
+        set groups {}
+        foreach inst $cells {
+            if {$class_of($inst) ne "flops"} {
+                continue
+            }
+            set name [string map {\\ {}} [$inst getName]]
+            set group [regsub -all {\[\d+\]} $name {}]
+            set group [string trimright [regsub {\$_[A-Z0-9_]+_} $group {}] .]
+            set parts [split $group .]
+            if {[lindex $parts 0] in {projection banks scoreboard} && [llength $parts] > 2} {
+                set group [join [lrange $parts 0 1] .]
+            }
+            set unit $unit_name($inst)
+            set clock [expr {[dict exists $clock_of_unit $unit] ? [dict get $clock_of_unit $unit] : "clk_core"}]
+            set clock_rate [dict get $rates $clock]
+            set output [expr {[dict exists $rates $name.QN] ? "$name.QN" : "$name.Q"}]
+            foreach pin [list $name.CLK $output] {
+                if {![dict exists $rates $pin]} {
+                    fail "no activity for $pin in $::env(ACTIVITY)"
+                }
+            }
+            if {![dict exists $groups $group]} {
+                dict set groups $group [list 0 0.0 0.0 0.0 $clock]
+            }
+            lassign [dict get $groups $group] count watts clocked changed
+            dict set groups $group [list [incr count] [expr {$watts + [dict get $power_of $name]}] \
+                [expr {$clocked + [dict get $rates $name.CLK] / $clock_rate}] \
+                [expr {$changed + 2.0 * [dict get $rates $output] / $clock_rate}] $clock]
+        }
+        puts ""
+        puts [format "%-36s %6s %8s %9s %10s %10s" group flops mW clock clocked_pct changed_pct]
+        foreach {group values} [lsort -stride 2 -index {1 1} -real -decreasing $groups] {
+            lassign $values count watts clocked changed clock
+            if {1e3 * $watts < 0.05} {
+                continue
+            }
+            puts [format "%-36s %6d %8.3f %9s %10.1f %10.2f" $group $count [expr {1e3 * $watts}] $clock \
+                [expr {100.0 * $clocked / $count}] [expr {100.0 * $changed / $count}]]
+        }
+    }
+}
 puts "SIZE PASS"
