@@ -343,3 +343,72 @@ the channel branches (hold into the SRAMs at FF 4.5 to 7.4 ps before repair), cl
 (53 ps or less outside K3), skew (68 to 77 ps predicted routed), port-register skew (about 39 ps against 45.45),
 scan chains within one clock domain, the gated-share count, and the test enable of each copy, which is on its
 original gate's net.
+
+
+Power revision for release 1.2
+------------------------------
+
+Release 1.2 gates each SRAM's clock with its bank-end enable (specification, sections Clock gating and Power; run
+record power-1). The plan, the RTL and tree changes and the first trial's tree-stage database were read against the
+requirements and the specification, working enable setup and hold of the new gates, the SRAM pins' setup and hold,
+scan shift through the gates, insertion in both modes, the ``clk_fab`` offset, hold at FF, the gated share, the
+locked workload and the power prediction, with one corner loaded at a time. Tree-stage figures below are
+``scripts/clock_report.tcl`` on the tree database with parasitics estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Branch padding and the tree stage's insertion report measured the SRAM branches at the bank gates' clock
+       pins, one gate delay before the SRAM pins, so each SRAM branch got 2 to 3 pads where release 1.1 had 1. The
+       ICGx5 also drove the 25 fF pin in 41.3 ps against 24.3 ps for the BUFx12f it replaced. The SRAM pins arrived
+       at 311.0 to 327.9 ps at SS, the latest sinks of the tree, and hold into the SRAMs before repair fell to
+       -53.5 ps at FF (1,802 hold buffers on SRAM inputs against 699).
+     - high
+     - The tree stage walks through the bank gates to the SRAM pins, and the gate is an ICGx8DC (25 ps into the
+       pin at SS).
+     - tree stage of trial 2: SRAM pins 268.6 to 282.3 ps at SS; ``make clock-report`` on the final layout
+   * - P2
+     - With the SRAM pins latest, shift-mode insertion at the tree stage read 344.2 ps (316.1 in release 1.1),
+       which predicts about 358 ps routed against 350, and skew 70.5 ps predicts about 79 ps against 80.
+     - high
+     - P1's fix, and the west-edge free registers of P3 on branches of their own.
+     - ``make clock-report`` shift mode at SS on the final layout
+   * - P3
+     - The ``clk_fab`` offset at FF read 41.2 ps at the tree stage against 40 (26.4 ps in release 1.1), on the pair
+       from ``core_reset_n`` to the fabric's reset synchronizer. The new netlist moved the placement, and the
+       ungated branch that held the two core reset registers at the west edge also held the register port's
+       synchronizers 100 um away, so its buffer stood between them and their clock went east and back over about
+       170 um of wire. A wire-heavy ``clk_core`` path against the cell-heavy ``clk_fab`` copy is later at FF than
+       at SS, and ``clk_fab`` was set on SS arrivals alone.
+     - high
+     - A branch cluster of any size is split while a sink is more than 40 um from its centre, and a branch left
+       without loads once the enable registers move is removed. The last copied ``clk_fab`` stage is sized on the
+       worse of SS and FF, with FF read from the early arrivals scaled by the derates.
+     - ``make clock-report`` ``clk_fab`` offset at SS and FF on the final layout
+   * - P4
+     - The gate bench knew only the six regional gates, failed on each bank gate cell, and checked nothing of them.
+       A bank gate with its enable stuck at 1 changes nothing at the ports.
+     - high
+     - The gate bench probes the eight bank gates: open at every read's SRAM edge, never open without
+       ``gate_xbar``, closed when idle, 256 edges to each scrub, and closed at some edges where ``gate_xbar`` is
+       open. Each check was seen to fail on a bad copy of the RTL.
+     - gate bench (sign-off coverage and mutants)
+   * - P5
+     - The clock report counted the bank gate as a second gate stage on the SRAM path (63.7 ps against a 25 ps
+       budget) with no leaf.
+     - low
+     - The clock report and the specification's stage table count the bank gate as the SRAM's leaf.
+     - ``make clock-report`` stage tables
+
+Also read and found without fault: the bank gates' enable setup (645.6 ps or more at SS) and hold (55.5 ps or
+more at FF) at the tree stage, setup into and out of the SRAMs, scan shift (``scan_en`` opens every bank gate, as
+``gate_xbar`` is opened in release 1.1), the gated share (85.8%, unchanged), the twelve runs of the design's bench
+on the new RTL (the same figures as release 1.1), the scripts that walk clock gates, and the power prediction
+(13.2 mW from the SRAMs' clock energy and chip-enable activity).

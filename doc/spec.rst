@@ -467,6 +467,9 @@ stages from the pin, and every long wire is above the leaves, on M6 and M7.
    * - subtree and leaf
      - built by the tree tool, clusters of at most 24 sinks and 20 um
      - over the branch's sinks
+   * - SRAM leaf
+     - the bank's clock gate (ICGx8DC)
+     - beside the SRAM's clock pin
 
 A region is the registers behind one gate cell, or the ungated registers. ``gate_fetch`` and ``gate_xbar`` each
 span two areas (the fetch strip and the read-out band, the crossbar and the east bank controls), so each has two
@@ -570,7 +573,7 @@ Regional gates:
      - one lane pair each
      - a job released and not done
    * - ``gate_xbar`` (cells ``gate_xbar.icg`` and ``gate_xbar.icg_banks``)
-     - crossbar, bank control, SRAM clocks
+     - crossbar, bank control, and the SRAM clocks through the bank gates
      - a job in flight, a bank operation pending or in flight, or the scrub after reset
    * - ``gate_fetch`` (cells ``gate_fetch.icg`` and ``gate_fetch.icg_readout``)
      - ``fetch_core``, ``readout``, ``config_regs``
@@ -588,11 +591,22 @@ stages below it, so the enable path gets a full period less that difference, abo
 kept 501.4 ps or more in run signoff-8). A gated unit that takes work from a free one qualifies its acceptance with
 its own enable register, because its clock ticks only at the edge after that register is set.
 
-SRAM clock pins are left out when the tree is built, so that the tool does not build a separate macro tree for
+Below ``gate_xbar`` each bank has a gate of its own on its SRAM's clock (``banks[0]`` to ``banks[7]``, cell
+``control.memory_gate.icg``). Its enable is the bank-end enable register, the one that drives the SRAM's chip
+enable, so the SRAM is clocked at exactly the edges where it is enabled: a read or a scrub (all eight banks) and a
+projection write (one bank). The SRAM model charges its clock pin at every edge whatever the chip enable, and in the
+workload an SRAM is enabled at 16% of the edges while ``gate_xbar`` is open at 71% (run record power-1). The enable
+register is a leaf of ``gate_xbar`` in the bank's pin channel, and the gate's clock pin is ahead of the leaves by
+the gate alone, so the enable path gets most of a period. Test enable is ``scan_en``, as for the regional gates.
+No register is behind a bank gate, so the gated share is unchanged.
+
+SRAM clocks are left out when the tree is built, so that the tool does not build a separate macro tree for
 them. Each facing pair of SRAMs then gets a branch of its own: a BUFx12f in the pair's pin channel, fed from the
-nearest ``gate_xbar`` distribution buffer, and a BUFx12f beside each clock pin. Branch padding treats it as any other
-branch. An SRAM buffer on a register branch loaded that branch's net and made its registers the latest of the
-region.
+nearest ``gate_xbar`` distribution buffer, and each bank's gate beside the SRAM's clock pin, in the place of the
+BUFx12f that drove the pin in release 1.1. The gate is an ICGx8DC, which drives the 25 fF pin in 25 ps at SS, as the
+BUFx12f did; an ICGx5 took 39 ps. Branch padding treats the pair's branch as any other, measured at the SRAM pins
+through the gates. An SRAM buffer on a register branch loaded that branch's net and made its registers the latest
+of the region.
 
 An enable register stands beside its gate, where no other ungated register is near. Each therefore gets a branch
 buffer of its own beside it, fed from the nearest ungated distribution buffer, and branch padding brings it level
@@ -784,11 +798,68 @@ spacing. Its own drop is the top's share, so the top must feed every pin along i
 carries that SRAM's 6.1 mA over 42 um. To keep the drop along a pin under 7 mV (1%), the top feeds it at least every
 20 um over the SRAM row and every 40 um elsewhere.
 
+Power
+-----
+
+Power is sign-off's figure for the design's workload run on the final netlist, with extracted parasitics at TT and
+the period of 909 ps. The SRAM has one typical model, so every figure here is an estimate. The limits add 2 mW to
+each SRAM for the IR check, and sign-off's total carries those 16.0 mW too. The groups below come from sign-off's
+power of each instance (``make power-breakdown``), release 1.1 from run signoff-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (mW)
+     - share
+   * - SRAMs, their model
+     - 17.97
+     - 23.4%
+   * - SRAMs, added by the limits
+     - 16.00
+     - 20.8%
+   * - clock tree cells
+     - 15.23
+     - 19.8%
+   * - registers
+     - 16.80
+     - 21.9%
+   * - logic
+     - 7.53
+     - 9.8%
+   * - repair, hold and port buffers
+     - 3.24
+     - 4.2%
+   * - total (``power_mw``)
+     - 76.76
+     - 100%
+
+In release 1.1 each SRAM's clock ran whenever ``gate_xbar`` was open, 71% of the workload's cycles, and its model
+charges every edge. Release 1.2 gates each SRAM's clock by its chip enable (section Clock gating). The regional gates
+are open for 70% to 73% of the workload, since it keeps every region busy from the first job to the last, so the
+registers below them are clocked in most cycles whether they load or not. The largest such groups are the skid
+buffer (2,817 registers, output changing at 3% of edges), the next and active setup (2,444, almost never changing)
+and ``fetch_fabric``'s response buffer on the ungated ``clk_fab`` (2,784, 5%).
+
 RTL freeze
 ----------
 
 The RTL is frozen at commit 5fda4f3. From there on an RTL change needs a reason from a report, a review or a
-failing test, and the record of the run that shows it.
+failing test, and the record of the run that shows it. Changes since then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - files
+     - change
+     - report that it answers
+   * - 1.2
+     - ``bank_ctrl.sv``, ``bojnurd.sv``, ``clock_gate.sv``
+     - a clock gate per bank on the SRAM's clock, enabled by the bank-end enable register, test enable
+       ``scan_en``
+     - sign-off's power of run signoff-9: the SRAMs' model draws 17.97 mW with the clock running at 71% of the
+       cycles and the chip enable at 16% (run record power-1)
 
 Verification
 ------------

@@ -46,12 +46,15 @@ proc sta_pin {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Clock pins reached from a net through buffers and inverters.
+# Clock pins reached from a net through buffers and inverters, and through
+# the SRAMs' own gates to the SRAM clock pins, so that padding and the
+# insertion reports see the gate's delay.
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [load_iterms $net] {
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+            || ([string match *memory_gate* [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend sinks {*}[clock_sinks [$output getNet]]
@@ -180,7 +183,7 @@ proc split_wide {clusters points limit} {
     set result {}
     foreach cluster $clusters {
         lassign $cluster centre members
-        if {[llength $members] < 40 || [reach_of $cluster $points] <= $limit} {
+        if {[llength $members] < 2 || [reach_of $cluster $points] <= $limit} {
             lappend result $cluster
             continue
         }
@@ -214,13 +217,19 @@ proc legal_point {point} {
 # enable register drives the gate's enable through one inverter, since the
 # scan flop has only QN.
 set gates {}
+set memory_gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match *memory_gate* [$inst getName]]} {
+        lappend memory_gates $inst
+    } else {
         lappend gates $inst
     }
 }
 if {[llength $gates] != $lane_pairs + 2} {
-    error "found [llength $gates] clock gates, expected [expr {$lane_pairs + 2}]"
+    error "found [llength $gates] regional clock gates, expected [expr {$lane_pairs + 2}]"
 }
 set core_mux [$block findInst core_clock_mux.mux]
 set root_net [[$core_mux findITerm Y] getNet]
@@ -241,19 +250,34 @@ foreach gate $gates {
 }
 
 # SRAM CLOCKS
-# SRAM clock pins leave the crossbar gate's net before the tree is built, so
-# that the builder makes no separate macro tree for them. They are hung on
-# branches of their own after the tree.
+# Each SRAM's clock pin is driven by its bank's own clock gate, which sits on
+# the crossbar gate's net. These gates leave that net before the tree is
+# built, so that the builder makes no separate tree for them. They are hung
+# on branches of their own after the tree.
 set xbar_net [[[lindex [dict get $gate_info gate_xbar.icg] 0] findITerm GCLK] getNet]
 set sram_pins {}
-foreach iterm [load_iterms $xbar_net] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne $ram_master} {
-        continue
+foreach gate $memory_gates {
+    set gate_input [$gate findITerm CLK]
+    if {[$gate_input getNet] ne $xbar_net} {
+        error "[$gate getName] is not clocked from gate_xbar"
     }
+    set loads [load_iterms [[$gate findITerm GCLK] getNet]]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getInst] getMaster] ne [$db findMaster $ram_master]} {
+        error "[$gate getName] does not drive one SRAM clock pin alone"
+    }
+    set iterm [lindex $loads 0]
     set box [$iterm getBBox]
     set pin_point [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    dict set sram_pins $iterm [list $pin_point [lindex [centre $inst] 0]]
+    dict set sram_pins $gate_input [list $pin_point [lindex [centre [$iterm getInst]] 0]]
+}
+set srams 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $ram_master} {
+        incr srams
+    }
+}
+if {[dict size $sram_pins] != $srams} {
+    error "found [dict size $sram_pins] SRAM clock gates for $srams SRAMs"
 }
 foreach iterm [dict keys $sram_pins] {
     $iterm disconnect
@@ -656,6 +680,19 @@ dict for {name info} $gate_info {
     place_at $buffer [legal_point [list [expr {$x + 2.0}] $y]]
     puts [format "%s: enable register on its own branch, fed from %s %.1f um away" $name [$nearest getName] $nearest_distance]
 }
+
+# A free branch that held enable registers alone is left without loads.
+foreach inst [$block getInsts] {
+    if {![string match clock_branch_free_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [load_iterms $net]] == 0} {
+        puts "[$inst getName]: no loads left, removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
 detailed_placement
 
 # CLOCK INPUTS
@@ -855,6 +892,70 @@ foreach net [$block getNets] {
 }
 puts "leaf buffers moved: $leaf_moves"
 
+# FAR SINKS
+# The builder can cluster a few registers with others far away, such as the
+# core reset registers at the west edge, which sat 64 um from their leaf
+# buffer in a trial for release 1.2. Their pins then see a long leaf wire on
+# the signal layers and arrive late, and the core reset register is the
+# clk_core end of the closest clk_fab pair. Registers more than 25 um from
+# their leaf buffer, if they stand within 20 um of their own centre, move to
+# a buffer of their own beside them, of the leaf buffer's cell, on the leaf
+# buffer's input net.
+set far_reach 25.0
+set far_spread 20.0
+set far_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf_buffer [driver_inst $net]
+    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        continue
+    }
+    set far {}
+    set near 0
+    foreach iterm [load_iterms $net] {
+        set inst [$iterm getInst]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            incr near
+            continue
+        }
+        lassign [centre $inst] x y
+        lassign [centre $leaf_buffer] leaf_x leaf_y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_reach} {
+            lappend far $iterm
+        } else {
+            incr near
+        }
+    }
+    if {[llength $far] == 0 || $near == 0} {
+        continue
+    }
+    set point [mean_point [lmap iterm $far {centre [$iterm getInst]}]]
+    set spread 0.0
+    foreach iterm $far {
+        set spread [expr {max($spread, [distance $point [centre [$iterm getInst]]])}]
+    }
+    if {$spread > $far_spread} {
+        puts [format "%s: %d registers beyond %.0f um, spread over %.1f um, left" [$net getName] [llength $far] $far_reach $spread]
+        continue
+    }
+    set master [$leaf_buffer getMaster]
+    set buffer [odb::dbInst_create $block $master clock_far_buffer_$far_buffers]
+    set far_net [odb::dbNet_create $block clock_far_net_$far_buffers]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    place_at $buffer [legal_point $point]
+    puts [format "%s: %d registers moved behind %s at (%.1f, %.1f)" [$net getName] [llength $far] [$buffer getName] {*}$point]
+    incr far_buffers
+}
+puts "far sink buffers: $far_buffers"
+
 # SINKS ON UPPER LEVELS
 # The builder hangs a lone register far from the others, such as an enable
 # register beside its gate, on a net of an upper level among its buffers.
@@ -901,10 +1002,15 @@ puts "sink buffers: $sink_buffers"
 
 # Each facing pair of SRAMs shares a pin channel, and the pair gets a branch
 # of its own: a buffer in the channel fed from the nearest distribution buffer
-# of gate_xbar, and a buffer beside each clock pin. Branch padding then treats
-# it like the others. Hung on the register branch above a neighbour, four SRAM
-# buffers loaded that branch's net and made its registers the latest.
-set sram_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+# of gate_xbar, and each SRAM's clock gate beside its clock pin, in the place
+# of the BUFx12f that drove the pin before the SRAMs were gated. The gate is
+# an ICGx8DC, which drives the 25 fF pin in about the BUFx12f's time at SS
+# (25 ps against 39 for an ICGx5). Branch padding then treats it like the
+# others, measured at the SRAM pins. Hung on the register branch above a
+# neighbour, four SRAM buffers loaded that branch's net and made its registers
+# the latest.
+set sram_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+set sram_gate_width [um [$sram_master getWidth]]
 set pin_points [lmap iterm [dict keys $sram_pins] {lindex [dict get $sram_pins $iterm] 0}]
 set xbar_distribution {}
 foreach inst [$block getInsts] {
@@ -934,20 +1040,18 @@ foreach cluster [cluster_points $pin_points [expr {[dict size $sram_pins] / 2}]]
     foreach member $members {
         set iterm [lindex [dict keys $sram_pins] $member]
         lassign [dict get $sram_pins $iterm] pin_point macro_x
-        set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_count]
-        set net [odb::dbNet_create $block clock_sram_net_$sram_count]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $channel_net
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
-        set side [expr {[lindex $pin_point 0] < $macro_x ? -2.0 : 2.0}]
+        set buffer [$iterm getInst]
+        $buffer swapMaster $sram_master
+        $iterm connect $channel_net
+        [[$buffer findITerm GCLK] getNet] setSigType CLOCK
+        set side [expr {[lindex $pin_point 0] < $macro_x ? -1.0 - $sram_gate_width : 2.0}]
         place_at $buffer [list [expr {[lindex $pin_point 0] + $side}] [lindex $pin_point 1]]
         incr sram_count
     }
     puts [format "SRAM channel %d at (%.1f, %.1f): %d clock pins, fed from %s %.1f um away" $channel {*}$point [llength $members] [$nearest getName] $nearest_distance]
     incr channel
 }
-puts "SRAM clock buffers: $sram_count"
+puts "SRAM clock gates: $sram_count"
 detailed_placement
 
 # SCAN ORDER
@@ -1077,30 +1181,40 @@ proc late {iterm} {
     return [get_property [sta_pin $iterm] arrival_max_rise]
 }
 
+# Early arrivals come from the fast corner with the 0.95 derate. Scaled to
+# the 1.05 of late arrivals, their differences stand for the fast corner's
+# offsets, which the clock report reads from late arrivals in a session of
+# that corner alone. A pair whose clk_core path is mostly wire and whose
+# clk_fab path mostly cells is further out at FF than at SS.
+proc early {iterm} {
+    return [get_property [sta_pin $iterm] arrival_min_rise]
+}
+
 proc fab_range {} {
     set differences [lsort -real [lmap pair $::fab_pairs {expr {[late [lindex $pair 0]] - [late [lindex $pair 1]]}}]]
-    return [list [lindex $differences 0] [lindex $differences end]]
+    set fast [lsort -real [lmap pair $::fab_pairs {expr {([early [lindex $pair 0]] - [early [lindex $pair 1]]) * 1.05 / 0.95}}]]
+    return [list [lindex $differences 0] [lindex $differences end] [lindex $fast 0] [lindex $fast end]]
 }
 
 # Whole pads go in first, as many as fit under the shift wanted. A pad is
 # about 25 ps at SS, more than half the pair spread, so the rest is trimmed by
 # the size of the last copied stage, which drives the tree below it.
 set fab_pairs [crossing_pairs [clock_sinks $fab_net]]
-lassign [fab_range] low high
+lassign [fab_range] low high fast_low fast_high
 set count [expr {int(floor(-($low + $high) / 2.0 / $pad_delay))}]
-puts [format "clk_fab: %d pairs, clk_fab minus clk_core %.1f to %.1f ps, %d pad buffers" \
-    [llength $fab_pairs] $low $high [expr {max($count, 0)}]]
+puts [format "clk_fab: %d pairs, clk_fab minus clk_core %.1f to %.1f ps at SS, %.1f to %.1f ps at FF, %d pad buffers" \
+    [llength $fab_pairs] $low $high $fast_low $fast_high [expr {max($count, 0)}]]
 if {$count > 0} {
     pad_root $fab_net $count
 }
+
+# The last stage's size is chosen on the worse corner.
 set last_stage [driver_inst $fab_net]
 set best_master [[$last_stage getMaster] getName]
-lassign [fab_range] low high
-set best_worst [expr {max(abs($low), abs($high))}]
+set best_worst [tcl::mathfunc::max {*}[lmap value [fab_range] {expr {abs($value)}}]]
 foreach name {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
     $last_stage swapMaster [$db findMaster ${name}_ASAP7_75t_SL]
-    lassign [fab_range] low high
-    set worst [expr {max(abs($low), abs($high))}]
+    set worst [tcl::mathfunc::max {*}[lmap value [fab_range] {expr {abs($value)}}]]
     if {$worst < $best_worst - 0.05} {
         set best_worst $worst
         set best_master ${name}_ASAP7_75t_SL
@@ -1109,8 +1223,9 @@ foreach name {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx
 $last_stage swapMaster [$db findMaster $best_master]
 detailed_placement
 estimate_parasitics -placement
-lassign [fab_range] low high
-puts [format "clk_fab: last copied stage %s %s, clk_fab minus clk_core %.1f to %.1f ps" [$last_stage getName] $best_master $low $high]
+lassign [fab_range] low high fast_low fast_high
+puts [format "clk_fab: last copied stage %s %s, clk_fab minus clk_core %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" \
+    [$last_stage getName] $best_master $low $high $fast_low $fast_high]
 
 set sinks [clock_sinks $reg_net]
 set partners [dict get $partner_sets clk_reg]

@@ -2,6 +2,7 @@
 module bank_ctrl (
     input  logic        clock,
     input  logic        reset,
+    input  logic        test_enable,
 
     // BANK OPERATION
     input  logic        op_valid,
@@ -25,6 +26,7 @@ module bank_ctrl (
     logic        bank_write;
     logic [7:0]  bank_addr;
     logic [33:0] bank_data;
+    logic        memory_clock;
 
     // HOLD BUFFER
     // A projection write that meets a bank operation waits here and leaves at the first
@@ -71,9 +73,19 @@ module bank_ctrl (
         end
     end
 
+    // SRAM CLOCK GATE
+    // The SRAM's clock runs only at edges where it is enabled, because its model charges
+    // every clock edge whatever its enable. The enable is the bank-end register itself.
+    clock_gate memory_gate (
+        .clock_in   (clock),
+        .enable     (bank_enable),
+        .test_enable(test_enable),
+        .clock_out  (memory_clock)
+    );
+
     // SRAM
     sram_256x34 memory (
-        .clock        (clock),
+        .clock        (memory_clock),
         .chip_enable  (bank_enable),
         .write_enable (bank_write),
         .address      (bank_addr),

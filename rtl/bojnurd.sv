@@ -547,15 +547,16 @@ module bojnurd #(
 
     for (genvar bank = 0; bank < 8; bank++) begin : banks
         bank_ctrl control (
-            .clock   (xbar_clock),
-            .reset   (core_reset),
-            .op_valid(op_valid),
-            .op_write(op_write),
-            .op_addr (op_addr),
-            .wr_valid(wr_valid[bank]),
-            .wr_addr (wr_addr[bank]),
-            .wr_data (wr_data[bank]),
-            .rd_data (rd_data[bank])
+            .clock      (xbar_clock),
+            .reset      (core_reset),
+            .test_enable(scan_en),
+            .op_valid   (op_valid),
+            .op_write   (op_write),
+            .op_addr    (op_addr),
+            .wr_valid   (wr_valid[bank]),
+            .wr_addr    (wr_addr[bank]),
+            .wr_data    (wr_data[bank]),
+            .rd_data    (rd_data[bank])
         );
     end
 

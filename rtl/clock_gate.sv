@@ -1,4 +1,4 @@
-// Regional clock gate, one kit integrated clock gating cell.
+// Clock gate, one kit integrated clock gating cell.
 module clock_gate (
     input  logic clock_in,
     input  logic enable,

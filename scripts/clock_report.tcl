@@ -197,6 +197,8 @@ proc clock_stages {pin} {
             set class trunk
         } elseif {[string match clock_pad* $name]} {
             set class pad
+        } elseif {[string match *memory_gate* $name]} {
+            set class leaf
         } elseif {[string match ICG* $master] || [string match clock_free_root* $name]} {
             set class gate
         } elseif {[regexp {^clock_(drive|distribution)} $name]} {
@@ -432,7 +434,7 @@ set failed [catch {
     # STAGES
     say ""
     say "Stages of each region's latest clock path against the stage budget, for information."
-    say "Each stage holds its cells and the wires that they drive. The leaf is the last buffer and its wire."
+    say "Each stage holds its cells and the wires that they drive. The leaf is the last buffer, or an SRAM's own gate, and its wire."
     dict for {name pin} $latest {
         set stages [clock_stages $pin]
         say ""

@@ -5,6 +5,12 @@ design = "design.json"
 # constraints time the two together.
 related_clocks = [["clk_core", "clk_fab"]]
 
+# Workload power at TT, release 1.2 against 76.76 mW in release 1.1 (run
+# record power-1).
+[[goal]]
+figure = "power_mw"
+max = 69.0
+
 # The routed database by default; -D layout=scan judges an earlier checkpoint.
 [vars]
 layout = "final"

@@ -1,4 +1,4 @@
-// Checks each regional clock gate against its enable condition, as seen at the ports.
+// Checks each regional and bank clock gate against its enable condition, as seen at the ports.
 module gate_checker (
   input  logic       clk_core,
   input  logic       clk_fab,
@@ -22,12 +22,14 @@ module gate_checker (
   localparam int SCRUB = 256;
 
   int         errors = 0;
-  longint     seen [GATES];
-  logic [7:0] pulses [GATES];   // bit i: the gated clock rose i clk_core edges ago
+  longint     seen [CELLS];
+  logic [7:0] pulses [CELLS];   // bit i: the gated clock rose i clk_core edges ago
 
   // WORK SEEN AT THE PORTS
   bit     settled = 1'b0;       // the scrub after the last core reset has ended
   int     scrub_pulses = 0;
+  int     bank_scrub_pulses [BANKS];
+  bit     bank_scrub_last = 1'b0;   // the next edge is the scrub's last, where a read can first be taken
   longint accepted = 0;         // read requests taken
   longint returned = 0;
   int     recent [2];           // requests taken at the last two edges
@@ -39,7 +41,10 @@ module gate_checker (
   int     register_quiet = 0;
 
   // CHECK COUNTS
-  int closed [GATES];
+  int closed [CELLS];
+  int skipped [BANKS];          // edges with gate_xbar open and the bank gate closed
+  int below_checks = 0;
+  int bank_scrub_checks = 0;
   int pipeline_checks = 0;
   int buffered_checks = 0;
   int beat_checks = 0;
@@ -47,6 +52,8 @@ module gate_checker (
   int access_checks = 0;
 
   function automatic string gate_name(int gate);
+    if (gate >= BANK0)
+      return $sformatf("memory_gate of bank %0d", gate - BANK0);
     case (gate)
       XBAR: return "gate_xbar";
       FETCH: return "gate_fetch";
@@ -69,14 +76,23 @@ module gate_checker (
   always @(negedge clk_core) begin
     int pending;
     int taken;
-    for (int gate = 0; gate < GATES; gate++) begin
+    int idle;
+    for (int gate = 0; gate < CELLS; gate++) begin
       pulses[gate] = {pulses[gate][6:0], edges[gate] != seen[gate]};
       seen[gate] = edges[gate];
     end
 
+    // bank gates sit below gate_xbar
+    below_checks++;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (pulses[BANK0 + bank][0] && !pulses[XBAR][0])
+        fail($sformatf("%s open with gate_xbar closed", gate_name(BANK0 + bank)));
+
     if (!rst_core_n) begin
       settled = 1'b0;
       scrub_pulses = 0;
+      bank_scrub_pulses = '{default: 0};
+      bank_scrub_last = 1'b0;
       accepted = 0;
       returned = 0;
       recent = '{0, 0};
@@ -88,16 +104,37 @@ module gate_checker (
     end else begin
 
       // scrub after a core reset
+      if (bank_scrub_last) begin
+        bank_scrub_last = 1'b0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          bank_scrub_pulses[bank] += int'(pulses[BANK0 + bank][0]);
+          bank_scrub_checks++;
+          if (bank_scrub_pulses[bank] < SCRUB)
+            fail($sformatf("%s gave %0d clock edges to the scrub after rst_core_n, expected %0d",
+                           gate_name(BANK0 + bank), bank_scrub_pulses[bank], SCRUB));
+        end
+      end
       if (!settled) begin
         scrub_pulses += int'(pulses[XBAR][0]);
+        for (int bank = 0; bank < BANKS; bank++)
+          bank_scrub_pulses[bank] += int'(pulses[BANK0 + bank][0]);
         if (rd_req_ready != 4'b0) begin
           settled = 1'b1;
           scrub_checks++;
           if (scrub_pulses < SCRUB)
             fail($sformatf("gate_xbar gave %0d clock edges to the scrub after rst_core_n, expected %0d", scrub_pulses,
                            SCRUB));
+
+          // The bank gates are judged one edge later. The scrub's last write reaches the SRAMs at the first edge
+          // where a read can be taken, and a read taken there reaches them only three edges later.
+          bank_scrub_last = 1'b1;
         end
       end
+
+      // projection writes reach one bank at a time, so each bank gate is often closed below an open gate_xbar
+      if (settled && pulses[XBAR][0])
+        for (int bank = 0; bank < BANKS; bank++)
+          skipped[bank] += int'(!pulses[BANK0 + bank][0]);
 
       // a job in flight: every gate open at the edge of a response transfer
       if (beat) begin
@@ -118,6 +155,8 @@ module gate_checker (
         pipeline_checks++;
         expect_open(XBAR, 3, "at the bank-end address register of a read");
         expect_open(XBAR, 2, "at the SRAM read of a read");
+        for (int bank = 0; bank < BANKS; bank++)
+          expect_open(BANK0 + bank, 2, "at the SRAM read of a read");
         expect_open(FETCH, 1, "at the read-out register of a read");
         expect_open(FETCH, 0, "at the return register of a read");
         returned++;
@@ -158,23 +197,46 @@ module gate_checker (
             fail($sformatf("%s open after %0d idle cycles", gate_name(gate), quiet));
         end
       end
+
+      // idle banks: by the rule of gate_xbar
+      idle = fetch_quiet < register_quiet ? fetch_quiet : register_quiet;
+      if (read_quiet < idle)
+        idle = read_quiet;
+      if (idle > SETTLE)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          closed[BANK0 + bank]++;
+          if (pulses[BANK0 + bank][0])
+            fail($sformatf("%s open after %0d idle cycles", gate_name(BANK0 + bank), idle));
+        end
     end
   end
 
   // A check that could not run fails.
   final begin
-    for (int gate = 0; gate < GATES; gate++) begin
+    int fewest;
+    for (int gate = 0; gate < CELLS; gate++) begin
       if (probes[gate] != 1)
         fail($sformatf("%0d probes on %s, expected 1", probes[gate], gate_name(gate)));
       if (closed[gate] == 0)
         fail($sformatf("%s was never checked closed", gate_name(gate)));
     end
+    fewest = skipped[0];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (skipped[bank] == 0)
+        fail($sformatf("%s was never closed at an edge where gate_xbar was open", gate_name(BANK0 + bank)));
+      if (skipped[bank] < fewest)
+        fewest = skipped[bank];
+    end
     foreach (unknown[i])
-      fail($sformatf("clock gating cell %s belongs to no regional gate", unknown[i]));
+      fail($sformatf("clock gating cell %s belongs to no regional or bank gate", unknown[i]));
     if (pipeline_checks == 0 || buffered_checks == 0 || beat_checks == 0 || scrub_checks == 0 || access_checks == 0)
       fail($sformatf("checks not run: %0d read pipelines, %0d buffered cycles, %0d beats, %0d scrubs, %0d accesses",
                      pipeline_checks, buffered_checks, beat_checks, scrub_checks, access_checks));
+    if (below_checks == 0 || bank_scrub_checks == 0)
+      fail($sformatf("checks not run: %0d edges of bank gates below gate_xbar, %0d bank gate scrubs", below_checks,
+                     bank_scrub_checks));
     $display("FIGURE gate_closed_cycles %0d", closed[XBAR]);
+    $display("FIGURE memory_gate_closed_cycles %0d", fewest);
     if (errors != 0)
       $display("BENCH FAIL %0d clock gate errors", errors);
   end
