@@ -214,3 +214,76 @@ figures above.
        margin are spent by smaller leaf buffers.
 
 With S alone we predict 76.76 - 13.2 = 63.6 mW, 5.4 mW under the target.
+
+Trials of lever S
+-----------------
+
+Each trial ran synthesis to the tree stage at four threads in a scratch build.
+The early power figure is ``scripts/power_estimate.tcl`` on the tree
+database, with parasitics estimated from placement and the activity that
+sign-off's power check simulated on that database's netlist (``signoff run
+--only power -D layout=cts``, whose extraction then fails, since nothing is
+routed). On signoff-9's final database with the extracted SPEF the same
+script gives 76.74 mW against sign-off's 76.76. Clock figures are
+``scripts/clock_report.tcl`` on the tree database, one corner per session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - release 1.1 (signoff-9)
+     - trial 1
+     - trial 2
+     - trial 4
+   * - power estimate (mW)
+     - 76.37
+     - 63.87
+     - 63.92
+     - 63.83
+   * - insertion, functional, SS (ps)
+     - 299.1
+     - 327.9
+     - 311.5
+     - 296.5
+   * - insertion, shift, SS (ps)
+     - 316.1
+     - 344.2
+     - 327.9
+     - 312.9
+   * - skew, SS (ps)
+     - 49.7
+     - 70.5
+     - 54.2
+     - 54.8
+   * - SRAM clock pins, SS (ps)
+     - 266.3 to 269.9
+     - 311.0 to 327.9
+     - 268.6 to 282.3
+     - 241.7 to 257.1
+   * - ``clk_fab`` offset, SS / FF (ps)
+     - 24.2 / 26.4
+     - 27.1 / 41.2
+     - 26.6 / 40.2
+     - 25.8 / 16.3
+
+- Trial 1 put an ICGx5 beside each SRAM pin in place of the BUFx12f. Branch
+  padding measured the SRAM branches at the gates' clock pins, one gate delay
+  early, and padded them two to three times. The SRAM pins became the latest
+  sinks. The new netlist also moved the placement, and the ``clk_fab`` pair
+  from ``core_reset_n`` to the fabric's reset synchronizer read 41.2 ps at FF.
+  The review of the design (findings P1 to P5) worked these cases.
+- Trial 2 measured the SRAM branches through the gates, drove the pins with
+  an ICGx8DC (25 ps into the pin at SS, as the BUFx12f), and moved registers
+  more than 25 um from their leaf buffer to a buffer of their own. The core
+  reset registers then had a buffer beside them, but it hung on a branch whose
+  buffer stood between them and the register port's synchronizers, 100 um
+  apart, and their clock still went east to the ungated root and back. FF
+  offset 40.2 ps.
+- Trial 3 split branch clusters of any size while a sink is more than 40 um
+  from the centre (clusters under 40 sinks were left whole before), and sized
+  the last copied ``clk_fab`` stage on the worse of SS and FF. It stopped at
+  padding: a free branch that had held only an enable register was left
+  without loads when the register moved to its own branch.
+- Trial 4 removes such branches. Every tree-stage figure is as good as
+  release 1.1's or within 5.1 ps of it (skew), and the power estimate is
+  12.5 mW lower. Trial 4 went into the flow as run signoff-10.
