@@ -41,3 +41,4 @@ power-1,tree stage (trial 1),1.5,0,4.6,,,16767,63.87
 power-1,tree stage (trial 2),1.5,0,3.4,,,16702,63.92
 power-1,tree stage (trial 3; stopped at padding),,,,,,,
 power-1,tree stage (trial 4),0.3,0,3.3,,,16650,63.83
+ci-10,CI check,,,,,,,
