@@ -373,13 +373,13 @@ locked workload and the power prediction, with one corner loaded at a time. Tree
      - high
      - The tree stage walks through the bank gates to the SRAM pins, and the gate is an ICGx8DC (25 ps into the
        pin at SS).
-     - tree stage of trial 2: SRAM pins 268.6 to 282.3 ps at SS; ``make clock-report`` on the final layout
+     - ``make clock-report``, run signoff-10: SRAM pins 242.6 to 265.1 ps at SS, hold at FF +2.5 ps after the ECO
    * - P2
      - With the SRAM pins latest, shift-mode insertion at the tree stage read 344.2 ps (316.1 in release 1.1),
        which predicts about 358 ps routed against 350, and skew 70.5 ps predicts about 79 ps against 80.
      - high
      - P1's fix, and the west-edge free registers of P3 on branches of their own.
-     - ``make clock-report`` shift mode at SS on the final layout
+     - ``make clock-report``, run signoff-10: 325.9 ps in shift mode, 310.0 ps functional, skew 67.3 ps at SS
    * - P3
      - The ``clk_fab`` offset at FF read 41.2 ps at the tree stage against 40 (26.4 ps in release 1.1), on the pair
        from ``core_reset_n`` to the fabric's reset synchronizer. The new netlist moved the placement, and the
@@ -391,7 +391,7 @@ locked workload and the power prediction, with one corner loaded at a time. Tree
      - A branch cluster of any size is split while a sink is more than 40 um from its centre, and a branch left
        without loads once the enable registers move is removed. The last copied ``clk_fab`` stage is sized on the
        worse of SS and FF, with FF read from the early arrivals scaled by the derates.
-     - ``make clock-report`` ``clk_fab`` offset at SS and FF on the final layout
+     - ``make clock-report``, run signoff-10: 21.9 ps at SS and at FF
    * - P4
      - The gate bench knew only the six regional gates, failed on each bank gate cell, and checked nothing of them.
        A bank gate with its enable stuck at 1 changes nothing at the ports.
@@ -399,7 +399,7 @@ locked workload and the power prediction, with one corner loaded at a time. Tree
      - The gate bench probes the eight bank gates: open at every read's SRAM edge, never open without
        ``gate_xbar``, closed when idle, 256 edges to each scrub, and closed at some edges where ``gate_xbar`` is
        open. Each check was seen to fail on a bad copy of the RTL.
-     - gate bench (sign-off coverage and mutants)
+     - gate bench (sign-off coverage and mutants), runs ci-10 and signoff-10
    * - P5
      - The clock report counted the bank gate as a second gate stage on the SRAM path (63.7 ps against a 25 ps
        budget) with no leaf.

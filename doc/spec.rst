@@ -475,8 +475,12 @@ A region is the registers behind one gate cell, or the ungated registers. ``gate
 span two areas (the fetch strip and the read-out band, the crossbar and the east bank controls), so each has two
 gate cells: the gate, beside its enable register in the area nearer the mux, and a copy on the same enable and test
 enable nets at the centre of the other area. Their registers are cut between them by location (``gate_fetch``
-2,405 and 2,019, ``gate_xbar`` 3,427 and 990 in release 1.1). A region is then cut by location into branches of
-about 225 sinks, so that every region gets subtrees of the same shallow depth. The tree tool gave branches of more
+2,678 and 1,746, ``gate_xbar`` 3,427 and 990 in release 1.1; 2,689 and 1,735, and 2,423 and 1,986 in run
+signoff-10, whose placement moved with the new netlist). A region is then cut by location into branches of
+about 225 sinks, so that every region gets subtrees of the same shallow depth. A cluster of any size is cut again
+while one of its sinks is more than 40 um from its centre. Before release 1.2 clusters under 40 sinks were kept
+whole, and one ungated branch held the core reset registers at the west edge and the register port's synchronizers
+100 um away, with its buffer between them. The tree tool gave branches of more
 than about 400 sinks a second subtree level. The wires above the leaves are single width on M6 and M7. In run signoff-2, extraction gave
 them 15.0 to 15.7 ohm and 0.118 to 0.125 fF per um with their vias at SS, and the tree stage estimates them so:
 150 um of it is 2.3 kohm and 18 fF, which adds about 26 ps by Elmore with a 2 fF pin load, so the trunk root and three
@@ -509,7 +513,9 @@ from the ungated registers) gets a buffer of its own beside it, of the same cell
 the net stays on the clock layers and no clock pin sees a long signal-layer wire. The tree tool also keeps its
 buffers out of the SRAMs' halos, so the leaf buffers of the port registers in a pin channel stand at the channel's
 mouth, up to 41 um from their registers. Every leaf buffer more than 10 um from the centre of its registers is moved
-there, and the long wire is left to the net above it, on the clock layers.
+there, and the long wire is left to the net above it, on the clock layers. A few registers that the tool clusters
+with others more than 25 um away get a buffer of their own beside them, of the leaf buffer's cell, on the leaf
+buffer's input net.
 
 The insertion budget at SS is per stage, each with the wire it drives. The measured column is the latest
 ``clk_core`` path of the finished layout of run signoff-8 (``make clock-report``, functional mode, SS with the 5%
@@ -555,7 +561,9 @@ half a buffer (about 10 ps) of the latest branch. The pads are cells like the st
 holds at FF, where a wire-heavy path would not scale with the cells. ``clk_fab`` is then set against every pair of a
 ``clk_fab`` register and a ``clk_core`` register joined by a data path, as the offset limit reads. Its root gets as
 many whole pad buffers as fit under the shift that centres the spread of the pairs' differences, and the last copied
-stage is sized for the rest, since a pad (about 25 ps at SS) is more than half that spread. The ``clk_core`` registers
+stage is sized for the rest, since a pad (about 25 ps at SS) is more than half that spread. The size is chosen on
+the worse of SS and FF, with FF read from the early arrivals scaled by the derates, because a pair whose
+``clk_core`` path is mostly wire is further out at FF. The ``clk_core`` registers
 of these pairs sit in ``fetch_core`` and stay on the original ``gate_fetch`` cell when its region is cut. ``clk_reg``
 is padded until the middle of its arrivals meets the middle of its partners'. ``clk_reg`` is asynchronous in
 functional mode, but in shift mode ``scan_clk`` drives all three trees, and a ``clk_reg`` tree ahead of its handshake
@@ -804,7 +812,8 @@ Power
 Power is sign-off's figure for the design's workload run on the final netlist, with extracted parasitics at TT and
 the period of 909 ps. The SRAM has one typical model, so every figure here is an estimate. The limits add 2 mW to
 each SRAM for the IR check, and sign-off's total carries those 16.0 mW too. The groups below come from sign-off's
-power of each instance (``make power-breakdown``), release 1.1 from run signoff-9.
+power of each instance (``make power-breakdown``), release 1.1 from run signoff-9 and the SRAM clock gates from run
+signoff-10.
 
 .. list-table::
    :header-rows: 1
@@ -812,26 +821,42 @@ power of each instance (``make power-breakdown``), release 1.1 from run signoff-
    * - group
      - release 1.1 (mW)
      - share
+     - signoff-10 (mW)
+     - share
    * - SRAMs, their model
      - 17.97
      - 23.4%
+     - 4.79
+     - 7.5%
    * - SRAMs, added by the limits
      - 16.00
      - 20.8%
+     - 16.00
+     - 24.9%
    * - clock tree cells
      - 15.23
      - 19.8%
+     - 15.88
+     - 24.7%
    * - registers
      - 16.80
      - 21.9%
+     - 16.77
+     - 26.1%
    * - logic
      - 7.53
      - 9.8%
+     - 7.50
+     - 11.7%
    * - repair, hold and port buffers
      - 3.24
      - 4.2%
+     - 3.29
+     - 5.1%
    * - total (``power_mw``)
      - 76.76
+     - 100%
+     - 64.24
      - 100%
 
 In release 1.1 each SRAM's clock ran whenever ``gate_xbar`` was open, 71% of the workload's cycles, and its model

@@ -20,67 +20,76 @@ The block is signed off as release 1.1, commit e00f5ec. Run signoff-9 (record `r
 `make signoff` of that commit from a clean checkout, with `build/` a fresh link, at twelve threads. It exited 0 with
 `SIGNOFF PASS` (29 checks passed, the committed views equal to the ones built) and every own check passing, clock
 insertion among them. `signoff run --release` on the same build then gave `SIGNOFF PASS` with 30 checks passed.
-Every database of signoff-9 is byte for byte that of signoff-8, the run that first built the revised tree. The
-figures below come from signoff-9.
 
-| target | specification | measured | run |
+Release 1.2 lowers the workload's power and is not released yet. Main gates each SRAM's clock by its chip enable
+(specification, sections Clock gating and Power; run records `runs/power-1.rst` and `runs/signoff-10.rst`).
+Run signoff-10 built f88b1e5 from a clean checkout: power 64.24 mW against the goal of 69.0 mW and 76.76 mW in
+release 1.1, and every check and own check passed except sign-off's `rebuilt`, since the committed views were
+still release 1.1's (make exited 2). The views that signoff-10 built are now committed, and
+`signoff run --only rebuilt,lock` on that build with them passes. One clean `make signoff` of the commit with those
+views and `signoff run --release` remain before 1.2 is signed off.
+
+The release 1.1 column comes from signoff-9, the other from signoff-10.
+
+| target | specification | release 1.1 | main (signoff-10) |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | +12.0 ps at SS (+3.8 ps in release 1.0); TT and FF met | signoff-9 |
-| hold, functional mode | met at SS, TT and FF | met | signoff-9 |
-| hold, shift mode | met | met | signoff-9 |
-| output hold, shift mode | met | met | signoff-9 |
-| cycles per pass, workload | at most 30 | 25.15 | signoff-9, bench `workload` |
-| clk_core insertion | at most 350 ps | 313.9 ps at SS, 223.4 ps at FF; 330.2 ps at SS in shift mode (369.8 and 386.4 ps in release 1.0) | signoff-9, `make clock-report` |
-| clk_core skew over registers and SRAMs | at most 80 ps | 58.0 ps at SS, 46.7 ps at FF | signoff-9, `make clock-report` |
-| clk_fab against clk_core at crossing registers | within 40 ps | 29.3 ps at SS, 35.5 ps at FF | signoff-9, `make clock-report` |
-| enable slack per gate cell | met | 501.4 to 606.3 ps at SS | signoff-9, `make clock-report` |
-| clk_core registers behind regional gates | at least 85% | 85.8% | `make gated-share`, signoff-9 |
-| utilization of the L | 52% at the start | 52.0% at the floorplan, 57.2% finished | signoff-9 |
-| SLVT share | at most 25% of cells | 1.6% | signoff-9 |
-| placed cells | about 52,000 | 88,037; the specification corrects the plan to about 92,000 | signoff-9 |
-| global-route overflow, router markers | none | none | signoff-9 |
-| scan shift simulation, 16 chains | no mismatch | no mismatch | signoff-9 |
-| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | signoff-9 |
-| register-by-register comparison with the RTL | every register matched | 7 of 7 items pass | signoff-9 |
-| static IR drop | at most 3% per rail | 1.15% on VDD (8.1 mV), 0.80% on VSS (5.6 mV) | signoff-9 |
-| clock-pin slew at TT | at most 60 ps | up to 51.7 ps, at a `clk_reg` synchronizer | signoff-9 |
-| power at the workload | | 76.8 mW (estimate) | signoff-9 |
-| DRC, LVS, routing, electrical, grid, placement | clean | clean | signoff-9 |
-| equivalence, structure | proved | proved | signoff-9 |
-| crossings | every crossing by a listed scheme | every item passes | signoff-9 |
-| bench on RTL and final netlist | passes | 18 of 18 bench items, 24 of 24 on the final netlist | signoff-9 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% | signoff-9 |
-| coverage of lines and branches | at least 90% | 100% and 100% | signoff-9 |
-| SS and FF timing models against the flat layout | within 2% or 2 ps | every port group agrees at SS and FF | signoff-9, `make check-timing-model` |
+| setup, functional mode | met at SS, TT and FF | +12.0 ps at SS; TT and FF met | +5.1 ps at SS; TT and FF met |
+| hold, both modes | met at SS, TT and FF | +7.0 ps at FF | +2.5 ps at FF (shift mode), +5.4 ps functional |
+| cycles per pass, workload | at most 30 | 25.15 | 25.15 |
+| power at the workload | at most 69.0 mW (release 1.2 goal) | 76.76 mW (estimate) | 64.24 mW (estimate) |
+| power by group: SRAM model, SRAM share added by the limits, clock tree cells, registers, logic, buffers | | 17.97, 16.00, 15.23, 16.80, 7.53, 3.24 mW | 4.79, 16.00, 15.88, 16.77, 7.50, 3.29 mW |
+| clk_core insertion | at most 350 ps | 313.9 ps at SS, 330.2 ps in shift mode | 310.0 ps at SS, 325.9 ps in shift mode |
+| clk_core skew over registers and SRAMs | at most 80 ps | 58.0 ps at SS, 46.7 ps at FF | 67.3 ps at SS, 51.1 ps at FF |
+| clk_fab against clk_core at crossing registers | within 40 ps | 29.3 ps at SS, 35.5 ps at FF | 21.9 ps at SS and at FF |
+| enable slack per gate cell | met | 501.4 to 606.3 ps at SS | 631.6 to 732.9 ps at SS, the eight bank gates included |
+| clk_core registers behind regional gates | at least 85% | 85.8% | 85.8% |
+| utilization of the L | 52% at the start | 57.2% finished | 57.4% finished |
+| SLVT share | at most 25% of cells | 1.6% | 1.6% |
+| placed cells | about 52,000 | 88,037; the specification corrects the plan to about 92,000 | 88,068 |
+| global-route overflow, router markers | none | none | none |
+| scan shift simulation, 16 chains | no mismatch | no mismatch | no mismatch |
+| reset simulation, four-state | no control output unknown | none unknown in 330 cycles | none unknown in 330 cycles |
+| static IR drop | at most 3% per rail | 1.15% VDD, 0.80% VSS | 1.22% VDD, 0.86% VSS |
+| DRC, LVS, routing, electrical, grid, placement | clean | clean | clean |
+| equivalence, structure, crossings, register comparison with the RTL | pass | pass | pass |
+| bench on RTL and final netlist | passes | 18 of 18, 24 of 24 | 18 of 18, 24 of 24 |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% by the design's own bench | 93.3% and 100% by the design's own bench (100% with the gate bench) |
+| coverage of lines and branches | at least 90% | 100% and 100% | 100% and 100% |
+| SS and FF timing models against the flat layout | within 2% or 2 ps | agree | agree |
+| committed views equal to the built ones | equal | equal | equal after the views of signoff-10 were committed |
 
-Timing and power figures rest on the SRAM's single typical view, so they are estimates. `signoff/pending` is empty:
-no check is known to fail.
+Timing and power figures rest on the SRAM's single typical view, so they are estimates.
 
 Closed: the interface note and the specification, the review tables (the plan, the clock trunk, the clock revision
-after signoff-2 and the clock revision for release 1.1), the two Murphi models, the RTL and its freeze, the
-self-checking testbench with resets at their minimum length from a random state and a gate-enable checker, coverage
-and mutants, the flow from synthesis to GDS with ECO stages for shift-mode hold, functional repair, routing and
-marker repair, register names through synthesis, the power grid, the scan order by leaf buffer, the `scan_clk` port
-buffer, clock insertion, skew and the `clk_fab` offset in both modes at SS and FF, clock-pin slew at TT, functional
-setup and hold at every corner, the crossings, the timing models, the integration notes, the hand-off views, and the
-scan shift and reset simulations of the final netlist. The ECO's route no longer stops on DRT-1231: nets whose wire
-the main route split on a gcell line at one of their own pins are routed again first (signoff-8 and signoff-9 ran
-their ECO route in one session). Release 1.1 is signed off: one clean `make signoff` and `signoff run --release`.
+after signoff-2, the clock revision for release 1.1 and the power revision for release 1.2), the two Murphi models,
+the RTL and its freeze, the self-checking testbench with resets at their minimum length from a random state and a
+gate checker for the regional and bank gates, coverage and mutants, the flow from synthesis to GDS with ECO stages,
+the power grid, clock insertion, skew and the `clk_fab` offset in both modes at SS and FF, functional setup and
+hold at every corner, the crossings, the timing models, the integration notes, the hand-off views, the scan shift
+and reset simulations, and the power breakdown by unit, class and register group (`make power-breakdown`).
 
-Open: nothing. Known weaknesses:
+Open:
 
-- Narrow margins. The `clk_fab` offset at FF has 4.5 ps to spare, set by the pair from `core_reset_n` to the
-  fabric's reset synchronizer. Setup at SS has 12.0 ps and hold at FF 7.0 ps.
-- At a release, the design's own bench lets one mutant survive (`gate_xbar`'s enable stuck at 1), because an open
-  gate changes nothing at the ports. The gate bench catches it but does not count at a release.
-- Sign-off's notes: its DRC ran on 75 of the die's 374 windows, and its register comparison left 18 of 46,947
-  compare points (`crossbar.buffer_rank`) to 20,000 random cycles rather than proof.
+- Release 1.2: one clean `make signoff` of the commit that holds signoff-10's views, and `signoff run --release`
+  on its build. Until then release 1.1 is the signed-off release.
+
+Known weaknesses:
+
+- Narrow margins in signoff-10: setup at SS +5.1 ps and hold at FF +2.5 ps (+12.0 and +7.0 ps in release 1.1).
+  The skew of 67.3 ps at SS is set by the SRAM pins, now the earliest sinks. The `clk_fab` offset has 18 ps to
+  spare (4.5 ps in release 1.1).
+- At a release, the design's own bench lets two mutants survive in signoff-10 (93.3%, above the bar), because an
+  open gate changes nothing at the ports. The gate bench catches them but does not count at a release.
+- Sign-off's notes: its DRC runs on a sample of the die's windows, and its register comparison leaves a few compare
+  points to random cycles rather than proof (signoff-9: 75 of 374 windows, 18 of 46,947 points).
+- The early power estimate at the tree stage (`scripts/power_estimate.tcl`) read 0.4 mW under the routed figure on
+  both release 1.1 and signoff-10; it serves trials only.
 
 ## Hand-off views
 
 `make views` writes every view from the final database into `build/flow/views`. The small text views that the top
-reads are committed in `views/`, and sign-off holds them equal to the ones just built. Run signoff-8 built them, and
-signoff-9 built them again from a clean checkout, equal.
+reads are committed in `views/`, and sign-off holds them equal to the ones just built. The committed views are those
+that run signoff-10 built for release 1.2; release 1.1's are in its commit, e00f5ec.
 
 | view | file | corner or mode | make target | in `views/` |
 |---|---|---|---|---|
@@ -94,6 +103,22 @@ signoff-9 built them again from a clean checkout, equal.
 | parasitics | `bojnurd.spef` | every corner (one set of extraction rules) | `make spef` | no |
 
 ## Release notes
+
+Version 1.2 is in progress on main and not released (see Status). What changed against 1.1:
+
+- Each bank's SRAM clock passes a clock gate of its own below `gate_xbar`, enabled by the bank-end register that
+  drives the SRAM's chip enable, with `scan_en` as its test enable (`rtl/bank_ctrl.sv`, `rtl/bojnurd.sv`,
+  `rtl/clock_gate.sv`). It answers sign-off's power of run signoff-9, where the SRAMs' model drew 17.97 mW with their
+  clock running at 71% of the cycles and their chip enable at 16% (run record `runs/power-1.rst`). Power fell from
+  76.76 to 64.24 mW.
+- The tree puts an ICGx8DC beside each SRAM clock pin in place of the BUFx12f, measures the SRAM branches at the
+  pins, cuts any branch cluster with a sink more than 40 um from its centre, gives far registers a leaf buffer of
+  their own, and sizes `clk_fab`'s last stage on the worse of SS and FF (`flow/cts.tcl`; review findings P1 to P5).
+- The gate bench checks the eight bank gates. `make power-breakdown` reports power by unit, class and register group.
+- Not changed: the ports and their order, the outline, the SRAM places, the power grid, `LANES` = 8, the workload
+  and the design's own bench. `bojnurd.lef` and `bojnurd_pins.csv` are unchanged; `bojnurd_ss.lib` and
+  `bojnurd_ff.lib` changed in 4,696 and 4,440 entries (clock pin insertion and capacitance, and the port arcs,
+  25,417 lines each), and `bojnurd_func.sdc` and `bojnurd_shift.sdc` changed with the tree (3,334 and 3,302 lines).
 
 Version 1.1 is commit e00f5ec, signed off by run signoff-9: `make signoff` from a clean checkout, then
 `signoff run --release`, both `SIGNOFF PASS`. It is the design of release 1.0 with a rebuilt clock tree (the flow of
@@ -133,6 +158,8 @@ of its own. Its scripts cover only what `signoff` does not measure:
 | `scripts/scan_shift_sim.sh` | `scan-sim` | a pattern flushed through all 16 chains of the final netlist |
 | `scripts/reset_sim.sh` | `reset-sim` | no control output unknown after reset, four-state, in Icarus |
 | `scripts/check_floorplan.tcl` | `check-floorplan` | utilization at placement, keep-outs, pin sides, macro orientation, chains, layers |
+| `scripts/size_breakdown.tcl` | `size-breakdown`, `power-breakdown` | cells by unit and class; with sign-off's power of each instance, mW by unit, class and register group, and each group's clock and output activity (a report, not a check) |
+| `scripts/power_estimate.tcl` | | power of a tree-stage trial with sign-off's workload activity and estimated parasitics (a report for trials, not a check) |
 
 Each was seen failing on a bad input. The constraints set no clock-path slew limit, so no own slew check runs.
 Flat timing across a hierarchy does not apply, since the block is flat.
