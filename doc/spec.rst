@@ -606,7 +606,9 @@ projection write (one bank). The SRAM model charges its clock pin at every edge 
 workload an SRAM is enabled at 16% of the edges while ``gate_xbar`` is open at 71% (run record power-1). The enable
 register is a leaf of ``gate_xbar`` in the bank's pin channel, and the gate's clock pin is ahead of the leaves by
 the gate alone, so the enable path gets most of a period. Test enable is ``scan_en``, as for the regional gates.
-No register is behind a bank gate, so the gated share is unchanged.
+No register is behind a bank gate, so the gated share is unchanged. After a core reset each bank gate gives the
+scrub 256 edges, the last of them the first edge at which ``rd_req_ready`` is high. A read taken at that edge reaches
+the SRAMs three edges later, after the scrub.
 
 SRAM clocks are left out when the tree is built, so that the tool does not build a separate macro tree for
 them. Each facing pair of SRAMs then gets a branch of its own: a BUFx12f in the pair's pin channel, fed from the
