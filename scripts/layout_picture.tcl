@@ -49,7 +49,10 @@ proc clock_source {net} {
     } else {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
+        if {[string match ICG* $master] && [string match *memory_gate* [$inst getName]]} {
+            # A bank gate clocks only its SRAM, so the SRAM keeps the region above it
+            set result [clock_source [[$inst findITerm CLK] getNet]]
+        } elseif {[string match ICG* $master]} {
             set result [string map {\\ {} [ {} ] {} .icg {} .gate {} . _} [$inst getName]]
         } else {
             set found {}
