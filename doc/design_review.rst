@@ -407,8 +407,9 @@ locked workload and the power prediction, with one corner loaded at a time. Tree
      - The clock report and the specification's stage table count the bank gate as the SRAM's leaf.
      - ``make clock-report`` stage tables
 
-Also read and found without fault: the bank gates' enable setup (645.6 ps or more at SS) and hold (55.5 ps or
-more at FF) at the tree stage, setup into and out of the SRAMs, scan shift (``scan_en`` opens every bank gate, as
-``gate_xbar`` is opened in release 1.1), the gated share (85.8%, unchanged), the twelve runs of the design's bench
+Also read and found without fault: the bank gates' enable setup (645.6 ps or more at SS on the first trial's tree
+database, 598.6 ps or more in release 1.2 after routing) and hold (55.5 ps or more at FF at the tree stage), setup
+into and out of the SRAMs, scan shift (``scan_en`` opens every bank gate, as ``gate_xbar`` is opened in release
+1.1), the gated share (85.8%, unchanged), the twelve runs of the design's bench
 on the new RTL (the same figures as release 1.1), the scripts that walk clock gates, and the power prediction
 (13.2 mW from the SRAMs' clock energy and chip-enable activity).

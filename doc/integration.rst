@@ -46,7 +46,7 @@ on-chip-variation derate and without a driving cell at the pin, as the timing mo
 functional clocks are read from the SS and FF timing models. ``scan_clk`` is not in those models, which cover the
 functional mode, so its row comes from the shift-mode clock report of the same final database.
 
-.. list-table:: Clock insertion (ps), release 1.1 (run signoff-9) and run signoff-10
+.. list-table:: Clock insertion (ps), release 1.1 (run signoff-9) and 1.2 (run signoff-11)
    :header-rows: 1
 
    * - pin
@@ -59,7 +59,7 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 297.2
      - 160.5
      - 212.0
-   * - ``clk_core``, signoff-10
+   * - ``clk_core``, release 1.2
      - 216.4
      - 293.4
      - 149.7
@@ -69,7 +69,7 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 270.3
      - 158.8
      - 181.8
-   * - ``clk_fab``, signoff-10
+   * - ``clk_fab``, release 1.2
      - 231.5
      - 261.1
      - 156.0
@@ -79,7 +79,7 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 301.8
      - 192.1
      - 215.8
-   * - ``clk_reg``, signoff-10
+   * - ``clk_reg``, release 1.2
      - 262.6
      - 295.8
      - 187.5
@@ -89,7 +89,7 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 330.2
      - 187.2
      - 233.9
-   * - ``scan_clk`` (shift mode, ``clk_core`` registers and SRAMs), signoff-10
+   * - ``scan_clk`` (shift mode, ``clk_core`` registers and SRAMs), release 1.2
      - 258.5
      - 325.9
      - 176.7
@@ -98,9 +98,9 @@ functional mode, so its row comes from the shift-mode clock report of the same f
 The ``scan_clk`` row is read from the shift-mode clock report (``make clock-report``), which keeps the constraints'
 5% derate and the port's driving cell, so it is wider than the other rows would be on the same terms. On those
 terms the latest ``clk_core`` arrival at SS is 313.9 ps in functional mode and 330.2 ps in shift mode in release
-1.1 (310.0 and 325.9 ps in run signoff-10), within the specification's 350 ps. ``clk_fab`` meets ``clk_core`` at the
-crossing registers within 29.3 ps at SS and 35.5 ps at FF in release 1.1 (21.9 ps at both in signoff-10), against
-40 ps. The SRAM clock pins of signoff-10 are the earliest ``clk_core`` sinks, since each passes its bank's own
+1.1 (310.0 and 325.9 ps in release 1.2), within the specification's 350 ps. ``clk_fab`` meets ``clk_core`` at the
+crossing registers within 29.3 ps at SS and 35.5 ps at FF in release 1.1 (21.9 ps at both in release 1.2), against
+40 ps. The SRAM clock pins of release 1.2 are the earliest ``clk_core`` sinks, since each passes its bank's own
 gate. Release 1.0 (run signoff-7) gave 261.2 to 350.5 ps for ``clk_core`` at SS in the model and 369.8 ps
 with the derate, so a top that budgeted to 1.0 must take the new figures.
 
@@ -281,13 +281,13 @@ Static IR drop adds up over the levels of the hierarchy. The block takes 3% of t
 pins to its cells (specification, section Power), so the top holds its own drop to those pins to the rest of the
 chip's budget. The grid was sized for 2 mW per SRAM.
 
-.. list-table:: Static IR drop and power, release 1.1 (run signoff-9) and run signoff-10
+.. list-table:: Static IR drop and power, release 1.1 (run signoff-9) and 1.2 (run signoff-11)
    :header-rows: 1
 
    * - figure
      - limit
      - release 1.1
-     - signoff-10
+     - release 1.2
    * - static drop, VDD
      - 3%
      - 1.15% (8.1 mV)
@@ -302,7 +302,7 @@ chip's budget. The grid was sized for 2 mW per SRAM.
      - 64.24 mW (estimate)
 
 Power is sign-off's, at TT on the design's workload, and includes the 2 mW per SRAM that the limits add. In
-signoff-10 each SRAM's clock is gated by its chip enable, which takes 13.2 mW off the SRAMs' model (specification,
+release 1.2 each SRAM's clock is gated by its chip enable, which takes 13.2 mW off the SRAMs' model (specification,
 section Power).
 
 Sign-off feeds the grid at its M9 pin shapes as ideal supplies, so the top's own drop to those pins comes on top.

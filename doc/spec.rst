@@ -475,8 +475,8 @@ A region is the registers behind one gate cell, or the ungated registers. ``gate
 span two areas (the fetch strip and the read-out band, the crossbar and the east bank controls), so each has two
 gate cells: the gate, beside its enable register in the area nearer the mux, and a copy on the same enable and test
 enable nets at the centre of the other area. Their registers are cut between them by location (``gate_fetch``
-2,678 and 1,746, ``gate_xbar`` 3,427 and 990 in release 1.1; 2,689 and 1,735, and 2,423 and 1,986 in run
-signoff-10, whose placement moved with the new netlist). A region is then cut by location into branches of
+2,678 and 1,746, ``gate_xbar`` 3,427 and 990 in release 1.1; 2,689 and 1,735, and 2,423 and 1,986 in release
+1.2, whose placement moved with the new netlist). A region is then cut by location into branches of
 about 225 sinks, so that every region gets subtrees of the same shallow depth. A cluster of any size is cut again
 while one of its sinks is more than 40 um from its centre. Before release 1.2 clusters under 40 sinks were kept
 whole, and one ungated branch held the core reset registers at the west edge and the register port's synchronizers
@@ -814,8 +814,8 @@ Power
 Power is sign-off's figure for the design's workload run on the final netlist, with extracted parasitics at TT and
 the period of 909 ps. The SRAM has one typical model, so every figure here is an estimate. The limits add 2 mW to
 each SRAM for the IR check, and sign-off's total carries those 16.0 mW too. The groups below come from sign-off's
-power of each instance (``make power-breakdown``), release 1.1 from run signoff-9 and the SRAM clock gates from run
-signoff-10.
+power of each instance (``make power-breakdown``), release 1.1 from run signoff-9 and release 1.2 from run signoff-11
+(whose database is byte for byte that of run signoff-10).
 
 .. list-table::
    :header-rows: 1
@@ -823,7 +823,7 @@ signoff-10.
    * - group
      - release 1.1 (mW)
      - share
-     - signoff-10 (mW)
+     - release 1.2 (mW)
      - share
    * - SRAMs, their model
      - 17.97

@@ -44,3 +44,4 @@ power-1,tree stage (trial 4),0.3,0,3.3,,,16650,63.83
 ci-10,CI check,,,,,,,
 signoff-10,finished layout,5.1,0,2.5,0,0,13637,64.24
 ci-11,CI check,,,,,,,
+signoff-11,finished layout,5.1,0,2.5,0,0,13637,64.24

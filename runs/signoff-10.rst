@@ -72,7 +72,8 @@ Figures
      - 21.9 / 21.9 ps
    * - enable slack per gate cell at SS
      - 501.4 to 606.3 ps
-     - 631.6 to 732.9 ps (bank gates 723.7 to 732.9)
+     - 424.0 to 615.6 ps (bank gates 598.6 to 615.6); this row first gave the FF
+       figures, 631.6 to 732.9 ps, as corrected in run record signoff-11
    * - static IR drop, VDD / VSS
      - 1.15% / 0.80%
      - 1.22% / 0.86%

@@ -6,32 +6,30 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Floorplan of bojnurd by clock region (run signoff-9)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-11)](doc/images/layout.png)
 
-The picture is the finished layout of run signoff-9, drawn by `make picture`. A register is coloured by the clock
-region that reaches its clock pin (one of the eight gate cells of the six regional gates, the free tree, `clk_fab` or
-`clk_reg`), and a logic cell by the nearest register that it drives. The eight SRAMs stand under the notch, which is outlined and kept free.
+The picture is the finished layout of release 1.2 (run signoff-11), drawn by `make picture`. A register is coloured
+by the clock region that reaches its clock pin (one of the eight gate cells of the six regional gates, the free tree,
+`clk_fab` or `clk_reg`), and a logic cell by the nearest register that it drives. A bank's own SRAM clock gate is
+drawn as a clock gate, and its SRAM keeps the region above it. The eight SRAMs stand under the notch, which is outlined and kept free.
 The thick lines are the routed `clk_core` trunk from the west pin to the three trunk branch buffers, and the thin
 lines each region's distribution from its gate to its branch buffers.
 
 ## Status
 
-The block is signed off as release 1.1, commit e00f5ec. Run signoff-9 (record `runs/signoff-9.rst`) was one
-`make signoff` of that commit from a clean checkout, with `build/` a fresh link, at twelve threads. It exited 0 with
-`SIGNOFF PASS` (29 checks passed, the committed views equal to the ones built) and every own check passing, clock
-insertion among them. `signoff run --release` on the same build then gave `SIGNOFF PASS` with 30 checks passed.
+The block is signed off as release 1.2, commit 4631619. Run signoff-11 (record `runs/signoff-11.rst`) was one
+`make signoff` of that commit from a clean checkout, with `build/` a fresh link, at twelve threads. Make's exit
+status, captured in a file by the shell, was 0, with `SIGNOFF PASS` (29 checks passed, the committed views equal to
+the ones built, the power goal of 69.0 mW met at 64.24 mW) and every own check passing. `signoff run --release` on
+the same build then gave `SIGNOFF PASS` with 30 checks passed. Release 1.2 gates each SRAM's clock by its chip
+enable (specification, sections Clock gating and Power; run records `runs/power-1.rst`, `runs/signoff-10.rst` and
+`runs/signoff-11.rst`). Release 1.1 (e00f5ec, run signoff-9) was signed off before it. Later commits change only
+the run records, the documents, this README and the layout picture's script.
 
-Release 1.2 lowers the workload's power and is not released yet. Main gates each SRAM's clock by its chip enable
-(specification, sections Clock gating and Power; run records `runs/power-1.rst` and `runs/signoff-10.rst`).
-Run signoff-10 built f88b1e5 from a clean checkout: power 64.24 mW against the goal of 69.0 mW and 76.76 mW in
-release 1.1, and every check and own check passed except sign-off's `rebuilt`, since the committed views were
-still release 1.1's (make exited 2). The views that signoff-10 built are now committed, and
-`signoff run --only rebuilt,lock` on that build with them passes. One clean `make signoff` of the commit with those
-views and `signoff run --release` remain before 1.2 is signed off.
+The release 1.1 column comes from signoff-9, the release 1.2 column from signoff-11, whose databases and views are
+byte for byte those of signoff-10.
 
-The release 1.1 column comes from signoff-9, the other from signoff-10.
-
-| target | specification | release 1.1 | main (signoff-10) |
+| target | specification | release 1.1 (signoff-9) | release 1.2 (signoff-11) |
 |---|---|---|---|
 | setup, functional mode | met at SS, TT and FF | +12.0 ps at SS; TT and FF met | +5.1 ps at SS; TT and FF met |
 | hold, both modes | met at SS, TT and FF | +7.0 ps at FF | +2.5 ps at FF (shift mode), +5.4 ps functional |
@@ -41,7 +39,7 @@ The release 1.1 column comes from signoff-9, the other from signoff-10.
 | clk_core insertion | at most 350 ps | 313.9 ps at SS, 330.2 ps in shift mode | 310.0 ps at SS, 325.9 ps in shift mode |
 | clk_core skew over registers and SRAMs | at most 80 ps | 58.0 ps at SS, 46.7 ps at FF | 67.3 ps at SS, 51.1 ps at FF |
 | clk_fab against clk_core at crossing registers | within 40 ps | 29.3 ps at SS, 35.5 ps at FF | 21.9 ps at SS and at FF |
-| enable slack per gate cell | met | 501.4 to 606.3 ps at SS | 631.6 to 732.9 ps at SS, the eight bank gates included |
+| enable slack per gate cell | met | 501.4 to 606.3 ps at SS | 424.0 to 615.6 ps at SS, the eight bank gates included (598.6 to 615.6 ps) |
 | clk_core registers behind regional gates | at least 85% | 85.8% | 85.8% |
 | utilization of the L | 52% at the start | 57.2% finished | 57.4% finished |
 | SLVT share | at most 25% of cells | 1.6% | 1.6% |
@@ -56,7 +54,7 @@ The release 1.1 column comes from signoff-9, the other from signoff-10.
 | mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% by the design's own bench | 93.3% and 100% by the design's own bench (100% with the gate bench) |
 | coverage of lines and branches | at least 90% | 100% and 100% | 100% and 100% |
 | SS and FF timing models against the flat layout | within 2% or 2 ps | agree | agree |
-| committed views equal to the built ones | equal | equal | equal after the views of signoff-10 were committed |
+| committed views equal to the built ones | equal | equal | equal |
 
 Timing and power figures rest on the SRAM's single typical view, so they are estimates.
 
@@ -68,28 +66,26 @@ the power grid, clock insertion, skew and the `clk_fab` offset in both modes at 
 hold at every corner, the crossings, the timing models, the integration notes, the hand-off views, the scan shift
 and reset simulations, and the power breakdown by unit, class and register group (`make power-breakdown`).
 
-Open:
-
-- Release 1.2: one clean `make signoff` of the commit that holds signoff-10's views, and `signoff run --release`
-  on its build. Until then release 1.1 is the signed-off release.
+Open: nothing. No row stands in `signoff/pending`.
 
 Known weaknesses:
 
-- Narrow margins in signoff-10: setup at SS +5.1 ps and hold at FF +2.5 ps (+12.0 and +7.0 ps in release 1.1).
-  The skew of 67.3 ps at SS is set by the SRAM pins, now the earliest sinks. The `clk_fab` offset has 18 ps to
-  spare (4.5 ps in release 1.1).
-- At a release, the design's own bench lets two mutants survive in signoff-10 (93.3%, above the bar), because an
-  open gate changes nothing at the ports. The gate bench catches them but does not count at a release.
+- Narrow margins in release 1.2: setup at SS +5.1 ps and hold at FF +2.5 ps (+12.0 and +7.0 ps in release 1.1).
+  The skew of 67.3 ps at SS is set by the SRAM pins, now the earliest sinks. The least enable slack at SS
+  (`gate_fetch.icg_readout`) fell from 502.2 to 424.0 ps with the new placement. The `clk_fab` offset has 18 ps
+  to spare (4.5 ps in release 1.1).
+- At the release, the design's own bench let two mutants survive (93.3%, above the bar), because an open gate
+  changes nothing at the ports. The gate bench catches them but does not count at a release.
 - Sign-off's notes: its DRC runs on a sample of the die's windows, and its register comparison leaves a few compare
-  points to random cycles rather than proof (signoff-9: 75 of 374 windows, 18 of 46,947 points).
+  points to random cycles rather than proof (signoff-11: 75 of 374 windows, 18 of 46,955 points).
 - The early power estimate at the tree stage (`scripts/power_estimate.tcl`) read 0.4 mW under the routed figure on
   both release 1.1 and signoff-10; it serves trials only.
 
 ## Hand-off views
 
 `make views` writes every view from the final database into `build/flow/views`. The small text views that the top
-reads are committed in `views/`, and sign-off holds them equal to the ones just built. The committed views are those
-that run signoff-10 built for release 1.2; release 1.1's are in its commit, e00f5ec.
+reads are committed in `views/`, and sign-off holds them equal to the ones just built. The committed views are
+release 1.2's; release 1.1's are in its commit, e00f5ec.
 
 | view | file | corner or mode | make target | in `views/` |
 |---|---|---|---|---|
@@ -104,24 +100,28 @@ that run signoff-10 built for release 1.2; release 1.1's are in its commit, e00f
 
 ## Release notes
 
-Version 1.2 is in progress on main and not released (see Status). What changed against 1.1:
+Version 1.2 is commit 4631619, signed off by run signoff-11: `make signoff` from a clean checkout (exit status 0),
+then `signoff run --release`, both `SIGNOFF PASS`. Power on the workload fell from 76.76 to 64.24 mW (an
+estimate), below the goal of 69.0 mW that `signoff/bojnurd.toml` now holds. What changed against 1.1, and why:
 
 - Each bank's SRAM clock passes a clock gate of its own below `gate_xbar`, enabled by the bank-end register that
   drives the SRAM's chip enable, with `scan_en` as its test enable (`rtl/bank_ctrl.sv`, `rtl/bojnurd.sv`,
   `rtl/clock_gate.sv`). It answers sign-off's power of run signoff-9, where the SRAMs' model drew 17.97 mW with their
-  clock running at 71% of the cycles and their chip enable at 16% (run record `runs/power-1.rst`). Power fell from
-  76.76 to 64.24 mW.
+  clock running at 71% of the cycles and their chip enable at 16% (run record `runs/power-1.rst`). The SRAMs' model
+  fell from 17.97 to 4.79 mW, against 13.2 mW predicted. No other RTL file changed.
 - The tree puts an ICGx8DC beside each SRAM clock pin in place of the BUFx12f, measures the SRAM branches at the
   pins, cuts any branch cluster with a sink more than 40 um from its centre, gives far registers a leaf buffer of
   their own, and sizes `clk_fab`'s last stage on the worse of SS and FF (`flow/cts.tcl`; review findings P1 to P5).
-- The gate bench checks the eight bank gates. `make power-breakdown` reports power by unit, class and register group.
+- The gate bench checks the eight bank gates, and the clock report counts a bank gate as its SRAM's leaf (review
+  findings P4 and P5). `make power-breakdown` reports power by unit, class and register group, and
+  `signoff/bojnurd.toml` holds `power_mw` at 69.0 mW or less as a goal of sign-off.
 - Not changed: the ports and their order, the outline, the SRAM places, the power grid, `LANES` = 8, the workload
   and the design's own bench. `bojnurd.lef` and `bojnurd_pins.csv` are unchanged; `bojnurd_ss.lib` and
   `bojnurd_ff.lib` changed in 4,696 and 4,440 entries (clock pin insertion and capacitance, and the port arcs,
   25,417 lines each), and `bojnurd_func.sdc` and `bojnurd_shift.sdc` changed with the tree (3,334 and 3,302 lines).
 
 Version 1.1 is commit e00f5ec, signed off by run signoff-9: `make signoff` from a clean checkout, then
-`signoff run --release`, both `SIGNOFF PASS`. It is the design of release 1.0 with a rebuilt clock tree (the flow of
+`signoff run --release`, both `SIGNOFF PASS`. It stays buildable from that commit with `make signoff`. It is the design of release 1.0 with a rebuilt clock tree (the flow of
 88b7ebf, the views committed in 1045cac). The RTL, the ports and their order, the outline, the SRAM places and the
 power grid are those of 1.0, and the placed database is byte for byte the same. Later commits change only the
 run records and this README. What changed:
