@@ -45,3 +45,4 @@ ci-10,CI check,,,,,,,
 signoff-10,finished layout,5.1,0,2.5,0,0,13637,64.24
 ci-11,CI check,,,,,,,
 signoff-11,finished layout,5.1,0,2.5,0,0,13637,64.24
+ci-12,CI check,,,,,,,
