@@ -12,7 +12,7 @@ export RTL_FILES
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 COMMON := flow/settings.tcl flow/read_design.tcl
 
-.PHONY: all synth floorplan tapcell pdn global_place scan place cts global_route route route_rc eco_shift eco eco_route eco_drc finish gds \
+.PHONY: all synth floorplan tapcell pdn global_place spares scan place cts global_route route route_rc eco_shift eco eco_route eco_drc finish gds \
 	ci-flow ci-checks check-floorplan early clean-flow
 
 all: place
@@ -50,8 +50,13 @@ pdn: tapcell
 global_place: pdn
 	$(call stage,global_place,flow/global_place.tcl $(COMMON) constraints/func.sdc $(BUILD)/pdn.odb,$(BUILD)/global_place.odb,$(OPENROAD) flow/global_place.tcl)
 
-scan: global_place
-	$(call stage,scan,flow/scan.tcl $(COMMON) $(BUILD)/global_place.odb,$(BUILD)/scan.odb,$(OPENROAD) flow/scan.tcl)
+# Spare cells for metal-only ECOs are placed among the globally placed cells,
+# before scan, so that legalization and the tree see them.
+spares: global_place
+	$(call stage,spares,flow/spares.tcl $(COMMON) $(BUILD)/global_place.odb,$(BUILD)/spares.odb,$(OPENROAD) flow/spares.tcl)
+
+scan: spares
+	$(call stage,scan,flow/scan.tcl $(COMMON) $(BUILD)/spares.odb,$(BUILD)/scan.odb,$(OPENROAD) flow/scan.tcl)
 
 place: scan
 	$(call stage,place,flow/detail_place.tcl $(COMMON) constraints/func.sdc $(BUILD)/scan.odb,$(BUILD)/place.odb,$(OPENROAD) flow/detail_place.tcl)
@@ -113,13 +118,17 @@ view-constraints: spef
 abstract: finish
 	$(call stage,abstract,flow/views.tcl flow/settings.tcl $(BUILD)/final.odb,$(VIEWS)/bojnurd.lef,$(VIEW_ENV) $(OPENROAD) flow/views.tcl)
 
-views: gds timing-models view-constraints abstract
+# Every spare cell with its place and clock region, for planning an ECO.
+spares-view: finish
+	$(call stage,spares_view,flow/spares_view.tcl flow/settings.tcl $(BUILD)/final.odb,$(VIEWS)/bojnurd_spares.csv,DATABASE=$(BUILD)/final.odb VIEW=$(VIEWS)/bojnurd_spares.csv $(OPENROAD) flow/spares_view.tcl)
+
+views: gds timing-models view-constraints abstract spares-view
 	cp $(BUILD)/final.gds $(VIEWS)/bojnurd.gds
 	@ls -l $(VIEWS)
 
 # The small views that the top reads are committed in views/, and sign-off
 # holds them equal to the ones just built. GDS, netlist and SPEF are not.
-COMMITTED_VIEWS := bojnurd.lef bojnurd_ss.lib bojnurd_ff.lib bojnurd_func.sdc bojnurd_shift.sdc bojnurd_pins.csv
+COMMITTED_VIEWS := bojnurd.lef bojnurd_ss.lib bojnurd_ff.lib bojnurd_func.sdc bojnurd_shift.sdc bojnurd_pins.csv bojnurd_spares.csv
 
 views-commit:
 	@for view in $(COMMITTED_VIEWS); do \
@@ -128,7 +137,7 @@ views-commit:
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
-.PHONY: spef timing-models view-constraints abstract views views-commit
+.PHONY: spef timing-models view-constraints abstract spares-view views views-commit
 
 # CHECKS
 # CI runs the flow through global placement and scan stitching, whose scan
@@ -163,12 +172,16 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # OWN CHECKS
-# What signoff does not measure: the gated share is counted at every synthesis.
+# What signoff does not measure: the gated share is counted at every synthesis,
+# and at sign-off on the final netlist, without and with the spare flops.
+GATED_NETLIST ?= $(BUILD)/synth.v
+GATED_REPORT ?= build/own/gated_share
+
 gated-share: synth
 	@mkdir -p build/own
-	NETLIST=$(BUILD)/synth.v SDC=constraints/func.sdc REPORT=build/own/gated_share.txt \
-		sta -no_init -exit scripts/gated_share.tcl > build/own/gated_share.log 2>&1 || { tail -5 build/own/gated_share.log; exit 1; }
-	@grep '^gated_share' build/own/gated_share.log
+	NETLIST=$(GATED_NETLIST) SDC=constraints/func.sdc REPORT=$(GATED_REPORT).txt \
+		sta -no_init -exit scripts/gated_share.tcl > $(GATED_REPORT).log 2>&1 || { tail -5 $(GATED_REPORT).log; exit 1; }
+	@grep '^gated_share' $(GATED_REPORT).log
 
 # Clock-tree targets in both modes at both corners, one session each:
 # insertion and skew per region, and in functional mode enable slack per gate
@@ -271,6 +284,7 @@ signoff: gds views
 	@status=0; \
 	signoff run signoff/bojnurd.toml -j $(THREADS) --record > build/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) gated-share THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) gated-share GATED_NETLIST=$(BUILD)/final.v GATED_REPORT=build/own/gated_share_final THREADS=$(CHECK_THREADS) || status=1; \
 	$(MAKE) reset-sim RESET_NETLIST=$(BUILD)/final.v THREADS=$(CHECK_THREADS) || status=1; \
 	$(MAKE) scan-sim THREADS=$(CHECK_THREADS) || status=1; \
 	$(MAKE) clock-report THREADS=$(CHECK_THREADS) || status=1; \

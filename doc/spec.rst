@@ -680,6 +680,110 @@ the L, from 54.8% after placement. The SRAM pairs stand back to back from 0.49W 
 halos between two pairs left the power grid without a strap over it, so the floorplan closes such gaps rather than
 starting the row at 0.4W.
 
+Spare cells
+-----------
+
+The layout carries spare cells from its last placement, so that a functional fix after tape-out can be made in the
+metal layers alone. ``flow/spares.tcl`` places them in groups after global placement and before scan stitching,
+and the stage saves its own database (``make spares``). It finds the core, the rows, the SRAMs' halos, the notch and
+the clock pins in the database, and the clock regions from the registers' clock nets.
+
+Each group holds the cells below. All are LVT, the flavour of most of the design, and all but the tie cell are
+cells that the design already uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - reason
+   * - INVx1
+     - 4
+     - polarity fixes, the select complement of a spare mux, and an inverter pair as a buffer
+   * - NAND2x1
+     - 3
+     - a missing term or qualifier in one stage
+   * - NOR2x1
+     - 3
+     - the design's most used two-input gate
+   * - AOI21x1
+     - 1
+     - an AND-OR term in one stage
+   * - OAI21x1
+     - 2
+     - the design's most used complex gate
+   * - AO22x1
+     - 2
+     - a 2:1 mux with a spare inverter on the select. The library has no mux cell, and synthesis maps the design's
+       selects to AO22.
+   * - XOR2x2
+     - 1
+     - the lanes' scaling and offset arithmetic
+   * - XNOR2x2
+     - 2
+     - the scoreboard's frame and progress compares and the lanes' bound checks
+   * - BUFx12f
+     - 1
+     - a strong buffer for a long or heavily loaded net, the size that repair uses on such nets
+   * - SDFHx1
+     - 2
+     - the design's register cell, for a missing pipeline stage or state bit
+   * - TIELOx1
+     - 4
+     - three ties for the gates' 40 inputs (at most 16 pins on a tie) and one for the flops
+
+The design ties its own constants with TIEHIx1. The spares are tied low instead, so that a spare flop already has
+its scan enable at the functional value and an ECO that takes it into use moves only its D pin. A group is 25 cells
+on 11 um of row, laid out in four rows of about 3.2 um, so that it fits in an SRAM pin channel.
+
+Placement
+~~~~~~~~~
+
+The groups stand at the centres of a grid of about 25 um squares over the core's box (9 by 7 squares of 24.1 by
+23.2 um). A square without rows lies in the notch and gets no group. A group needs rows under the whole of it and no
+hard blockage over any of it, so no group stands in the notch or in an SRAM's halo. A point on an SRAM, its halo or
+within 10 um of a clock pin moves to the nearest free spot, which in the SRAM row is mostly the pin channel, and a
+moved point within half a pitch of another group is dropped. The stage stops when a point has no free spot within
+25 um. The surroundings of the clock pins are kept for the clock muxes and the trunk root. The rest of the tree is
+placed by the tree stage after the spares, at the points that it computes, and legalization moves the cells in the
+way, spares among them.
+
+The stage measures the largest distance from a register or logic cell to the centre of its nearest group and stops
+above 25 um. The figures are in the table of spare cells in the README, from the release run.
+
+Ties, repair and clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate or flop is on a tie net of its own group, and no spare output is connected. Gates, ties
+and tie nets are ``dont_touch``, so that repair neither resizes nor removes them, and the ECO's tie repair, which
+gives each of the design's constants a tie of its own, passes over them. Spare flops are left free, because the tree
+builder stops on a ``dont_touch`` register. They have no timing path, so nothing repairs them.
+
+A spare flop is clocked by the clock of the region where it stands: the net on the clock pins of most of the 16
+registers nearest to its group, which is a regional gate's output, the ungated root, or the ``clk_fab`` or
+``clk_reg`` root. The tree stage builds every region's tree from that net's loads, so the spare flops are sinks like
+any other, and insertion, skew and the ``clk_fab`` offset are measured with them. An ECO that uses a spare flop
+leaves the tree as it is. The gated share is reported with and without the spare flops.
+
+Spare flops are not on the scan chains. D, SI and SE are tied low, so they hold 0 in both modes, and the 16 chains,
+their lengths and the shift-mode hold repair are the same as without spares. A chain through them would also have
+to be cut and rejoined by any ECO that uses one. A spare flop taken into use captures its new D in functional mode
+and is not scanned. Where test coverage needs it, the same metal-only ECO can link it into a chain of its clock
+domain, with SE on ``scan_en``.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A metal-only ECO starts from the signed-off final database and changes connections only. The edits are a committed
+Tcl file of ``spare_insert`` and ``spare_connect`` commands, which take a spare's inputs off their tie and join its
+pins to the design's nets. ``flow/metal_eco.tcl`` applies them between ``global_route -start_incremental`` and
+``-end_incremental``, takes up the wires of every net whose pins changed, tie nets included, and routes with
+``detailed_route``. It has no placement step and places no cell, so every cell, fill included, stays where it was.
+The GDS is streamed from the new DEF. Only wires and vias on M1 to M7 change, and the grid on M8 and M9 stays as it
+is. ``make spare-eco`` runs the flow on the final database and ``make spare-eco-signoff`` judges the result with its
+own sign-off configuration, which holds the base layers, the pins, their order, the outline and the clock tree to
+the start database.
+
 Port drivers and loads
 ----------------------
 

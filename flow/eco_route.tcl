@@ -17,7 +17,7 @@ set nets [blocked_nets $blocked]
 # nets hold a constant in both modes and have no timing.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm SE] getNet]

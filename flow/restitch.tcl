@@ -159,7 +159,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     incr scan_flop_count [llength $flops]
 }
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
         incr scan_flop_count -1
     }
 }

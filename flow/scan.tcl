@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set checkpoint $build/global_place.odb
+set checkpoint $build/spares.odb
 source flow/read_design.tcl
 set block [ord::get_db_block]
 set clock_ports {clk_core clk_fab clk_reg}
@@ -58,9 +58,10 @@ proc first_stage {inst} {
     return [string match $::synchronizer_first [$inst getName]]
 }
 
+# Spare flops stay off the chains, with their scan inputs tied low.
 set flops_of {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
         continue
     }
     set roots [clock_root [[$inst findITerm CLK] getNet]]

@@ -56,6 +56,30 @@ set scan_master_of {
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
+# SPARE CELLS
+# One group of each kind on a regular pattern over the L, for metal-only
+# ECOs. Every input of a spare gate or flop is tied low by a tie cell of its
+# group, with at most spare_tie_loads pins on a tie.
+set spare_prefix spare_
+set spare_cells {
+    INVx1_ASAP7_75t_L inv 4
+    NAND2x1_ASAP7_75t_L nand 3
+    NOR2x1_ASAP7_75t_L nor 3
+    AOI21x1_ASAP7_75t_L aoi 1
+    OAI21x1_ASAP7_75t_L oai 2
+    AO22x1_ASAP7_75t_L mux 2
+    XOR2x2_ASAP7_75t_L xor 1
+    XNOR2x2_ASAP7_75t_L xnor 2
+    BUFx12f_ASAP7_75t_L buf 1
+    SDFHx1_ASAP7_75t_L flop 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_loads 16
+set spare_pitch 25.0
+set spare_reach 25.0
+set spare_group_width 3.24
+set spare_clock_keepout 10.0
+
 # PINS
 set pin_layer_west M4
 set pin_layer_south M5

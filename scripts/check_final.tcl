@@ -21,6 +21,9 @@ set slvt 0
 set fill 0
 set cell_area 0.0
 set macro_area 0.0
+set spares 0
+set spare_area 0.0
+set spare_types {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -37,6 +40,11 @@ foreach inst [$block getInsts] {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
+        dict incr spare_types [$master getName]
+    }
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
     }
@@ -61,6 +69,18 @@ set l_area [expr {([microns [$core dx]]) * ([microns [$core dy]])
 set utilization [expr {($cell_area + $macro_area) / $l_area}]
 puts [format "FINAL utilization of the L %.3f (cells %.0f um2, SRAMs %.0f um2, L %.0f um2)" \
     $utilization $cell_area $macro_area $l_area]
+
+# Without the spare cells, and the spares by type
+set bare [expr {($cell_area - $spare_area + $macro_area) / $l_area}]
+puts [format "FINAL placed cells %d with spares, %d without; utilization %.3f with spares, %.3f without" \
+    $cells [expr {$cells - $spares}] $utilization $bare]
+puts [format "FINAL spare cells %d (%.2f%% of placed cells, %.1f um2)" $spares [expr {100.0 * $spares / $cells}] $spare_area]
+dict for {name count} $spare_types {
+    puts [format "  spare %-24s %5d" $name $count]
+}
+if {$spares == 0} {
+    lappend failures "no spare cells"
+}
 
 # SLVT SHARE
 set share [expr {double($slvt) / $cells}]

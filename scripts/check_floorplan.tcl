@@ -341,7 +341,7 @@ proc chain_loads {net} {
 }
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -364,6 +364,10 @@ if {!$stitched} {
         while 1 {
             lassign [chain_loads $net] next ends
             if {$next eq ""} {
+                break
+            }
+            if {![dict exists $scan_flops [$next getName]]} {
+                fail "chain $index meets [$next getName], which is no scan flop of the design"
                 break
             }
             if {[dict get $scan_flops [$next getName]]} {
@@ -400,6 +404,52 @@ if {!$stitched} {
         }
     }
 }
+
+# SPARE CELLS
+# Every input of a spare is tied low by a tie cell of its own group, no
+# output is loaded, gates and ties are dont_touch, and a flop's clock is a
+# clock net of the design.
+set spare_count 0
+set spare_groups {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_prefix* $name]} {
+        continue
+    }
+    incr spare_count
+    regexp "^(${spare_prefix}\\d+)_" $name -> group
+    dict set spare_groups $group 1
+    set master [$inst getMaster]
+    set tie [string equal [$master getName] $spare_tie]
+    if {![$master isSequential] && ![$inst isDoNotTouch]} {
+        fail "spare $name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            if {$tie && ($net eq "NULL" || ![string match ${group}_tie* [$net getName]])} {
+                fail "spare tie $name drives no tie net of its group"
+            } elseif {!$tie && $net ne "NULL"} {
+                fail "spare $name drives [$net getName]"
+            }
+        } elseif {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                fail "spare $name/$pin is floating"
+            } elseif {[$master isSequential] && $pin eq "CLK"} {
+                if {[$net getSigType] ne "CLOCK" && [llength [clock_root $net]] == 0} {
+                    fail "spare flop $name is clocked by [$net getName], which no clock port reaches"
+                }
+            } elseif {![string match ${group}_tie* [$net getName]]} {
+                fail "spare $name/$pin is on [$net getName], not on a tie of its group"
+            }
+        }
+    }
+}
+if {$spare_count == 0} {
+    fail "no spare cells"
+}
+puts "FLOORPLAN spare cells: $spare_count in [dict size $spare_groups] groups"
 
 foreach failure $failures {
     puts "  $failure"

@@ -28,8 +28,13 @@ proc behind_gate {pin} {
     return 0
 }
 
+# Spare flops are counted apart, so that the share is given without them
+# and with them.
+set spare_prefix spare_
 set gated 0
 set free 0
+set spare_gated 0
+set spare_free 0
 set free_names {}
 foreach register [all_registers -clock clk_core -edge_triggered -cells] {
     if {[string match fakeram* [get_property [get_lib_cells -of_objects $register] name]]} {
@@ -41,7 +46,9 @@ foreach register [all_registers -clock clk_core -edge_triggered -cells] {
         exit 1
     }
     set behind_gate [behind_gate $clock_pins]
-    if {$behind_gate} {
+    if {[string match $spare_prefix* [get_full_name $register]]} {
+        incr [expr {$behind_gate ? "spare_gated" : "spare_free"}]
+    } elseif {$behind_gate} {
         incr gated
     } else {
         incr free
@@ -55,14 +62,17 @@ if {$total == 0} {
     exit 1
 }
 set share [expr {100.0 * $gated / $total}]
+set with_spares [expr {100.0 * ($gated + $spare_gated) / ($total + $spare_gated + $spare_free)}]
 puts [format "gated_share_pct %.1f (gated %d, free %d)" $share $gated $free]
+puts [format "gated_share_with_spares_pct %.1f (spare flops gated %d, free %d)" $with_spares $spare_gated $spare_free]
 set report [open $::env(REPORT) w]
 puts $report [format "gated_share_pct %.1f\ngated %d\nfree %d" $share $gated $free]
+puts $report [format "gated_share_with_spares_pct %.1f\nspare_gated %d\nspare_free %d" $with_spares $spare_gated $spare_free]
 foreach name $free_names {
     puts $report "free $name"
 }
 close $report
-if {$share < 85.0} {
+if {$share < 85.0 || $with_spares < 85.0} {
     puts "gated_share: FAIL, below 85%"
     exit 1
 }

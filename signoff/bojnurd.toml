@@ -179,3 +179,7 @@ built = "build/flow/views/bojnurd_shift.sdc"
 [[rebuilt]]
 committed = "views/bojnurd_pins.csv"
 built = "build/flow/views/bojnurd_pins.csv"
+
+[[rebuilt]]
+committed = "views/bojnurd_spares.csv"
+built = "build/flow/views/bojnurd_spares.csv"
