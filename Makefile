@@ -139,6 +139,27 @@ views-commit:
 
 .PHONY: spef timing-models view-constraints abstract spares-view views views-commit
 
+# METAL-ONLY ECO
+# Connection edits on the final database from a committed file, routed again
+# with every cell in its place, streamed, and the GDS layers that changed
+# listed. Its own sign-off configuration holds the base layers to the final
+# database.
+ECO_EDITS ?= eco/spare_trial.tcl
+ECO_BUILD := $(BUILD)/spare_eco
+
+spare-eco: gds
+	@mkdir -p $(ECO_BUILD)
+	$(call stage,spare_eco_edit,flow/metal_eco.tcl $(COMMON) $(ECO_EDITS) $(BUILD)/final.odb,$(ECO_BUILD)/edit.odb,EDITS=$(ECO_EDITS) $(OPENROAD) flow/metal_eco.tcl)
+	$(call stage,spare_eco_route,flow/metal_eco_route.tcl flow/blocked_pins.tcl flow/route_retry.sh $(COMMON) $(ECO_BUILD)/edit.odb,$(ECO_BUILD)/final.odb,flow/route_retry.sh flow/metal_eco_route.tcl $(ECO_BUILD)/blocked.txt)
+	$(call stage,spare_eco_gds,flow/stream.sh $(ECO_BUILD)/final.def,$(ECO_BUILD)/final.gds,BUILD_DIR=$(ECO_BUILD) flow/stream.sh)
+	$(call stage,spare_eco_layers,scripts/gds_layer_diff.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds,$(ECO_BUILD)/layers.txt,$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/gds_layer_diff.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds bojnurd $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(ECO_BUILD)/layers.txt)
+	@grep -v ' 0.0000$$' $(ECO_BUILD)/layers.txt
+
+spare-eco-signoff: spare-eco
+	signoff run signoff/bojnurd-spare-eco.toml -D layout=spare_eco/final -j $(THREADS) --out build/signoff-spare-eco
+
+.PHONY: spare-eco spare-eco-signoff
+
 # CHECKS
 # CI runs the flow through global placement and scan stitching, whose scan
 # inputs would otherwise read as unconstrained endpoints. It stops on an

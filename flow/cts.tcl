@@ -157,6 +157,31 @@ proc cluster_points {points count} {
     return $result
 }
 
+# Spare flops are sinks, but the tree's cuts are made on the design's own
+# registers, and each spare flop then joins the part whose centre is nearest.
+# With them in the cut, the 62 spare flops of gate_fetch and gate_xbar moved
+# both cuts to other local optima (trial database of signoff-12: 3,072
+# registers under gate_fetch.icg_readout against 1,735, setup before repair
+# -69.0 ps against -25.8 ps at SS).
+proc spare_sink {iterm} {
+    return [string match $::spare_prefix* [[$iterm getInst] getName]]
+}
+
+proc nearest_centre {point centres} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach centre $centres {
+        set d [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        if {$d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+        incr index
+    }
+    return $best
+}
+
 proc mean_point {points} {
     set x 0.0
     set y 0.0
@@ -371,7 +396,9 @@ set split_gates {gate_fetch.icg gate_fetch.icg_readout gate_xbar.icg gate_xbar.i
 set clones {}
 foreach {name clone_name} $split_gates {
     lassign [dict get $gate_info $name] gate inverter enable
-    set sinks [dict get $region_sinks $name]
+    set all_sinks [dict get $region_sinks $name]
+    set sinks [lmap iterm $all_sinks {if {[spare_sink $iterm]} continue; set iterm}]
+    set spares [lmap iterm $all_sinks {if {![spare_sink $iterm]} continue; set iterm}]
     set points [lmap iterm $sinks {centre [$iterm getInst]}]
     set halves [cluster_points $points 2]
     if {[llength $halves] != 2} {
@@ -402,12 +429,21 @@ foreach {name clone_name} $split_gates {
     if {[llength $kept] > 0} {
         puts "$name: [llength $kept] clk_fab partners kept on the gate"
     }
-    dict set region_sinks $name [lmap member $near_members {lindex $sinks $member}]
-    dict set region_sinks $clone_name [lmap member $far_members {lindex $sinks $member}]
+    set near_sinks [lmap member $near_members {lindex $sinks $member}]
+    set far_sinks [lmap member $far_members {lindex $sinks $member}]
+    foreach iterm $spares {
+        if {[nearest_centre [centre [$iterm getInst]] [list $near_centre $far_centre]] == 0} {
+            lappend near_sinks $iterm
+        } else {
+            lappend far_sinks $iterm
+        }
+    }
+    dict set region_sinks $name $near_sinks
+    dict set region_sinks $clone_name $far_sinks
     dict set gate_info $clone_name [list $clone $inverter $enable]
     dict set clones $clone_name $name
-    puts [format "%s: %d sinks around (%.1f, %.1f); %s: %d sinks around (%.1f, %.1f)" \
-        $name [llength $near_members] {*}$near_centre $clone_name [llength $far_members] {*}$far_centre]
+    puts [format "%s: %d sinks around (%.1f, %.1f); %s: %d sinks around (%.1f, %.1f); %d spare flops" \
+        $name [llength $near_sinks] {*}$near_centre $clone_name [llength $far_sinks] {*}$far_centre [llength $spares]]
 }
 
 # BRANCHES
@@ -451,9 +487,20 @@ dict for {name sinks} $region_sinks {
     [$drive findITerm Y] connect $region_net
     lappend distribution_nets $region_net
 
-    set points [lmap iterm $sinks {centre [$iterm getInst]}]
-    set count [expr {max(1, int(round([llength $sinks] / double($branch_sinks))))}]
+    set spares [lmap iterm $sinks {if {![spare_sink $iterm]} continue; set iterm}]
+    set sinks [concat [lmap iterm $sinks {if {[spare_sink $iterm]} continue; set iterm}] $spares]
+    set design_count [expr {[llength $sinks] - [llength $spares]}]
+    set points [lmap iterm [lrange $sinks 0 $design_count-1] {centre [$iterm getInst]}]
+    set count [expr {max(1, int(round($design_count / double($branch_sinks))))}]
     set branch_clusters [split_wide [cluster_points $points $count] $points $branch_reach]
+    set centres [lmap cluster $branch_clusters {lindex $cluster 0}]
+    for {set index $design_count} {$index < [llength $sinks]} {incr index} {
+        set point [centre [[lindex $sinks $index] getInst]]
+        lappend points $point
+        set nearest [nearest_centre $point $centres]
+        lassign [lindex $branch_clusters $nearest] branch_centre members
+        lset branch_clusters $nearest [list $branch_centre [concat $members $index]]
+    }
     set branch_points [lmap cluster $branch_clusters {legal_point [lindex $cluster 0]}]
     set count [expr {int(ceil([llength $branch_points] / double($branches_per_distribution)))}]
     set distribution_points {}

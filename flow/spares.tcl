@@ -204,12 +204,17 @@ for {set line 0} {$line < $lines} {incr line} {
 puts "spare groups: [llength $groups] on a $columns x $lines grid of [format %.1f $step_x] x [format %.1f $step_y] um, $moved moved off SRAMs and keep-outs, $dropped dropped beside another group"
 
 # CLOCK REGIONS
-# A group's flops take the clock net of most of the 16 registers nearest to
-# it: a regional gate's output, the ungated root, or the clk_fab or clk_reg
-# root. The tree stage builds each region's tree from that net's loads.
+# A group's two flops take the clock nets of the two regions with most
+# registers within spare_region_radius of it, or both the one region there:
+# a regional gate's output, the ungated root, or the clk_fab or clk_reg root.
+# A group with no register that near takes the net of most of its 16
+# nearest registers. The tree stage builds each region's tree from that
+# net's loads. With one region a group, 1,209 registers had no spare flop of
+# their own clock within 25 um (trial database sp1), and 197 with two.
+set spare_region_radius 20.0
 set registers {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
         set net [[$inst findITerm CLK] getNet]
         if {$net ne "NULL"} {
             lappend registers [list {*}[centre $inst] $net]
@@ -226,18 +231,25 @@ foreach group $groups {
         list [distance $point [lrange $register 0 1]] [lindex $register 2]
     }]]
     set votes {}
-    foreach item [lrange $near 0 15] {
+    foreach item $near {
+        if {[lindex $item 0] > $spare_region_radius} {
+            break
+        }
         dict incr votes [lindex $item 1]
     }
-    set best ""
-    set best_votes 0
-    dict for {net count} $votes {
-        if {$count > $best_votes || ($count == $best_votes && [string compare [$net getName] [$best getName]] < 0)} {
-            set best $net
-            set best_votes $count
+    if {[dict size $votes] == 0} {
+        foreach item [lrange $near 0 15] {
+            dict incr votes [lindex $item 1]
         }
     }
-    lset groups $index [dict set group clock $best]
+    set ranked [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 [concat {*}[lmap {net count} $votes {
+        list [$net getName] $count
+    }]]]]
+    set clocks [lmap {name count} [lrange $ranked 0 3] {$block findNet $name}]
+    if {[llength $clocks] == 1} {
+        lappend clocks [lindex $clocks 0]
+    }
+    lset groups $index [dict set group clocks $clocks]
     incr index
 }
 
@@ -279,11 +291,11 @@ foreach group $groups {
         lappend cells $inst
         set flop [$master isSequential]
         if {$flop} {
-            [$inst findITerm CLK] connect [dict get $group clock]
-            if {!$flops_seen} {
+            [$inst findITerm CLK] connect [lindex [dict get $group clocks] [expr {$flops_seen % [llength [dict get $group clocks]]}]]
+            if {$flops_seen == 0} {
                 set tie_loads $spare_tie_loads
-                set flops_seen 1
             }
+            incr flops_seen
         }
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || ($flop && [[$iterm getMTerm] getName] eq "CLK")} {
@@ -317,7 +329,8 @@ foreach group $groups {
         lset line_x $line [expr {$offset + [[$inst getMaster] getWidth]}]
         dict incr counts [[$inst getMaster] getName]
     }
-    puts $report [format "%s at (%.1f, %.1f) %d cells, clock %s" $group_name {*}[dict get $group point] [llength $cells] [[dict get $group clock] getName]]
+    puts $report [format "%s at (%.1f, %.1f) %d cells, flops on %s" $group_name {*}[dict get $group point] [llength $cells] \
+        [join [lmap net [dict get $group clocks] {$net getName}] " and "]]
     incr index
 }
 close $report
@@ -356,6 +369,38 @@ foreach inst [$block getInsts] {
         set reach $nearest
         set farthest [$inst getName]
     }
+}
+
+# The same for registers and the spare flops of their own clock net, by
+# region. It is reported and not held to a limit.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict lappend spare_flops [[$inst findITerm CLK] getNet] [centre $inst]
+    }
+}
+puts [format "%-36s %9s %11s %14s %16s" "clock net" registers spare_flops reach_um "beyond reach"]
+foreach net [lsort -unique [lmap register $registers {lindex $register 2}]] {
+    set flop_points [expr {[dict exists $spare_flops $net] ? [dict get $spare_flops $net] : {}}]
+    set count 0
+    set region_reach 0.0
+    set beyond 0
+    foreach register $registers {
+        if {[lindex $register 2] ne $net} {
+            continue
+        }
+        incr count
+        set nearest 1e9
+        foreach point $flop_points {
+            set nearest [expr {min($nearest, [distance [lrange $register 0 1] $point])}]
+        }
+        set region_reach [expr {max($region_reach, $nearest)}]
+        if {$nearest > $spare_reach} {
+            incr beyond
+        }
+    }
+    puts [format "%-36s %9d %11d %14s %16d" [$net getName] $count [llength $flop_points] \
+        [expr {[llength $flop_points] ? [format %.1f $region_reach] : "none"}] $beyond]
 }
 
 set total 0

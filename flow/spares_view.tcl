@@ -49,8 +49,10 @@ proc region_of {iterm} {
     error "no clock region found above [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# A flop is in its own clock's region, and a gate in the region of its
+# group's first flop, which is the region with most registers around it.
 set spares {}
-set group_region {}
+set region_of_flop {}
 foreach inst [$block getInsts] {
     if {![string match $spare_prefix* [$inst getName]]} {
         continue
@@ -58,11 +60,14 @@ foreach inst [$block getInsts] {
     regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> group
     lappend spares [list $group $inst]
     if {[[$inst getMaster] isSequential]} {
-        set region [region_of [$inst findITerm CLK]]
-        if {[dict exists $group_region $group] && [dict get $group_region $group] ne $region} {
-            error "the flops of $group are in regions [dict get $group_region $group] and $region"
-        }
-        dict set group_region $group $region
+        dict set region_of_flop [$inst getName] [region_of [$inst findITerm CLK]]
+    }
+}
+set group_region {}
+foreach name [lsort -dictionary [dict keys $region_of_flop]] {
+    regexp "^(${spare_prefix}\\d+)_" $name -> group
+    if {![dict exists $group_region $group]} {
+        dict set group_region $group [dict get $region_of_flop $name]
     }
 }
 if {[llength $spares] == 0} {
@@ -76,7 +81,14 @@ set view [open $::env(VIEW) w]
 puts $view "instance,cell,x_um,y_um,clock_region"
 foreach item [lsort -index 0 -dictionary [lmap item $spares {list [[lindex $item 1] getName] {*}$item}]] {
     lassign $item name group inst
-    set region [string map {\\ {}} [dict get $group_region $group]]
+    if {[dict exists $region_of_flop $name]} {
+        set region [dict get $region_of_flop $name]
+    } elseif {[dict exists $group_region $group]} {
+        set region [dict get $group_region $group]
+    } else {
+        error "spare group $group has no flop"
+    }
+    set region [string map {\\ {}} $region]
     puts $view [format "%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] {*}[centre $inst] $region]
 }
 close $view
@@ -116,3 +128,36 @@ foreach inst [$block getInsts] {
 }
 puts [format "spares: %d cells in %d groups beside %d placed cells, reach %.1f um at most, from %s" \
     [llength $spares] [dict size $members] $cells $reach $farthest]
+
+# The same by region, from each register to the nearest spare flop of its
+# own region
+set flops_by_region {}
+foreach item $spares {
+    lassign $item group inst
+    if {[dict exists $region_of_flop [$inst getName]]} {
+        dict lappend flops_by_region [dict get $region_of_flop [$inst getName]] [centre $inst]
+    }
+}
+set region_reach {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
+        continue
+    }
+    set region [region_of [$inst findITerm CLK]]
+    lassign [centre $inst] x y
+    set nearest 1e9
+    if {[dict exists $flops_by_region $region]} {
+        foreach point [dict get $flops_by_region $region] {
+            set nearest [expr {min($nearest, hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+        }
+    }
+    lassign [expr {[dict exists $region_reach $region] ? [dict get $region_reach $region] : {0 0.0 0}}] count farthest beyond
+    dict set region_reach $region [list [incr count] [expr {max($farthest, $nearest)}] [expr {$beyond + ($nearest > $spare_reach)}]]
+}
+puts [format "%-28s %9s %11s %9s %13s" region registers spare_flops reach_um "beyond reach"]
+foreach region [lsort [dict keys $region_reach]] {
+    lassign [dict get $region_reach $region] count farthest beyond
+    set flops [expr {[dict exists $flops_by_region $region] ? [llength [dict get $flops_by_region $region]] : 0}]
+    puts [format "%-28s %9d %11d %9s %13d" [string map {\\ {}} $region] $count $flops \
+        [expr {$flops ? [format %.1f $farthest] : "none"}] $beyond]
+}

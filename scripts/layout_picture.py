@@ -78,7 +78,7 @@ with dump:
                 wires[fields[1]].append(coordinates(fields[2:], 4))
                 unrouted += kind == "line"
             elif kind == "mark":
-                if fields[1] not in ("trunk", "gate", "tree"):
+                if fields[1] not in ("trunk", "gate", "tree", "spare"):
                     raise ValueError("unknown marker " + fields[1])
                 marks.append((fields[1], *coordinates(fields[3:], 2)))
             elif kind == "end":
@@ -138,7 +138,11 @@ def segments(items, width):
 
 
 def marker(kind, x, y):
-    half = int(pitch * {"trunk": 4, "gate": 5, "tree": 3}[kind])
+    half = int(pitch * {"trunk": 4, "gate": 5, "tree": 3, "spare": 4}[kind])
+    if kind == "spare":
+        bar = int(0.75 * pitch)
+        outer = db.Region(db.Box(x - half, y - bar, x + half, y + bar)) + db.Region(db.Box(x - bar, y - half, x + bar, y + half))
+        return outer, db.Region()
     if kind == "gate":
         outer = db.Polygon([db.Point(x - half, y), db.Point(x, y + half), db.Point(x + half, y), db.Point(x, y - half)])
         return db.Region(outer), db.Region(outer).sized(-int(1.5 * pitch))
@@ -244,7 +248,7 @@ paint(sample(2), TRUNK)
 if wires["region"]:
     row("region distribution")
     paint(sample(1), TRUNK)
-for kind, label in (("trunk", "trunk buffer"), ("gate", "clock gate"), ("tree", "region buffer")):
+for kind, label in (("trunk", "trunk buffer"), ("gate", "clock gate"), ("tree", "region buffer"), ("spare", "spare cell group")):
     if kind in [mark[0] for mark in marks]:
         row(label)
         outer, inner = marker(kind, left + 7 * pitch, y)

@@ -316,7 +316,9 @@ set failed [catch {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set kind ""
-        if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {[regexp {^spare_\d+_inv0$} $name]} {
+            set kind spare
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
             set kind gate
         } elseif {[string match clock_trunk_* $name]} {
             set kind trunk
