@@ -413,3 +413,77 @@ into and out of the SRAMs, scan shift (``scan_en`` opens every bank gate, as ``g
 1.1), the gated share (85.8%, unchanged), the twelve runs of the design's bench
 on the new RTL (the same figures as release 1.1), the scripts that walk clock gates, and the power prediction
 (13.2 mW from the SRAMs' clock energy and chip-enable activity).
+
+Spare cells for release 1.3
+---------------------------
+
+Release 1.3 adds spare cells for metal-only ECOs (specification, section Spare cells). The plan, the spare stage,
+the changes to scan, the tree and the checks, and the first trial's databases (release 1.2's global placement with
+the spare stage and scan applied, and the tree database of run signoff-12) were read against the requirements and
+the specification. The reading worked the tie-off and structure, what repair and the ECO's tie repair do to spares,
+the spare flops in the tree (cuts, branches, insertion, skew, the ``clk_fab`` offset, gated share), the spare flops
+and scan, the reach of the groups, room for an ECO wire on the lower metals, and power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The tree stage cut ``gate_fetch`` and ``gate_xbar`` in two by location with the spare flops among the sinks.
+       Their 62 spare flops (0.7% of those sinks) moved both cuts to other local optima: ``gate_fetch.icg_readout``
+       took 3,072 registers over the south strip against 1,735, 679 ``clk_fab`` partners stayed on ``gate_fetch``
+       against 261, the trunk grew from 486.1 to 573.7 um, and setup before repair at SS fell from -25.8 to
+       -69.0 ps (tree database of signoff-12).
+     - medium
+     - The cuts into halves and branches are made on the design's registers only, and each spare flop joins the
+       part whose centre is nearest (``flow/cts.tcl``).
+     - tree stage of run signoff-13, which made release 1.2's cuts again; ``make clock-report`` of signoff-13
+   * - Q2
+     - Both flops of a group took one region's clock, so a register could be far from any spare flop of its own
+       clock: 1,209 registers beyond 25 um, up to 116.6 um in lane pair 0 and 92.0 um in ``gate_fetch``, while
+       the stage checked only the reach of the groups at global placement.
+     - medium
+     - A group's two flops take the two regions with most registers within 20 um. The stage and the spare view
+       report each region's reach (163 registers beyond 25 um on the first trial database), and the specification
+       names the spread regions that keep far registers.
+     - spare stage log and ``make spares-view`` of run signoff-13 (308 registers beyond 25 um on the final
+       layout)
+   * - Q3
+     - The plan kept spare flops off the chains because a chain through them would have to be cut by any ECO that
+       used one, which is not so: a stitched spare needs only its D moved. A spare taken into use off the chains is
+       an unscanned register, against full scan.
+     - low
+     - The specification gives the reason that holds (no scan path and unchanged chains), and says that an ECO that
+       uses a spare flop links it into a chain of its own domain in the same metal-only change.
+     - specification, section Spare cells; integration note, section Spare cells
+   * - Q4
+     - The committed configuration held ``views/bojnurd_spares.csv`` equal to the built view, but no such view was
+       committed, so the trial run could not pass ``rebuilt``.
+     - medium
+     - The views are committed from a trial build of the release commit's flow, and the release run is a second,
+       clean ``make signoff``.
+     - ``rebuilt`` in the sign-off of run spare-eco-1 on the views committed from signoff-13; the release run
+   * - Q5
+     - The plan named ECO scripts and targets that were not committed, a README table that did not exist, and cell
+       reasons that disagreed with the netlist (XNOR2 is more used than NOR2, AO21 more than OAI21). The metal-only
+       route left out the split-end repair that the ECO's route needs against DRT-1231.
+     - low
+     - Scripts, targets and the split-end repair committed, the README table and the integration note added, the
+       cell reasons corrected.
+     - ``make spare-eco`` and ``make spare-eco-signoff`` (run spare-eco-1)
+
+Also read and found without fault: every spare input on a tie of its own group with at most 16 pins, no spare output
+connected, gates, ties and tie nets ``dont_touch`` and flops free; the ECO's tie repair left every spare tie as it
+was; detailed placement moved spare cells by at most 1.63 um; sign-off's structure and equivalence checks on release
+1.2's final netlist with two spare groups added; the gated share with spare flops (85.8% both ways at the tree stage);
+spare flops at most 11.2 um from a register of their own clock; chain lengths unchanged; the reach of 16.7 um over
+every register and logic cell, with two groups in every SRAM pin channel; pin-channel density 27% to 56% at global
+placement, with 1.7% from the spares; routed occupancy of release 1.2 at the groups' places at most 25% on M2 and
+59% on M4; the power of the spare flops and their clock, below 0.6 mW against 4.76 mW of margin; SLVT, halos, the
+notch and the clock-pin keep-outs. Routing, the ECO stages and sign-off of the trial were not part of the reading;
+they are run records signoff-13 and spare-eco-1.

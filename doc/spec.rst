@@ -650,7 +650,7 @@ tree: 12 ``clk_core`` chains of about 1,035 registers, 3 ``clk_fab`` chains of a
 They are stitched by placement after global placement, then reordered once the clock tree is built, so that each
 chain links registers under one leaf buffer wherever it can. A scan path between leaves needs hold buffers, and in
 run signoff-1 most of the 7,255 hold buffers of the tree stage sat on such paths. No chain ends on a synchronizer's
-first stage.
+first stage. The spare flops are scan flops that stay off the chains until an ECO uses one (section Spare cells).
 
 Floorplan
 ---------
@@ -705,13 +705,13 @@ cells that the design already uses.
      - a missing term or qualifier in one stage
    * - NOR2x1
      - 3
-     - the design's most used two-input gate
+     - a missing term in one stage, the design's most used two-input gate after XNOR2
    * - AOI21x1
      - 1
      - an AND-OR term in one stage
    * - OAI21x1
      - 2
-     - the design's most used complex gate
+     - an OR-AND term in one stage, the design's most used inverting complex gate
    * - AO22x1
      - 2
      - a 2:1 mux with a spare inverter on the select. The library has no mux cell, and synthesis maps the design's
@@ -749,7 +749,8 @@ placed by the tree stage after the spares, at the points that it computes, and l
 way, spares among them.
 
 The stage measures the largest distance from a register or logic cell to the centre of its nearest group and stops
-above 25 um. The figures are in the table of spare cells in the README, from the release run.
+above 25 um. In run signoff-13 it was 16.7 um at global placement and 16.8 um on the finished layout, with 54 groups
+and 1,350 cells, 1.51% of the 89,390 placed cells.
 
 Ties, repair and clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -759,30 +760,46 @@ and tie nets are ``dont_touch``, so that repair neither resizes nor removes them
 gives each of the design's constants a tie of its own, passes over them. Spare flops are left free, because the tree
 builder stops on a ``dont_touch`` register. They have no timing path, so nothing repairs them.
 
-A spare flop is clocked by the clock of the region where it stands: the net on the clock pins of most of the 16
-registers nearest to its group, which is a regional gate's output, the ungated root, or the ``clk_fab`` or
-``clk_reg`` root. The tree stage builds every region's tree from that net's loads, so the spare flops are sinks like
-any other, and insertion, skew and the ``clk_fab`` offset are measured with them. An ECO that uses a spare flop
-leaves the tree as it is. The gated share is reported with and without the spare flops.
+A spare flop is clocked by the clock of a region where it stands. A group's two flops take the clock nets of the two
+regions with most registers within 20 um of the group, or both the one region there: a regional gate's output, the
+ungated root, or the ``clk_fab`` or ``clk_reg`` root. A group with no register that near takes the net of most of
+its 16 nearest registers. With one region for both flops, 1,209 registers had no spare flop of their own clock
+within 25 um on the first trial database, and 163 with two. The regions whose registers are spread over the die
+(the ungated tree's input registers along the ports, ``clk_reg``'s register port on the north edge and a few lane
+registers beside the crossbar) keep such registers. The stage and the spare view report the reach for each region.
 
-Spare flops are not on the scan chains. D, SI and SE are tied low, so they hold 0 in both modes, and the 16 chains,
-their lengths and the shift-mode hold repair are the same as without spares. A chain through them would also have
-to be cut and rejoined by any ECO that uses one. A spare flop taken into use captures its new D in functional mode
-and is not scanned. Where test coverage needs it, the same metal-only ECO can link it into a chain of its clock
-domain, with SE on ``scan_en``.
+The tree stage builds every region's tree from the loads of its net, so spare flops are sinks like any other, and
+insertion, skew and the ``clk_fab`` offset are measured with them. The tree's cuts are made on the design's own
+registers: ``gate_fetch`` and ``gate_xbar`` are cut in two, and every region into branches, without the spare flops,
+and each spare flop then joins the part whose centre is nearest. With the spare flops in the cut, the 62 of
+``gate_fetch`` and ``gate_xbar`` moved both cuts to other local optima on the first trial, which put 3,072
+registers under ``gate_fetch.icg_readout`` across the south strip, against 1,735, and took the setup before repair
+at SS from -25.8 to -69.0 ps. An ECO that uses a spare flop leaves the tree as it is. The gated share is reported
+with and without the spare flops.
+
+Spare flops are not on the scan chains. D, SI and SE are tied low, so they hold 0 in both modes and add no scan
+path, and the 16 chains keep their lengths. A spare flop taken into use is a register that is not scanned, which
+full scan does not allow, so the same metal-only ECO links it into a chain of its own clock domain: SE onto
+``scan_en``, SI from a neighbouring chain register's QN, and its own QN to that register's old load. The chain then
+grows by one register and the tester's patterns change with it, as they do for any register that an ECO adds. A
+spare flop stitched in from the start would need only its D moved, but the chains would then hold registers that
+the design does not use.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
 A metal-only ECO starts from the signed-off final database and changes connections only. The edits are a committed
-Tcl file of ``spare_insert`` and ``spare_connect`` commands, which take a spare's inputs off their tie and join its
-pins to the design's nets. ``flow/metal_eco.tcl`` applies them between ``global_route -start_incremental`` and
-``-end_incremental``, takes up the wires of every net whose pins changed, tie nets included, and routes with
-``detailed_route``. It has no placement step and places no cell, so every cell, fill included, stays where it was.
-The GDS is streamed from the new DEF. Only wires and vias on M1 to M7 change, and the grid on M8 and M9 stays as it
-is. ``make spare-eco`` runs the flow on the final database and ``make spare-eco-signoff`` judges the result with its
-own sign-off configuration, which holds the base layers, the pins, their order, the outline and the clock tree to
-the start database.
+Tcl file of ``spare_insert`` (two spare inverters between a net's driver and all of its loads) and ``spare_connect``
+(a spare's pin onto a net) commands, which take each spare they use off its tie. ``flow/metal_eco.tcl`` applies them
+between ``global_route -start_incremental`` and ``-end_incremental`` and takes up the wires of every net whose pins
+changed, tie nets included. ``flow/metal_eco_route.tcl`` then routes in a session of its own, with the ECO route's
+repairs against DRT-1231, and writes the final database, DEF and netlist. There is no placement step and no cell is
+added, so every cell, fill included, stays where it was. The GDS is streamed from the new DEF, and
+``scripts/gds_layer_diff.py`` lists the GDS layers that differ from the start's. Only wires and vias on M1 to M7 may
+change. ``make spare-eco`` runs the flow on the final database with the edits in ``eco/spare_trial.tcl`` (or
+``ECO_EDITS``), and ``make spare-eco-signoff`` judges the result with its own sign-off configuration, which holds the
+base layers, the pins, their order, the outline, the clock tree and the grid's layers M8 and M9 to the start
+database. The trial of this flow is run record spare-eco-1.
 
 Port drivers and loads
 ----------------------
