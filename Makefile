@@ -155,8 +155,10 @@ spare-eco: gds
 	$(call stage,spare_eco_layers,scripts/gds_layer_diff.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds,$(ECO_BUILD)/layers.txt,$${PYTHON_EXE:-/opt/eda/bin/python3} scripts/gds_layer_diff.py $(BUILD)/final.gds $(ECO_BUILD)/final.gds bojnurd $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(ECO_BUILD)/layers.txt)
 	@grep -v ' 0.0000$$' $(ECO_BUILD)/layers.txt
 
+# The trial's figures go into runs/signoff.csv under its own name, so that the
+# next run of the configuration is held to them.
 spare-eco-signoff: spare-eco
-	signoff run signoff/bojnurd-spare-eco.toml -D layout=spare_eco/final -j $(THREADS) --out build/signoff-spare-eco
+	signoff run signoff/bojnurd-spare-eco.toml -D layout=spare_eco/final -j $(THREADS) --record --out build/signoff-spare-eco
 
 .PHONY: spare-eco spare-eco-signoff
 

@@ -46,7 +46,7 @@ on-chip-variation derate and without a driving cell at the pin, as the timing mo
 functional clocks are read from the SS and FF timing models. ``scan_clk`` is not in those models, which cover the
 functional mode, so its row comes from the shift-mode clock report of the same final database.
 
-.. list-table:: Clock insertion (ps), release 1.1 (run signoff-9) and 1.2 (run signoff-11)
+.. list-table:: Clock insertion (ps), release 1.1 (run signoff-9), 1.2 (run signoff-11) and the 1.3 trial (run signoff-13)
    :header-rows: 1
 
    * - pin
@@ -64,6 +64,11 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 293.4
      - 149.7
      - 206.5
+   * - ``clk_core``, 1.3 trial
+     - 219.2
+     - 301.4
+     - 152.0
+     - 214.9
    * - ``clk_fab``, release 1.1
      - 237.7
      - 270.3
@@ -74,6 +79,11 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 261.1
      - 156.0
      - 176.8
+   * - ``clk_fab``, 1.3 trial
+     - 231.8
+     - 261.9
+     - 155.3
+     - 177.1
    * - ``clk_reg``, release 1.1
      - 269.7
      - 301.8
@@ -84,6 +94,11 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 295.8
      - 187.5
      - 212.3
+   * - ``clk_reg``, 1.3 trial
+     - 263.1
+     - 289.6
+     - 187.1
+     - 206.6
    * - ``scan_clk`` (shift mode, ``clk_core`` registers and SRAMs), release 1.1
      - 272.3
      - 330.2
@@ -94,13 +109,20 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 325.9
      - 176.7
      - 227.8
+   * - ``scan_clk`` (shift mode, ``clk_core`` registers and SRAMs), 1.3 trial
+     - 261.4
+     - 334.2
+     - 177.9
+     - 236.6
 
 The ``scan_clk`` row is read from the shift-mode clock report (``make clock-report``), which keeps the constraints'
 5% derate and the port's driving cell, so it is wider than the other rows would be on the same terms. On those
 terms the latest ``clk_core`` arrival at SS is 313.9 ps in functional mode and 330.2 ps in shift mode in release
 1.1 (310.0 and 325.9 ps in release 1.2), within the specification's 350 ps. ``clk_fab`` meets ``clk_core`` at the
 crossing registers within 29.3 ps at SS and 35.5 ps at FF in release 1.1 (21.9 ps at both in release 1.2), against
-40 ps. The SRAM clock pins of release 1.2 are the earliest ``clk_core`` sinks, since each passes its bank's own
+40 ps. In the release 1.3 trial the spare flops are sinks too, and the latest ``clk_core`` arrival at SS is 318.4 ps
+in functional mode and 334.2 ps in shift mode, with ``clk_fab`` within 24.8 ps at SS and 25.1 ps at FF. The SRAM
+clock pins of release 1.2 are the earliest ``clk_core`` sinks, since each passes its bank's own
 gate. Release 1.0 (run signoff-7) gave 261.2 to 350.5 ps for ``clk_core`` at SS in the model and 369.8 ps
 with the derate, so a top that budgeted to 1.0 must take the new figures.
 
@@ -310,7 +332,8 @@ Sign-off feeds the grid at its M9 pin shapes as ideal supplies, so the top's own
 Scan
 ----
 
-Every register except the six of the three reset synchronizers is a scan flop. In scan shift mode ``test_mode`` and ``scan_en``
+Every register except the six of the three reset synchronizers is a scan flop, and every scan flop but the 108
+spare flops is on a chain. In scan shift mode ``test_mode`` and ``scan_en``
 are both 1: each clock mux selects ``scan_clk``, every clock gate is open through its test enable and every scan
 flop takes its scan input. In functional mode both are 0, and they are held constant there. Only these two modes
 are constrained.
@@ -342,6 +365,38 @@ its pattern inverted. Outside shift mode ``scan_out`` is undefined.
      - ``clk_core``
      - 1,040
      - as shifted in
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The layout carries 54 groups of spare cells on a grid of about 25 um over the L, so that a functional fix after
+tape-out can be made in the metal layers alone. A group has four INVx1, three NAND2x1, three NOR2x1, an AOI21x1,
+two OAI21x1, two AO22x1 (a 2:1 mux with a spare inverter on the select), an XOR2x2, two XNOR2x2, a BUFx12f and two
+SDFHx1 registers, all LVT, and four TIELOx1 ties. Every register or logic cell of the final layout lies within
+16.8 um of a group's centre. ``views/bojnurd_spares.csv`` lists every spare with its cell, its centre and its
+clock region, and ``make spares-view`` builds it from the final database.
+
+Every spare input is tied low by a tie of its own group, and no spare output is connected. The two registers of a
+group are clocked by the clock of the regions with most registers around the group, so an ECO can use one without
+touching the tree. They are not on the scan chains. A spare register taken into use must be linked into a chain of
+its own clock domain by the same ECO (SE onto ``scan_en``, SI from a neighbouring register of the chain), which
+lengthens that chain by one and changes the tester's patterns.
+
+A metal-only ECO may change wires and vias on M1 to M7. The base layers below M1, every cell and filler, the pins
+and the grid on M8 and M9 stay as they are. The edits are written as a Tcl file of ``spare_insert`` (two spare inverters between a net's driver and its loads) and ``spare_connect`` (a
+spare's pin onto a net) commands, and ``make spare-eco ECO_EDITS=FILE`` applies them to the final database, routes
+the changed nets again and streams the GDS into ``build/flow/spare_eco``, with a list of the GDS layers that
+changed. ``make spare-eco-signoff`` then judges the result with the sign-off configuration
+``signoff/bojnurd-spare-eco.toml``, which holds the base layers, the pins and their order, the outline, the clock
+tree and M8 and M9 to the start database.
+
+The flow was tried on the release 1.3 trial layout (run spare-eco-1): two spare inverters of one group were put
+into a net with 319.4 ps of setup slack at SS. No cell was added, removed, resized or moved, 13 nets were routed
+again, and only M1 to M5 and their vias changed in the GDS. The edits took 2 minutes and the route 53 minutes at
+four threads. Every check of its sign-off passed, the frozen base layers, pins, outline, clock tree and grid
+included, but its verdict was FAIL on the record of figures, which that first run had not written. An ECO changes
+the timing models and constraints like any layout change, so the top takes the views built again from the new
+database. The LEF and the pin order do not change.
 
 Timing models
 -------------

@@ -115,8 +115,9 @@ Figures
 The latest ``clk_core`` sink moved from ``banks[2].control.bank_data[10]``
 (307.6 ps) to ``banks[5].control.wr_data[28]`` (318.4 ps), both in a pin
 channel under ``gate_xbar.icg``. The channel's subtree took 55.7 ps against
-50.3 ps, with 18.9 ps of wire against 12.0 ps: the two groups in each pin
-channel hang their ``gate_xbar`` flops on the channel's leaves. The SRAM pins
+50.3 ps, with 18.9 ps of wire against 12.0 ps. The two groups in each pin
+channel hang their ``gate_xbar`` flops on the channel's leaves, which is the
+likely cause; no run separated it. The SRAM pins
 stay the earliest sinks (245.6 ps), so the skew grew with the latest sink.
 It holds at 72.8 ps against 80 ps.
 

@@ -6,80 +6,105 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Floorplan of bojnurd by clock region (run signoff-11)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-13)](doc/images/layout.png)
 
-The picture is the finished layout of release 1.2 (run signoff-11), drawn by `make picture`. A register is coloured
-by the clock region that reaches its clock pin (one of the eight gate cells of the six regional gates, the free tree,
-`clk_fab` or `clk_reg`), and a logic cell by the nearest register that it drives. A bank's own SRAM clock gate is
-drawn as a clock gate, and its SRAM keeps the region above it. The eight SRAMs stand under the notch, which is outlined and kept free.
-The thick lines are the routed `clk_core` trunk from the west pin to the three trunk branch buffers, and the thin
-lines each region's distribution from its gate to its branch buffers.
+The picture is the finished layout of the release 1.3 trial (run signoff-13), drawn by `make picture`. A register is
+coloured by the clock region that reaches its clock pin (one of the eight gate cells of the six regional gates, the
+free tree, `clk_fab` or `clk_reg`), and a logic cell by the nearest register that it drives. A bank's own SRAM clock
+gate is drawn as a clock gate, and its SRAM keeps the region above it. The eight SRAMs stand under the notch, which
+is outlined and kept free. The thick lines are the routed `clk_core` trunk from the west pin to the three trunk
+branch buffers, and the thin lines each region's distribution from its gate to its branch buffers. Each cross is a
+group of spare cells.
 
 ## Status
 
-The block is signed off as release 1.2, commit 4631619. Run signoff-11 (record `runs/signoff-11.rst`) was one
-`make signoff` of that commit from a clean checkout, with `build/` a fresh link, at twelve threads. Make's exit
-status, captured in a file by the shell, was 0, with `SIGNOFF PASS` (29 checks passed, the committed views equal to
-the ones built, the power goal of 69.0 mW met at 64.24 mW) and every own check passing. `signoff run --release` on
-the same build then gave `SIGNOFF PASS` with 30 checks passed. Release 1.2 gates each SRAM's clock by its chip
-enable (specification, sections Clock gating and Power; run records `runs/power-1.rst`, `runs/signoff-10.rst` and
-`runs/signoff-11.rst`). Release 1.1 (e00f5ec, run signoff-9) was signed off before it. Later commits change only
-the run records, the documents, this README and the layout picture's script.
+The block is signed off as release 1.2, commit 4631619, by run signoff-11 (record `runs/signoff-11.rst`): one
+`make signoff` of that commit from a clean checkout, exit status 0 with `SIGNOFF PASS` and every own check, then
+`signoff run --release` with `SIGNOFF PASS`. Release 1.1 (e00f5ec, run signoff-9) was signed off before it.
 
-The release 1.1 column comes from signoff-9, the release 1.2 column from signoff-11, whose databases and views are
-byte for byte those of signoff-10.
+Release 1.3 adds spare cells for metal-only ECOs (specification, section Spare cells) and is not signed off yet.
+Its trial, run signoff-13 of 08bbede (record `runs/signoff-13.rst`), built the layout with the spares and passed
+every check of sign-off but `rebuilt`, which compared release 1.2's committed views, and every own check. The
+views are now committed from that build, and the sign-off of the metal-only trial passed `rebuilt` on them. The
+metal-only trial, run spare-eco-1 (record `runs/spare-eco-1.rst`), wired two spare inverters into a net with only
+wires and vias of M1 to M5 changed: no cell added, removed, resized or moved, 13 nets routed again. Its own sign-off
+passed every check, `frozen` with the base layers, pins, pin order, outline, clock tree and M8 and M9 among them,
+and failed `record` alone, since that first run of its configuration had written no figures to `runs/signoff.csv`.
+The release run of release 1.3, one `make signoff` from a clean checkout of the commit that holds these views and
+then `signoff run --release`, has not been made, and the metal-only trial has to be repeated on its database.
 
-| target | specification | release 1.1 (signoff-9) | release 1.2 (signoff-11) |
+The release 1.2 column comes from signoff-11, the release 1.3 column from the trial signoff-13.
+
+| target | specification | release 1.2 (signoff-11) | release 1.3 trial (signoff-13) |
 |---|---|---|---|
-| setup, functional mode | met at SS, TT and FF | +12.0 ps at SS; TT and FF met | +5.1 ps at SS; TT and FF met |
-| hold, both modes | met at SS, TT and FF | +7.0 ps at FF | +2.5 ps at FF (shift mode), +5.4 ps functional |
+| setup, functional mode | met at SS, TT and FF | +5.1 ps at SS (`fetch_core.job_col[6]` to `fetch_core.next[258]`); TT and FF met | +5.7 ps at SS (`crossbar.read_select[6]` to `banks[7].control.wr_data[21]`); TT and FF met |
+| setup, shift mode | met at SS, TT and FF | +7.07 ns at SS | +7.07 ns at SS |
+| hold, both modes | met at SS, TT and FF | +2.5 ps at FF in shift mode, +5.4 ps functional (`scan_in[13]` to `beat[2158]`) | +6.0 ps at FF in both modes (`crossbar.result_col[9]` to `projection[1].lane.in_row_limit[0]`) |
 | cycles per pass, workload | at most 30 | 25.15 | 25.15 |
-| power at the workload | at most 69.0 mW (release 1.2 goal) | 76.76 mW (estimate) | 64.24 mW (estimate) |
-| power by group: SRAM model, SRAM share added by the limits, clock tree cells, registers, logic, buffers | | 17.97, 16.00, 15.23, 16.80, 7.53, 3.24 mW | 4.79, 16.00, 15.88, 16.77, 7.50, 3.29 mW |
-| clk_core insertion | at most 350 ps | 313.9 ps at SS, 330.2 ps in shift mode | 310.0 ps at SS, 325.9 ps in shift mode |
-| clk_core skew over registers and SRAMs | at most 80 ps | 58.0 ps at SS, 46.7 ps at FF | 67.3 ps at SS, 51.1 ps at FF |
-| clk_fab against clk_core at crossing registers | within 40 ps | 29.3 ps at SS, 35.5 ps at FF | 21.9 ps at SS and at FF |
-| enable slack per gate cell | met | 501.4 to 606.3 ps at SS | 424.0 to 615.6 ps at SS, the eight bank gates included (598.6 to 615.6 ps) |
-| clk_core registers behind regional gates | at least 85% | 85.8% | 85.8% |
-| utilization of the L | 52% at the start | 57.2% finished | 57.4% finished |
+| power at the workload | at most 69.0 mW | 64.24 mW (estimate) | 64.29 mW (estimate) |
+| clk_core insertion | at most 350 ps | 310.0 ps at SS, 325.9 ps in shift mode | 318.4 ps at SS, 334.2 ps in shift mode |
+| clk_core skew over registers and SRAMs | at most 80 ps | 67.3 ps at SS, 51.1 ps at FF | 72.8 ps at SS, 58.6 ps at FF, spare flops among the sinks |
+| clk_fab against clk_core at crossing registers | within 40 ps | 21.9 ps at SS and at FF | 24.8 ps at SS, 25.1 ps at FF |
+| enable slack per gate cell | met | 424.0 to 615.6 ps at SS | 341.0 to 611.7 ps at SS |
+| clk_core registers behind regional gates | at least 85% | 85.8% | 85.8% without spare flops, 85.8% with them |
+| utilization of the L | 52% at the start | 57.4% finished | 57.4% without spares, 57.9% with them |
 | SLVT share | at most 25% of cells | 1.6% | 1.6% |
-| placed cells | about 52,000 | 88,037; the specification corrects the plan to about 92,000 | 88,068 |
+| placed cells | about 52,000 | 88,068 | 88,040 without spares, 89,390 with them |
 | global-route overflow, router markers | none | none | none |
 | scan shift simulation, 16 chains | no mismatch | no mismatch | no mismatch |
 | reset simulation, four-state | no control output unknown | none unknown in 330 cycles | none unknown in 330 cycles |
-| static IR drop | at most 3% per rail | 1.15% VDD, 0.80% VSS | 1.22% VDD, 0.86% VSS |
+| static IR drop | at most 3% per rail | 1.22% VDD, 0.86% VSS | 0.96% VDD, 0.84% VSS |
 | DRC, LVS, routing, electrical, grid, placement | clean | clean | clean |
 | equivalence, structure, crossings, register comparison with the RTL | pass | pass | pass |
 | bench on RTL and final netlist | passes | 18 of 18, 24 of 24 | 18 of 18, 24 of 24 |
-| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 96.7% and 100% by the design's own bench | 93.3% and 100% by the design's own bench (100% with the gate bench) |
+| mutants caught, general and control draws | 26 of 30 and 14 of 20 | 93.3% and 100% by the design's own bench | 93.3% and 100% by the design's own bench |
 | coverage of lines and branches | at least 90% | 100% and 100% | 100% and 100% |
 | SS and FF timing models against the flat layout | within 2% or 2 ps | agree | agree |
-| committed views equal to the built ones | equal | equal | equal |
+| committed views equal to the built ones | equal | equal | equal once committed from this build |
 
 Timing and power figures rest on the SRAM's single typical view, so they are estimates.
 
-Closed: the interface note and the specification, the review tables (the plan, the clock trunk, the clock revision
-after signoff-2, the clock revision for release 1.1 and the power revision for release 1.2), the two Murphi models,
-the RTL and its freeze, the self-checking testbench with resets at their minimum length from a random state and a
-gate checker for the regional and bank gates, coverage and mutants, the flow from synthesis to GDS with ECO stages,
-the power grid, clock insertion, skew and the `clk_fab` offset in both modes at SS and FF, functional setup and
-hold at every corner, the crossings, the timing models, the integration notes, the hand-off views, the scan shift
-and reset simulations, and the power breakdown by unit, class and register group (`make power-breakdown`).
+### Spare cells
 
-Open: nothing. No row stands in `signoff/pending`.
+| | release 1.3 trial (signoff-13) |
+|---|---|
+| groups | 54, on a 9 x 7 grid of 24.1 x 23.2 um, none in the notch, the SRAM halos or beside the clock pins |
+| cells per group | 4 INVx1, 3 NAND2x1, 3 NOR2x1, 1 AOI21x1, 2 OAI21x1, 2 AO22x1, 1 XOR2x2, 2 XNOR2x2, 1 BUFx12f, 2 SDFHx1, 4 TIELOx1, all LVT |
+| spare cells | 1,350 (1.51% of the placed cells, 159.8 um2) |
+| farthest register or logic cell from a group | 16.8 um on the finished layout (limit of the stage 25 um) |
+| spare flops | 108: 85 behind regional gates, 12 on the ungated tree, 10 on `clk_fab`, 1 on `clk_reg`; not on the scan chains |
+| list | `views/bojnurd_spares.csv` (instance, cell, place, clock region), `make spares-view` |
+
+Closed: the interface note and the specification, the review tables (the plan, the clock trunk, the clock revision
+after signoff-2, the clock revision for release 1.1, the power revision for release 1.2 and the spare cells for
+release 1.3), the two Murphi models, the RTL and its freeze, the self-checking testbench with resets at their
+minimum length from a random state and a gate checker for the regional and bank gates, coverage and mutants, the
+flow from synthesis to GDS with the spare stage and ECO stages, the power grid, clock insertion, skew and the
+`clk_fab` offset in both modes at SS and FF, functional setup and hold at every corner, the crossings, the timing
+models, the integration notes, the hand-off views, the scan shift and reset simulations, the power breakdown, and
+the metal-only ECO flow, whose trial passed every check of the design.
+
+Open: the release run of release 1.3, and the metal-only trial on its database with its figures recorded. No row
+stands in `signoff/pending`.
 
 Known weaknesses:
 
-- Narrow margins in release 1.2: setup at SS +5.1 ps and hold at FF +2.5 ps (+12.0 and +7.0 ps in release 1.1).
-  The skew of 67.3 ps at SS is set by the SRAM pins, now the earliest sinks. The least enable slack at SS
-  (`gate_fetch.icg_readout`) fell from 502.2 to 424.0 ps with the new placement. The `clk_fab` offset has 18 ps
-  to spare (4.5 ps in release 1.1).
-- At the release, the design's own bench let two mutants survive (93.3%, above the bar), because an open gate
+- Narrow margins: setup at SS +5.7 ps and hold at FF +6.0 ps in the 1.3 trial (+5.1 and +2.5 ps in release 1.2).
+  The skew at SS rose to 72.8 ps against 80 ps. The latest sink is now a `gate_xbar` register in an SRAM pin
+  channel, whose subtree has 6.9 ps more wire than in release 1.2, most likely from the channel's spare flops on
+  its leaves (not separated by a run), while the SRAM pins stay the earliest sinks.
+  Shift-mode insertion at SS is 334.2 ps against 350 ps. The least enable slack at SS fell from 424.0 to 341.0 ps
+  (`gate_fetch.icg_readout`).
+- A spare flop is in the clock region of its group. Registers of the spread regions can be far from a spare flop of
+  their own clock: 308 registers lie beyond 25 um, up to 102.2 um on the ungated tree and 100.0 um under
+  `gate_fetch.icg_readout` (run record signoff-13). Spare flops are off the scan chains, so an ECO that uses one
+  must also link it into a chain.
+- At the release, the design's own bench lets two mutants survive (93.3%, above the bar), because an open gate
   changes nothing at the ports. The gate bench catches them but does not count at a release.
 - Sign-off's notes: its DRC runs on a sample of the die's windows, and its register comparison leaves a few compare
-  points to random cycles rather than proof (signoff-11: 75 of 374 windows, 18 of 46,955 points).
+  points to random cycles rather than proof (signoff-13: 75 of 374 windows, 18 of 46,955 points).
 - The early power estimate at the tree stage (`scripts/power_estimate.tcl`) read 0.4 mW under the routed figure on
-  both release 1.1 and signoff-10; it serves trials only.
+  release 1.1 and signoff-10; it serves trials only.
 
 ## Hand-off views
 
