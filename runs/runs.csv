@@ -50,3 +50,4 @@ signoff-12,global route (stopped in detailed route),-11.8,-87.0,-14.6,,,16830,
 signoff-13,finished layout,5.7,0,6.0,0,0,13789,64.29
 spare-eco-1,metal-only ECO on signoff-13,5.7,0,6.0,0,0,13789,64.29
 ci-13,CI check,,,,,,,
+skew-1,tree stage without spare flops (clock report only),,,,,,16771,
