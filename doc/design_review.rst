@@ -467,7 +467,8 @@ and scan, the reach of the groups, room for an ECO wire on the lower metals, and
      - medium
      - The views are committed from a trial build of the release commit's flow, and the release run is a second,
        clean ``make signoff``.
-     - ``rebuilt`` in the sign-off of run spare-eco-1 on the views committed from signoff-13; the release run
+     - ``rebuilt`` in the sign-off of run spare-eco-1 on the views committed from signoff-13, and in the release
+       run signoff-14
    * - Q5
      - The plan named ECO scripts and targets that were not committed, a README table that did not exist, and cell
        reasons that disagreed with the netlist (XNOR2 is more used than NOR2, AO21 more than OAI21). The metal-only
@@ -475,7 +476,7 @@ and scan, the reach of the groups, room for an ECO wire on the lower metals, and
      - low
      - Scripts, targets and the split-end repair committed, the README table and the integration note added, the
        cell reasons corrected.
-     - ``make spare-eco`` and ``make spare-eco-signoff`` (run spare-eco-1)
+     - ``make spare-eco`` and ``make spare-eco-signoff`` (runs spare-eco-1 and spare-eco-2)
 
 Also read and found without fault: every spare input on a tie of its own group with at most 16 pins, no spare output
 connected, gates, ties and tie nets ``dont_touch`` and flops free; the ECO's tie repair left every spare tie as it
@@ -486,4 +487,4 @@ every register and logic cell, with two groups in every SRAM pin channel; pin-ch
 placement, with 1.7% from the spares; routed occupancy of release 1.2 at the groups' places at most 25% on M2 and
 59% on M4; the power of the spare flops and their clock, below 0.6 mW against 4.76 mW of margin; SLVT, halos, the
 notch and the clock-pin keep-outs. Routing, the ECO stages and sign-off of the trial were not part of the reading;
-they are run records signoff-13 and spare-eco-1.
+they are run records signoff-13 and spare-eco-1, and for the release signoff-14 and spare-eco-2.

@@ -46,7 +46,7 @@ on-chip-variation derate and without a driving cell at the pin, as the timing mo
 functional clocks are read from the SS and FF timing models. ``scan_clk`` is not in those models, which cover the
 functional mode, so its row comes from the shift-mode clock report of the same final database.
 
-.. list-table:: Clock insertion (ps), release 1.1 (run signoff-9), 1.2 (run signoff-11) and the 1.3 trial (run signoff-13)
+.. list-table:: Clock insertion (ps), release 1.1 (run signoff-9), 1.2 (run signoff-11) and 1.3 (run signoff-14)
    :header-rows: 1
 
    * - pin
@@ -64,7 +64,7 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 293.4
      - 149.7
      - 206.5
-   * - ``clk_core``, 1.3 trial
+   * - ``clk_core``, release 1.3
      - 219.2
      - 301.4
      - 152.0
@@ -79,7 +79,7 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 261.1
      - 156.0
      - 176.8
-   * - ``clk_fab``, 1.3 trial
+   * - ``clk_fab``, release 1.3
      - 231.8
      - 261.9
      - 155.3
@@ -94,7 +94,7 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 295.8
      - 187.5
      - 212.3
-   * - ``clk_reg``, 1.3 trial
+   * - ``clk_reg``, release 1.3
      - 263.1
      - 289.6
      - 187.1
@@ -109,7 +109,7 @@ functional mode, so its row comes from the shift-mode clock report of the same f
      - 325.9
      - 176.7
      - 227.8
-   * - ``scan_clk`` (shift mode, ``clk_core`` registers and SRAMs), 1.3 trial
+   * - ``scan_clk`` (shift mode, ``clk_core`` registers and SRAMs), release 1.3
      - 261.4
      - 334.2
      - 177.9
@@ -120,7 +120,7 @@ The ``scan_clk`` row is read from the shift-mode clock report (``make clock-repo
 terms the latest ``clk_core`` arrival at SS is 313.9 ps in functional mode and 330.2 ps in shift mode in release
 1.1 (310.0 and 325.9 ps in release 1.2), within the specification's 350 ps. ``clk_fab`` meets ``clk_core`` at the
 crossing registers within 29.3 ps at SS and 35.5 ps at FF in release 1.1 (21.9 ps at both in release 1.2), against
-40 ps. In the release 1.3 trial the spare flops are sinks too, and the latest ``clk_core`` arrival at SS is 318.4 ps
+40 ps. In release 1.3 the spare flops are sinks too, and the latest ``clk_core`` arrival at SS is 318.4 ps
 in functional mode and 334.2 ps in shift mode, with ``clk_fab`` within 24.8 ps at SS and 25.1 ps at FF. The SRAM
 clock pins of release 1.2 are the earliest ``clk_core`` sinks, since each passes its bank's own
 gate. Release 1.0 (run signoff-7) gave 261.2 to 350.5 ps for ``clk_core`` at SS in the model and 369.8 ps
@@ -303,25 +303,29 @@ Static IR drop adds up over the levels of the hierarchy. The block takes 3% of t
 pins to its cells (specification, section Power), so the top holds its own drop to those pins to the rest of the
 chip's budget. The grid was sized for 2 mW per SRAM.
 
-.. list-table:: Static IR drop and power, release 1.1 (run signoff-9) and 1.2 (run signoff-11)
+.. list-table:: Static IR drop and power, release 1.1 (run signoff-9), 1.2 (run signoff-11) and 1.3 (run signoff-14)
    :header-rows: 1
 
    * - figure
      - limit
      - release 1.1
      - release 1.2
+     - release 1.3
    * - static drop, VDD
      - 3%
      - 1.15% (8.1 mV)
      - 1.22% (8.5 mV)
+     - 0.96% (6.7 mV)
    * - static drop, VSS
      - 3%
      - 0.80% (5.6 mV)
      - 0.86% (6.0 mV)
+     - 0.84% (5.9 mV)
    * - power at the sustained workload
      -
      - 76.76 mW (estimate)
      - 64.24 mW (estimate)
+     - 64.29 mW (estimate)
 
 Power is sign-off's, at TT on the design's workload, and includes the 2 mW per SRAM that the limits add. In
 release 1.2 each SRAM's clock is gated by its chip enable, which takes 13.2 mW off the SRAMs' model (specification,
@@ -390,11 +394,11 @@ changed. ``make spare-eco-signoff`` then judges the result with the sign-off con
 ``signoff/bojnurd-spare-eco.toml``, which holds the base layers, the pins and their order, the outline, the clock
 tree and M8 and M9 to the start database.
 
-The flow was tried on the release 1.3 trial layout (run spare-eco-1): two spare inverters of one group were put
-into a net with 319.4 ps of setup slack at SS. No cell was added, removed, resized or moved, 13 nets were routed
-again, and only M1 to M5 and their vias changed in the GDS. The edits took 2 minutes and the route 53 minutes at
-four threads. Every check of its sign-off passed, the frozen base layers, pins, outline, clock tree and grid
-included, but its verdict was FAIL on the record of figures, which that first run had not written. An ECO changes
+The flow was tried on the release 1.3 layout (run spare-eco-2, and before it spare-eco-1 on the same database from
+the trial run): two spare inverters of one group were put into a net with 319.4 ps of setup slack at SS. No cell was added, removed,
+resized or moved, 13 nets were routed again, and only M1 to M5 and their vias changed in the GDS. The edits took 2
+minutes and the route 50 minutes at four threads. Its sign-off gave ``SIGNOFF PASS``, with the frozen base layers, pins,
+pin order, outline, clock tree and grid layers unchanged. An ECO changes
 the timing models and constraints like any layout change, so the top takes the views built again from the new
 database. The LEF and the pin order do not change.
 

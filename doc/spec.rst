@@ -749,7 +749,7 @@ placed by the tree stage after the spares, at the points that it computes, and l
 way, spares among them.
 
 The stage measures the largest distance from a register or logic cell to the centre of its nearest group and stops
-above 25 um. In run signoff-13 it was 16.7 um at global placement and 16.8 um on the finished layout, with 54 groups
+above 25 um. In release 1.3 (run signoff-14) it was 16.7 um at global placement and 16.8 um on the finished layout, with 54 groups
 and 1,350 cells, 1.51% of the 89,390 placed cells.
 
 Ties, repair and clocks
@@ -799,7 +799,8 @@ added, so every cell, fill included, stays where it was. The GDS is streamed fro
 change. ``make spare-eco`` runs the flow on the final database with the edits in ``eco/spare_trial.tcl`` (or
 ``ECO_EDITS``), and ``make spare-eco-signoff`` judges the result with its own sign-off configuration, which holds the
 base layers, the pins, their order, the outline, the clock tree and the grid's layers M8 and M9 to the start
-database. The trial of this flow is run record spare-eco-1.
+database. The trials of this flow are run records spare-eco-1, on the layout of the release 1.3 trial, and
+spare-eco-2, on release 1.3.
 
 Port drivers and loads
 ----------------------

@@ -6,9 +6,9 @@ each core's decoding progress, projects the saved motion fields of up to three s
 and answers the cores' reads of projected regions with a fixed latency of six cycles. It is one flat ASAP7 block,
 `bojnurd`, clocked at 1.1 GHz on a gated clock trunk, with an L-shaped outline.
 
-![Floorplan of bojnurd by clock region (run signoff-13)](doc/images/layout.png)
+![Floorplan of bojnurd by clock region (run signoff-14)](doc/images/layout.png)
 
-The picture is the finished layout of the release 1.3 trial (run signoff-13), drawn by `make picture`. A register is
+The picture is the finished layout of release 1.3 (run signoff-14), drawn by `make picture`. A register is
 coloured by the clock region that reaches its clock pin (one of the eight gate cells of the six regional gates, the
 free tree, `clk_fab` or `clk_reg`), and a logic cell by the nearest register that it drives. A bank's own SRAM clock
 gate is drawn as a clock gate, and its SRAM keeps the region above it. The eight SRAMs stand under the notch, which
@@ -18,28 +18,24 @@ group of spare cells.
 
 ## Status
 
-The block is signed off as release 1.2, commit 4631619, by run signoff-11 (record `runs/signoff-11.rst`): one
-`make signoff` of that commit from a clean checkout, exit status 0 with `SIGNOFF PASS` and every own check, then
-`signoff run --release` with `SIGNOFF PASS`. Release 1.1 (e00f5ec, run signoff-9) was signed off before it.
+The block is signed off as release 1.3, commit 66c6cd7, by run signoff-14 (record `runs/signoff-14.rst`): one
+`make signoff` of that commit from a clean checkout with a fresh build folder, exit status 0 with `SIGNOFF PASS`
+and every own check, then `signoff run --release` with `SIGNOFF PASS`. Release 1.3 adds spare cells for metal-only
+ECOs (specification, section Spare cells). The metal-only trial on its final database, run spare-eco-2 (record
+`runs/spare-eco-2.rst`), wired two spare inverters into a net with only wires and vias of M1 to M5 changed, and its
+own sign-off gave `SIGNOFF PASS` with `frozen` holding the base layers, pins, pin order, outline, clock tree and
+the grid's M8 and M9. Releases 1.2 (4631619, run signoff-11) and 1.1 (e00f5ec, run signoff-9) were signed off
+before it.
 
-Release 1.3 adds spare cells for metal-only ECOs (specification, section Spare cells) and is not signed off yet.
-Its trial, run signoff-13 of 08bbede (record `runs/signoff-13.rst`), built the layout with the spares and passed
-every check of sign-off but `rebuilt`, which compared release 1.2's committed views, and every own check. The
-views are now committed from that build, and the sign-off of the metal-only trial passed `rebuilt` on them. The
-metal-only trial, run spare-eco-1 (record `runs/spare-eco-1.rst`), wired two spare inverters into a net with only
-wires and vias of M1 to M5 changed: no cell added, removed, resized or moved, 13 nets routed again. Its own sign-off
-passed every check, `frozen` with the base layers, pins, pin order, outline, clock tree and M8 and M9 among them,
-and failed `record` alone, since that first run of its configuration had written no figures to `runs/signoff.csv`.
-The release run of release 1.3, one `make signoff` from a clean checkout of the commit that holds these views and
-then `signoff run --release`, has not been made, and the metal-only trial has to be repeated on its database.
+The release 1.2 column comes from signoff-11, the release 1.3 column from signoff-14. Later commits than 66c6cd7
+change only the run records and the documents.
 
-The release 1.2 column comes from signoff-11, the release 1.3 column from the trial signoff-13.
-
-| target | specification | release 1.2 (signoff-11) | release 1.3 trial (signoff-13) |
+| target | specification | release 1.2 (signoff-11) | release 1.3 (signoff-14) |
 |---|---|---|---|
 | setup, functional mode | met at SS, TT and FF | +5.1 ps at SS (`fetch_core.job_col[6]` to `fetch_core.next[258]`); TT and FF met | +5.7 ps at SS (`crossbar.read_select[6]` to `banks[7].control.wr_data[21]`); TT and FF met |
-| setup, shift mode | met at SS, TT and FF | +7.07 ns at SS | +7.07 ns at SS |
-| hold, both modes | met at SS, TT and FF | +2.5 ps at FF in shift mode, +5.4 ps functional (`scan_in[13]` to `beat[2158]`) | +6.0 ps at FF in both modes (`crossbar.result_col[9]` to `projection[1].lane.in_row_limit[0]`) |
+| setup, shift mode | met at SS, TT and FF | +7.07 ns at SS | +7.07 ns at SS (`fab_rsp_valid` to `beat[764]`) |
+| hold, functional mode | met at SS, TT and FF | +5.4 ps at FF (`scan_in[13]` to `beat[2158]`) | +6.0 ps at FF (`crossbar.result_col[9]` to `projection[1].lane.in_row_limit[0]`) |
+| hold, shift mode | met at SS, TT and FF | +2.5 ps at FF (`scan_in[13]` to `beat[2158]`) | +6.0 ps at FF (the same path as in functional mode) |
 | cycles per pass, workload | at most 30 | 25.15 | 25.15 |
 | power at the workload | at most 69.0 mW | 64.24 mW (estimate) | 64.29 mW (estimate) |
 | clk_core insertion | at most 350 ps | 310.0 ps at SS, 325.9 ps in shift mode | 318.4 ps at SS, 334.2 ps in shift mode |
@@ -60,13 +56,13 @@ The release 1.2 column comes from signoff-11, the release 1.3 column from the tr
 | mutants caught, general and control draws | 26 of 30 and 14 of 20 | 93.3% and 100% by the design's own bench | 93.3% and 100% by the design's own bench |
 | coverage of lines and branches | at least 90% | 100% and 100% | 100% and 100% |
 | SS and FF timing models against the flat layout | within 2% or 2 ps | agree | agree |
-| committed views equal to the built ones | equal | equal | equal once committed from this build |
+| committed views equal to the built ones | equal | equal | equal |
 
 Timing and power figures rest on the SRAM's single typical view, so they are estimates.
 
 ### Spare cells
 
-| | release 1.3 trial (signoff-13) |
+| | release 1.3 (signoff-14) |
 |---|---|
 | groups | 54, on a 9 x 7 grid of 24.1 x 23.2 um, none in the notch, the SRAM halos or beside the clock pins |
 | cells per group | 4 INVx1, 3 NAND2x1, 3 NOR2x1, 1 AOI21x1, 2 OAI21x1, 2 AO22x1, 1 XOR2x2, 2 XNOR2x2, 1 BUFx12f, 2 SDFHx1, 4 TIELOx1, all LVT |
@@ -81,28 +77,27 @@ release 1.3), the two Murphi models, the RTL and its freeze, the self-checking t
 minimum length from a random state and a gate checker for the regional and bank gates, coverage and mutants, the
 flow from synthesis to GDS with the spare stage and ECO stages, the power grid, clock insertion, skew and the
 `clk_fab` offset in both modes at SS and FF, functional setup and hold at every corner, the crossings, the timing
-models, the integration notes, the hand-off views, the scan shift and reset simulations, the power breakdown, and
-the metal-only ECO flow, whose trial passed every check of the design.
+models, the integration notes, the hand-off views, the scan shift and reset simulations, the power breakdown, the
+release run of release 1.3 and the metal-only ECO flow with its trial on the release database.
 
-Open: the release run of release 1.3, and the metal-only trial on its database with its figures recorded. No row
-stands in `signoff/pending`.
+Open: nothing of the block's targets. No row stands in `signoff/pending`.
 
 Known weaknesses:
 
-- Narrow margins: setup at SS +5.7 ps and hold at FF +6.0 ps in the 1.3 trial (+5.1 and +2.5 ps in release 1.2).
-  The skew at SS rose to 72.8 ps against 80 ps. The latest sink is now a `gate_xbar` register in an SRAM pin
-  channel, whose subtree has 6.9 ps more wire than in release 1.2, most likely from the channel's spare flops on
-  its leaves (not separated by a run), while the SRAM pins stay the earliest sinks.
-  Shift-mode insertion at SS is 334.2 ps against 350 ps. The least enable slack at SS fell from 424.0 to 341.0 ps
-  (`gate_fetch.icg_readout`).
+- Narrow margins: setup at SS +5.7 ps and hold at FF +6.0 ps in release 1.3 (+5.1 and +2.5 ps in release 1.2).
+  The skew at SS rose to 72.8 ps against 80 ps. The latest sink is a `gate_xbar` register in an SRAM pin channel.
+  Run skew-1 found the tree unchanged by the spare flops (0.4 ps at the tree stage); the growth is in routing,
+  where one subtree net of that channel took 70.9 um of wire against 51.1 um in release 1.2 with the same cells in
+  the same places. Shift-mode insertion at SS is 334.2 ps against 350 ps. The least enable slack at SS fell from
+  424.0 to 341.0 ps (`gate_fetch.icg_readout`).
 - A spare flop is in the clock region of its group. Registers of the spread regions can be far from a spare flop of
   their own clock: 308 registers lie beyond 25 um, up to 102.2 um on the ungated tree and 100.0 um under
-  `gate_fetch.icg_readout` (run record signoff-13). Spare flops are off the scan chains, so an ECO that uses one
-  must also link it into a chain.
+  `gate_fetch.icg_readout` (run record signoff-13, the same layout as signoff-14). Spare flops are off the scan
+  chains, so an ECO that uses one must also link it into a chain.
 - At the release, the design's own bench lets two mutants survive (93.3%, above the bar), because an open gate
   changes nothing at the ports. The gate bench catches them but does not count at a release.
 - Sign-off's notes: its DRC runs on a sample of the die's windows, and its register comparison leaves a few compare
-  points to random cycles rather than proof (signoff-13: 75 of 374 windows, 18 of 46,955 points).
+  points to random cycles rather than proof (signoff-14: 75 of 374 windows, 18 of 46,955 points).
 - The early power estimate at the tree stage (`scripts/power_estimate.tcl`) read 0.4 mW under the routed figure on
   release 1.1 and signoff-10; it serves trials only.
 
@@ -110,7 +105,7 @@ Known weaknesses:
 
 `make views` writes every view from the final database into `build/flow/views`. The small text views that the top
 reads are committed in `views/`, and sign-off holds them equal to the ones just built. The committed views are
-release 1.2's; release 1.1's are in its commit, e00f5ec.
+release 1.3's; release 1.2's are in its commit, 4631619, and release 1.1's in e00f5ec.
 
 | view | file | corner or mode | make target | in `views/` |
 |---|---|---|---|---|
@@ -120,13 +115,41 @@ release 1.2's; release 1.1's are in its commit, e00f5ec.
 | timing model | `bojnurd_ss.lib` | SS, functional mode | `make timing-models` | yes |
 | timing model | `bojnurd_ff.lib` | FF, functional mode | `make timing-models` | yes |
 | constraints | `bojnurd_func.sdc`, `bojnurd_shift.sdc` | functional and shift mode | `make view-constraints` | yes |
+| spare cells | `bojnurd_spares.csv` | | `make spares-view` | yes |
 | netlist | `bojnurd.v` | | `make abstract` | no |
 | parasitics | `bojnurd.spef` | every corner (one set of extraction rules) | `make spef` | no |
 
 ## Release notes
 
+Version 1.3 is commit 66c6cd7, signed off by run signoff-14: `make signoff` from a clean checkout with a fresh build
+folder (exit status 0), then `signoff run --release`, both `SIGNOFF PASS`. It adds spare cells, so that a functional
+fix after tape-out needs new metal masks only, and a metal-only ECO flow that was tried on its final database. What
+changed against 1.2, and why:
+
+- A spare stage between global placement and scan (`flow/spares.tcl`, `make spares`) places 54 groups of 25 cells
+  on a grid of about 25 um over the L, 1,350 cells or 1.51% of the placed cells (specification, section Spare
+  cells). Gates, ties and tie nets are `dont_touch`. The 108 spare flops are clocked by the regions around their
+  group and stay off the scan chains.
+- The tree stage cuts `gate_fetch` and `gate_xbar` and clusters branches on the design's registers only, and hangs
+  each spare flop on the nearest part (`flow/cts.tcl`), since the spare flops had moved the cuts and cost 43 ps of
+  setup before repair (review finding Q1).
+- Scan, the restitching after the tree, the ECO route and the floorplan check leave the spares alone, and the
+  floorplan check holds their tie-off. The gated share is counted on the final netlist as well, with and without
+  spare flops, and the final check reports cells and utilization both ways.
+- The metal-only ECO flow (`flow/metal_eco.tcl`, `flow/metal_eco_route.tcl`, `scripts/gds_layer_diff.py`,
+  `make spare-eco`, `make spare-eco-signoff`) and its sign-off configuration `signoff/bojnurd-spare-eco.toml`,
+  which holds the base layers, pins, pin order, outline, clock tree and M8 and M9 to the start database.
+- Not changed: the RTL, the ports and their order, the outline, the SRAM places, the power grid, `LANES` = 8, the
+  workload and the design's own bench. `bojnurd.lef` and `bojnurd_pins.csv` are unchanged. `bojnurd_ss.lib` and
+  `bojnurd_ff.lib` changed in 5,205 of 25,417 lines each (clock pin insertion and capacitance, and the port arcs),
+  and `bojnurd_func.sdc` and `bojnurd_shift.sdc` in 2,168 of 3,334 and 2,174 of 3,302 lines, where the reference
+  register of each port's delay moved with the tree. `bojnurd_spares.csv` is new (1,350 rows).
+- Setup at SS went from +5.1 to +5.7 ps and hold at FF from +2.5 to +6.0 ps, while skew at SS rose from 67.3 to
+  72.8 ps and the least enable slack fell from 424.0 to 341.0 ps. Power on the workload went from 64.24 to
+  64.29 mW (estimates).
+
 Version 1.2 is commit 4631619, signed off by run signoff-11: `make signoff` from a clean checkout (exit status 0),
-then `signoff run --release`, both `SIGNOFF PASS`. Power on the workload fell from 76.76 to 64.24 mW (an
+then `signoff run --release`, both `SIGNOFF PASS`. It stays buildable from that commit with `make signoff`. Power on the workload fell from 76.76 to 64.24 mW (an
 estimate), below the goal of 69.0 mW that `signoff/bojnurd.toml` now holds. What changed against 1.1, and why:
 
 - Each bank's SRAM clock passes a clock gate of its own below `gate_xbar`, enabled by the bank-end register that
