@@ -1,5 +1,5 @@
 skew-1: the spare flops and the skew of the release 1.3 trial
-============================================================
+=============================================================
 
 Run signoff-13 read 72.8 ps of ``clk_core`` skew at SS, against 67.3 ps in
 release 1.2 (signoff-11). The latest sink was
