@@ -1,5 +1,5 @@
 cts-5: clock wires as extracted, matched roots for clk_fab and clk_reg
-=====================================================================
+======================================================================
 
 Trials on the placed database of run signoff-2 (``place.odb``, the same
 netlist and placement that main builds), each at four threads in a scratch

@@ -1,5 +1,5 @@
 cts-7: gate copies, trunk taps on the direct path, SRAM channel branches
-=======================================================================
+========================================================================
 
 Trials 17 to 23 started from trial 16 (run record cts-6) on the placed
 database of signoff-7, each in a scratch build folder at four threads. Each

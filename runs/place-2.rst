@@ -1,5 +1,5 @@
 place-2: power grid cut off between SRAM pairs
-=============================================
+==============================================
 
 The RTL was resynthesized after the crossbar and scoreboard changed: 117,797
 cells before buffer removal, 14,480 flops, 17,043 um2 with the SRAMs. The smaller

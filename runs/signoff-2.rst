@@ -24,7 +24,6 @@ Stages
    * - detailed route
      - 80 minutes, 14 passes, no marker
    * - ECO
-     - before: setup -41.5 ps at SS, hold -67.2 ps at FF and -41.9 ps at TT (extracted); 5,649 hold buffers
      - before: setup -41.5 ps at SS, hold -67.2 ps at FF and -41.9 ps at TT (extracted); 5,649 hold buffers,
        then two stops in detailed routing, mended below; 16 passes, no marker
    * - finish, GDS, views
