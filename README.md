@@ -223,8 +223,10 @@ placement and scan stitching with its constraint and supply checks, the floorpla
 and `signoff run --early` on the placed database. `make gds` builds the layout, `make views` the hand-off views
 (GDS, LEF as the L, SS and FF Liberty, netlist, SPEF, SDC per mode, pin order) under `build/flow/views`, and
 `make signoff` does both and runs the whole sign-off with the own checks. `make views-commit` copies the LEF, the
-two timing models, the SDC of each mode and the pin order into `views/`, where sign-off holds them equal to the
-next build. GDS, netlist and SPEF are built, never committed. `make model` runs the Murphi models.
+two timing models, the SDC of each mode, the pin order and the spare list into `views/`, where sign-off holds them
+equal to the next build. GDS, netlist and SPEF are built, never committed. `make spare-eco` applies the metal-only
+edits of `eco/spare_trial.tcl` (or `ECO_EDITS`) to the final database, and `make spare-eco-signoff` judges the
+result with `signoff/bojnurd-spare-eco.toml`. `make model` runs the Murphi models.
 Builds go to `build/`, and a stage runs again only when the content of its inputs changes.
 
 ## Documents
