@@ -238,9 +238,10 @@ proc legal_point {point} {
 }
 
 # REGIONS
-# Each gate and its enable register are found from the gate's pins: the
-# enable register drives the gate's enable through one inverter, since the
-# scan flop has only QN.
+# Each gate and its enable register are found from the gate's pins. One cell
+# drives the gate's enable from the register's QN (the scan flop has no Q)
+# and from the synchronized reset, which opens the gate from the first edge
+# of a reset. Buffers and inverters on its inputs are walked through.
 set gates {}
 set memory_gates {}
 foreach inst [$block getInsts] {
@@ -261,17 +262,34 @@ set root_net [[$core_mux findITerm Y] getNet]
 set mux_point [centre $core_mux]
 set root_loads [load_iterms $root_net]
 
+proc source_register {net} {
+    set driver [driver_inst $net]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        set driver [driver_inst [[$driver findITerm A] getNet]]
+    }
+    return $driver
+}
+
 set gate_info {}
 foreach gate $gates {
-    set inverter [driver_inst [[$gate findITerm ENA] getNet]]
-    set enable NULL
-    if {$inverter ne "NULL"} {
-        set enable [driver_inst [[$inverter findITerm A] getNet]]
+    set enable_cell [driver_inst [[$gate findITerm ENA] getNet]]
+    set registers {}
+    if {$enable_cell ne "NULL"} {
+        foreach iterm [$enable_cell getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set register [source_register [$iterm getNet]]
+            if {$register ne "NULL" && [string match SDFH* [[$register getMaster] getName]]
+                && ![string match *reset_sync* [$register getName]]} {
+                lappend registers $register
+            }
+        }
     }
-    if {$enable eq "NULL" || ![string match SDFH* [[$enable getMaster] getName]]} {
-        error "[$gate getName]: enable is not driven by a register through an inverter"
+    if {[llength $registers] != 1} {
+        error "[$gate getName]: enable is not driven by one cell from one enable register"
     }
-    dict set gate_info [$gate getName] [list $gate $inverter $enable]
+    dict set gate_info [$gate getName] [list $gate $enable_cell [lindex $registers 0]]
 }
 
 # SRAM CLOCKS
@@ -395,7 +413,7 @@ proc nearer {point a b} {
 set split_gates {gate_fetch.icg gate_fetch.icg_readout gate_xbar.icg gate_xbar.icg_banks}
 set clones {}
 foreach {name clone_name} $split_gates {
-    lassign [dict get $gate_info $name] gate inverter enable
+    lassign [dict get $gate_info $name] gate enable_cell enable
     set all_sinks [dict get $region_sinks $name]
     set sinks [lmap iterm $all_sinks {if {[spare_sink $iterm]} continue; set iterm}]
     set spares [lmap iterm $all_sinks {if {![spare_sink $iterm]} continue; set iterm}]
@@ -440,7 +458,7 @@ foreach {name clone_name} $split_gates {
     }
     dict set region_sinks $name $near_sinks
     dict set region_sinks $clone_name $far_sinks
-    dict set gate_info $clone_name [list $clone $inverter $enable]
+    dict set gate_info $clone_name [list $clone $enable_cell $enable]
     dict set clones $clone_name $name
     puts [format "%s: %d sinks around (%.1f, %.1f); %s: %d sinks around (%.1f, %.1f); %d spare flops" \
         $name [llength $near_sinks] {*}$near_centre $clone_name [llength $far_sinks] {*}$far_centre [llength $spares]]
@@ -541,7 +559,7 @@ dict for {name sinks} $region_sinks {
 # The root buffer beside the mux drives three trunk branch buffers over M6
 # and M7, and each trunk branch drives three region roots (gates and the
 # free-tree root). A region root stands at the centre of its distribution
-# buffers, with its enable register and inverter beside it, since a gate
+# buffers, with its enable register and enable cell beside it, since a gate
 # drives long wires more slowly than a trunk buffer. Every branch subtree is
 # thus the same number of stages from the mux.
 set trunk_root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_trunk_root]
@@ -647,8 +665,8 @@ foreach cluster $best_clusters {
         place_at $root $anchor
         place_at $drive [list [expr {[lindex $anchor 0] + 2.0}] [lindex $anchor 1]]
         if {$name ne "free" && ![dict exists $clones $name]} {
-            lassign [dict get $gate_info $name] gate inverter enable
-            place_at $inverter [list [lindex $anchor 0] [expr {[lindex $anchor 1] + $row_height}]]
+            lassign [dict get $gate_info $name] gate enable_cell enable
+            place_at $enable_cell [list [lindex $anchor 0] [expr {[lindex $anchor 1] + $row_height}]]
             place_at $enable [list [expr {[lindex $anchor 0] + 1.0}] [expr {[lindex $anchor 1] + 2 * $row_height}]]
         }
     }
@@ -680,10 +698,10 @@ foreach inst [$block getInsts] {
         lappend fixed $inst
     }
 }
-# The enable inverter stays free to move: it drives the enable wire to a
+# The enable cell stays free to move: it drives the enable wire to a
 # gate's copy as well, and the repair after global routing resizes it.
 dict for {name info} $gate_info {
-    lassign $info gate inverter enable
+    lassign $info gate enable_cell enable
     lappend fixed $gate $enable
 }
 foreach inst $fixed {

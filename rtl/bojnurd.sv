@@ -115,13 +115,17 @@ module bojnurd #(
     assign reg_reset  = !reg_reset_n;
 
     // GATE ENABLES
-    // Enables are held high in reset, so that every gated register sees its reset.
+    // Enables are held high in reset, so that every gated register sees its reset. An
+    // enable register powers up at random and takes the reset only at the first edge, so
+    // the synchronized reset also opens each gate directly.
     logic [LANE_PAIRS-1:0] lane_enable_next;
     logic                  xbar_enable_next;
     logic                  fetch_enable_next;
     logic [LANE_PAIRS-1:0] lane_clock;
     logic                  gate_xbar_enable;
     logic                  gate_fetch_enable;
+    logic                  gate_xbar_open;
+    logic                  gate_fetch_open;
     logic                  xbar_clock;
     logic                  fetch_clock;
 
@@ -129,14 +133,17 @@ module bojnurd #(
     // because each register is placed beside its own gate.
     for (genvar pair = 0; pair < LANE_PAIRS; pair++) begin : gate_lane
         logic enable;
+        logic open;
 
         (* keep *) always_ff @(posedge core_clock) begin
             enable <= core_reset | lane_enable_next[pair];
         end
 
+        assign open = enable | core_reset;
+
         clock_gate gate (
             .clock_in   (core_clock),
-            .enable     (enable),
+            .enable     (open),
             .test_enable(scan_en),
             .clock_out  (lane_clock[pair])
         );
@@ -147,16 +154,19 @@ module bojnurd #(
         gate_fetch_enable <= core_reset | fetch_enable_next;
     end
 
+    assign gate_xbar_open  = gate_xbar_enable | core_reset;
+    assign gate_fetch_open = gate_fetch_enable | core_reset;
+
     clock_gate gate_xbar (
         .clock_in   (core_clock),
-        .enable     (gate_xbar_enable),
+        .enable     (gate_xbar_open),
         .test_enable(scan_en),
         .clock_out  (xbar_clock)
     );
 
     clock_gate gate_fetch (
         .clock_in   (core_clock),
-        .enable     (gate_fetch_enable),
+        .enable     (gate_fetch_open),
         .test_enable(scan_en),
         .clock_out  (fetch_clock)
     );
@@ -263,6 +273,7 @@ module bojnurd #(
     logic [1:0]  job_done_core;
     logic [2:0]  job_done_slot;
     logic [3:0]  request_ready;
+    logic        write_waiting;
     logic        op_valid;
     logic        op_write;
     logic [7:0]  op_addr;
@@ -304,6 +315,7 @@ module bojnurd #(
         .request_ready        (request_ready),
         .rd_req_region        (rd_req_region),
         .rd_req_row           (rd_req_row),
+        .write_waiting        (write_waiting),
         .op_valid             (op_valid),
         .op_write             (op_write),
         .op_addr              (op_addr),
@@ -539,6 +551,7 @@ module bojnurd #(
         .wr_valid      (wr_valid),
         .wr_addr       (wr_addr),
         .wr_data       (wr_data),
+        .write_waiting (write_waiting),
         .credit_return (credit_return),
         .job_done_valid(job_done_valid),
         .job_done_core (job_done_core),
