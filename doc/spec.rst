@@ -365,8 +365,11 @@ Read pipeline
 
 Each core has a two-entry request buffer, and ``rd_req_ready`` is the registered "buffer not full". A read takes all
 eight banks for one cycle and has priority over scrubs and projection writes. A projection write that meets a read
-at the bank waits one cycle in the bank's hold register, and the crossbar holds back its next writes while a bank
-operation is scheduled.
+at the bank waits in the bank's hold register until a cycle without a bank operation, and the crossbar holds back its
+next writes while a bank operation is scheduled. Reads in every cycle would hold writes and scrubs off for good, and
+with them the job and every read of its region. After four reads in consecutive cycles, while the crossbar holds a
+group or a held write, or a scrub is pending, the scoreboard therefore serves no read in the next cycle, and the write
+or scrub takes the banks. The count restarts after every cycle without a read.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +398,9 @@ operation is scheduled.
      - ``gate_fetch``
 
 The latency from an accepted request for a done region to ``rd_rsp_valid`` is therefore six cycles, whether or not
-the gates were open, because capture and arbitration run on the free clock and open the gates two edges ahead.
+the gates were open, because capture and arbitration run on the free clock and open the gates two edges ahead. A
+cycle given to a write or a scrub after four reads delays each read then waiting by one cycle, so a read that meets
+no other core's read returns in six or seven cycles.
 
 Clocks
 ------
@@ -591,10 +596,12 @@ Regional gates:
      -
 
 Each enable is a register placed beside its gate and clocked as a leaf of the ungated tree, on a branch of its own.
-Its input is computed in the previous cycle from registered state and ORed with the core reset, so that every gate
-runs through a core reset and each gated register sees the edges of its synchronous reset. Its only load is the
-inverter that drives the gate's enable pin, and for ``gate_fetch`` and ``gate_xbar`` also the enable pin of the gate's
-copy at the centre of the other area, up to about 120 um away. The gate's clock pin is ahead of the leaves by the
+Its input is computed in the previous cycle from registered state and ORed with the core reset. The register powers
+up at random and takes the reset only at the first edge, so the synchronized core reset also opens the gate directly:
+one cell beside the gate drives its enable pin from the register and the reset. Every gate therefore runs from the
+first edge of a core reset, and each gated register sees every edge of its synchronous reset. The register's only load
+is that cell, which for ``gate_fetch`` and ``gate_xbar`` also drives the enable pin of the gate's copy at the centre of
+the other area, up to about 120 um away. The gate's clock pin is ahead of the leaves by the
 stages below it, so the enable path gets a full period less that difference, about 700 ps at SS (the copies' enables
 kept 501.4 ps or more in run signoff-8). A gated unit that takes work from a free one qualifies its acceptance with
 its own enable register, because its clock ticks only at the edge after that register is set.

@@ -26,6 +26,7 @@ module crossbar #(
     output logic [7:0][33:0]       wr_data,
 
     // CREDITS AND JOB DONE
+    output logic                   write_waiting,
     output logic                   credit_return,
     output logic                   job_done_valid,
     output logic [1:0]             job_done_core,
@@ -254,6 +255,10 @@ module crossbar #(
     logic [2:0] done_slot;
 
     assign held_next = op_valid & (held | (wr_valid != 8'd0));
+
+    // A group in the buffer or a write in a hold register waits for a cycle without a
+    // bank operation.
+    assign write_waiting = head_valid | held;
 
     always_ff @(posedge clock) begin
         if (reset) begin

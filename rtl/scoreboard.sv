@@ -45,6 +45,7 @@ module scoreboard #(
     input  logic [3:0][2:0]       rd_req_row,
 
     // BANK OPERATION
+    input  logic                  write_waiting,    // projection write in the crossbar or a bank's hold
     output logic                  op_valid,
     output logic                  op_write,
     output logic [7:0]            op_addr,
@@ -57,6 +58,8 @@ module scoreboard #(
     output logic                  xbar_enable,
     output logic                  fetch_enable
 );
+
+    localparam int READ_RUN = 4;   // reads in a row before a waiting write or scrub
 
     function automatic logic [1:0] round_robin(logic [3:0] request, logic [1:0] last);
         round_robin = last;
@@ -435,8 +438,11 @@ module scoreboard #(
     logic       read_grant;
     logic [1:0] read_core;
     logic [1:0] read_last;
+    logic [1:0] read_run;       // reads in a row before this cycle, up to READ_RUN - 1
+    logic       read_pause;
+    logic       bank_waiting;
 
-    assign read_grant = |servable;
+    assign read_grant = (|servable) & !read_pause;
     assign read_core  = round_robin(servable, read_last);
 
     always_comb begin
@@ -450,6 +456,26 @@ module scoreboard #(
             read_last <= '0;
         end else if (read_grant) begin
             read_last <= read_core;
+        end
+    end
+
+    // READ PAUSE
+    // Projection writes and scrubs take the banks only in a cycle without a read, so
+    // reads in every cycle would hold them off for good. After READ_RUN reads in a row,
+    // a waiting write or scrub gets the next cycle.
+    assign bank_waiting = write_waiting | (job_pending & job_scrub);
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            read_run   <= '0;
+            read_pause <= 1'b0;
+        end else begin
+            read_pause <= read_grant & (read_run == 2'(READ_RUN - 1)) & bank_waiting;
+            if (!read_grant) begin
+                read_run <= '0;
+            end else if (read_run != 2'(READ_RUN - 1)) begin
+                read_run <= read_run + 2'd1;
+            end
         end
     end
 
