@@ -143,7 +143,8 @@ In short:
    * - ``rst_core_n``
      - 50 ns
      - clears every ``clk_core`` state, setups included, so the host writes the setups again. ``rd_req_ready`` falls
-       at once, ``fab_rsp_ready`` and ``reg_ack`` within three cycles of their own clocks. After release every bank
+       at once. ``fab_rsp_ready`` and ``reg_ack`` fall at the latest at the fourth rising edge of their own clocks after
+       ``rst_core_n`` falls. After release every bank
        entry is scrubbed (256 cycles) before ``rd_req_ready`` rises.
    * - ``rst_fab_n``
      - 20 ns
@@ -167,10 +168,11 @@ The block relies on these rules at the top (interface, sections Progress reports
   stale vectors.
 - Cores decode in frame-raster superblock order across tile columns, and ``prog_sb`` does not decrease within a
   frame. All frames of a sequence use one superblock size.
-- Reports are taken from the third rising edge of ``clk_core`` after ``rst_core_n`` rises. Cores report again
-  after a core reset.
+- Reports are taken from the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. A report at the second or
+  third edge may be lost, and an earlier one is lost. Cores report again after a core reset.
 - The fabric returns responses in request order, one beat per request, and accepts ``fab_rsp_ready`` low for any
-  number of cycles. A round trip of at most 16 ``clk_fab`` cycles keeps the full fetch rate.
+  number of cycles. A round trip of at most 14 ``clk_fab`` cycles keeps the full fetch rate with jobs of two or three
+  sources. One-source jobs lose rate from a round trip of about 6 (interface, section Fetch channel).
 
 Port budgets
 ------------

@@ -12,7 +12,8 @@ Terms
 - A *block* is an 8x8 luma block. Frame sizes are given in blocks: ``cols8`` and ``rows8``.
 - A *region* is 64x64, that is 8x8 blocks. Region ``(R, C)`` holds block rows ``8R`` to ``8R+7`` and block columns
   ``8C`` to ``8C+7``. A frame has ``RC = ceil(cols8 / 8)`` region columns and ``RR = ceil(rows8 / 8)`` region rows.
-- The *raster index* of region ``(R, C)`` is ``R * RC + C``. A frame has at most 8192 regions.
+- The *raster index* of region ``(R, C)`` is ``R * RC + C``. A frame has at most 8192 regions and 8191
+  superblocks.
 - A *superblock* is 64x64 or 128x128, set per frame. With 64x64 superblocks a superblock is a region. With 128x128 a
   superblock holds regions ``(2i, 2j)``, ``(2i, 2j+1)``, ``(2i+1, 2j)`` and ``(2i+1, 2j+1)``, where they lie in the
   frame. Superblocks are numbered in frame-raster order over the superblock grid.
@@ -155,7 +156,8 @@ Widths of per-core buses are per core, with core ``k`` in the ``k``-th slice (fo
 
 All inputs are sampled on the rising edge of their clock and all outputs change after it. A transfer on a
 valid/ready channel takes place at each rising edge at which both are high. Once raised, ``fab_req_valid`` stays high
-with a stable address until the transfer.
+with a stable address until the transfer. A core may lower ``rd_req_valid``, and the fabric ``fab_rsp_valid``, before a
+transfer.
 
 Entry formats
 -------------
@@ -201,16 +203,39 @@ the source's ``SRC_BASE`` register (byte address bits 39 to 8) and ``b`` is two 
 
 For a job on target region ``(R, C)`` the block makes one pass per source, in source order. A pass requests, for
 ``b`` = 0 to 3, beat ``b`` of regions ``C-1``, ``C`` and ``C+1`` of region row ``R``, leaving out a region column
-outside the frame. A job with no source makes no request. The requests of the next job follow those of the current
-one without a gap.
+outside the frame. A job with no source makes no request.
 
 - Responses return in request order, one beat per request. The block never has more than 16 requests outstanding.
 - ``fab_rsp_ready`` comes from a ``clk_fab`` register. It is high while at least two entries of the six-beat
   response buffer are free, so a fabric that sees it low in the cycle after a transfer cannot overrun the buffer.
 - The fabric must accept ``fab_rsp_ready`` low for any number of cycles, and it may hold ``fab_req_ready`` low.
-- The fetch rate of one beat per ``clk_fab`` cycle, which keeps eight lanes busy, needs a fabric round trip (from
-  the request transfer to the response transfer) of at most 16 ``clk_fab`` cycles. A longer round trip is served
-  correctly but more slowly, because the block keeps at most 16 requests outstanding.
+- The fetch rate of one beat per ``clk_fab`` cycle keeps eight lanes busy. One beat per ``clk_fab`` cycle needs a
+  round trip (from the request transfer to the response transfer) of at most 14 ``clk_fab`` cycles, with jobs of two
+  or three sources. A job's requests start only once the job two ahead of it has been fed, so one-source jobs lose
+  rate from a round trip of about 6. A longer round trip is served correctly but more slowly, because the block keeps
+  at most 16 requests outstanding.
+
+.. list-table:: Fetch rate of one-source jobs, beats per ``clk_fab`` cycle, measured at the ports of the release 1.3
+   RTL with a fabric of fixed round trip that never holds a request or a response, and 32 jobs of three region
+   columns released at once
+   :header-rows: 1
+
+   * - round trip (``clk_fab`` cycles)
+     - 4
+     - 6
+     - 9
+     - 12
+     - 14
+     - 15
+     - 16
+   * - beats per cycle
+     - 1.000
+     - 0.989
+     - 0.941
+     - 0.844
+     - 0.789
+     - 0.763
+     - 0.738
 
 Progress reports
 ----------------
@@ -218,9 +243,9 @@ Progress reports
 A core reports progress by raising ``prog_valid[k]`` for one or more ``clk_core`` cycles with its current frame
 number and the number of superblocks of that frame that it has finished, in decode order. The last report is
 the core's *reported frame* and *reported progress*. Until its first report after ``rst_core_n`` a core has no
-reported frame. Reports are taken from the third rising edge of ``clk_core`` after ``rst_core_n`` rises, since the
-release passes through a two-stage synchronizer. A report made earlier is lost, and cores report again after a core
-reset.
+reported frame. Reports are taken from the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. A report at
+the second or third edge may be lost, and an earlier one is lost. The pin has no timing relation to the clock, so the
+two-stage synchronizer takes the release at one of three edges. Cores report again after a core reset.
 
 Integration requirements on the cores:
 
@@ -237,8 +262,9 @@ Frame setup and job release
 Each core has a *next* setup and an *active* setup. The host writes the next setup, ending with ``NEXT_FRAME``,
 which marks it pending. When a core's reported frame equals the frame number of its pending next setup, the next
 setup becomes active and is no longer pending. This is checked in every cycle, so a setup written for a frame that
-the core has already reported becomes active at once. A setup for the frame that is already active replaces the active one for the
-jobs released after it, and the walk through the frame's regions does not restart.
+the core has already reported becomes active at once. A setup for the frame that is already active replaces the active one
+for later jobs. A job released before it may use either setup, and every job uses one setup for all its passes. The
+walk through the frame's regions does not restart.
 
 The block projects core ``k``'s regions while core ``k`` has an active setup whose frame number equals its
 reported frame. It goes through the frame's regions in decode order and releases region ``T = (R, C)`` when all of
@@ -298,10 +324,17 @@ core ``k``'s two-entry request buffer has room. A request is served when its reg
 frame. Requests of one core are served in order, and a waiting request holds back the one behind it.
 
 - Latency: when the region is done and no other core's request is served in the same cycles, ``rd_rsp_valid`` is
-  high in the sixth cycle after the transfer. If the transfer is at rising edge ``t``, the core samples the return at
-  edge ``t+6``. This holds whether the block was idle, projecting or scrubbing.
+  high in the sixth cycle after the transfer, or in the seventh when a cycle was given to a projection write or a
+  scrub while the request waited. If the transfer is at rising edge ``t``, the core samples the return at edge
+  ``t+6`` or ``t+7``. This holds whether the block was idle, projecting or scrubbing.
 - One request is served per cycle. When requests of several cores are ready in one cycle, the cores are served
   round-robin.
+- Projection writes and scrubs use the banks in cycles without a read. After four requests served in consecutive
+  cycles, while a projection write or a scrub waits, the next cycle serves no request. At the return port that cycle
+  is an edge without ``rd_rsp_valid`` after four edges with it. A write or scrub therefore waits behind at most four
+  reads, and a request for a released region is answered however often the cores read.
+- A core reads only the eight regions in decode order from the first region whose superblock its reported progress
+  does not count.
 - ``rd_rsp_data[32i+31:32i]`` is entry ``i`` (block column ``i``) of the requested row. An entry is valid when a pass
   of the region's job wrote it.
 - A request carries no frame number, so a core makes a request only after its progress report for the current
@@ -325,10 +358,14 @@ Requests meeting on one resource
    * - four cores read in one cycle
      - one return per cycle, round-robin from the core after the last one served
    * - a read and a projection write on one bank
-     - the read goes first, the write a cycle or more later. Reads are served only for done regions and writes go
-       only to regions that are not done, so neither sees the other's data
+     - the read goes first, the write in a later cycle without a read. After four reads in consecutive cycles a
+       waiting write takes the next cycle, and each waiting read returns one cycle later (seven cycles after its
+       transfer when no other core's read is served). Reads are served only for done regions and writes go only to
+       regions that are not done, so neither sees the other's data
    * - a read and a scrub on one bank
-     - the read goes first. The scrub is for a slot whose region is not done
+     - the read goes first, the scrub in a later cycle without a read. After four reads in consecutive cycles a
+       waiting scrub takes the next cycle, and each waiting read returns one cycle later (seven cycles after its
+       transfer when no other core's read is served). The scrub is for a slot whose region is not done
    * - two lanes write one position in one cycle
      - the later in AV1 order (the higher column of the source) is kept
    * - writes of two passes to one position
@@ -370,7 +407,7 @@ read and write, and its active setup has the same layout at offset ``0x80`` to `
      - 7:0 frame number, 8 superblock size 128x128, 10:9 number of sources (0 to 3). A write marks the next setup pending
    * - base + ``0x01``
      - ``SIZE``
-     - 9:0 ``cols8``, 25:16 ``rows8`` (each 1 to 1023, with at most 8192 regions)
+     - 9:0 ``cols8``, 25:16 ``rows8`` (each 1 to 1023, with at most 8192 regions and 8191 superblocks)
    * - base + ``0x04 + 4s``
      - ``SRC_CTRL``
      - 1:0 producer core, 15:8 producer frame number, 21:16 ``num`` (two's complement), 24 ``SUB``
@@ -385,8 +422,9 @@ read and write, and its active setup has the same layout at offset ``0x80`` to `
      - 4:0 ``DIST[7]``
 
 Reading ``NEXT_FRAME`` returns bit 31 set while the next setup is pending. In the active copy bit 31 is set while the
-active setup is valid. The setup registers have no reset value: after ``rst_core_n`` a setup register reads
-an undefined value until it is written, while the pending and valid bits read 0.
+active setup is valid. The active setup stays valid until a core reset. The setup registers have no reset value:
+after ``rst_core_n`` the fields of a setup register read an undefined value until it is written, while its unused bits
+and the pending and valid bits read 0.
 
 Resets
 ------
@@ -404,7 +442,9 @@ the reset has to clear. All three may be low together, in any order.
    * - ``rst_core_n``
      - 50 ns
      - all ``clk_core`` state: setups, reported frames and progress, slots, jobs, request buffers. After release the
-       block scrubs every bank entry (256 cycles), with ``rd_req_ready`` low
+       block scrubs every bank entry (256 cycles), with ``rd_req_ready`` low. The first rising edge of ``clk_core`` at
+       which ``rd_req_ready`` is high is the 260th after ``rst_core_n`` rises, or one earlier or later by where the
+       release falls. Register accesses are served during the scrub
    * - ``rst_fab_n``
      - 20 ns
      - the ``clk_fab`` side of the fetch channel: the response buffer, the request in progress and the count of
@@ -416,21 +456,23 @@ the reset has to clear. All three may be low together, in any order.
 What each reset alone does at the ports:
 
 - ``rst_core_n``: ``rd_req_ready`` falls at once, and no read request is accepted until the core reset has ended.
-  ``fab_rsp_ready`` falls within three ``clk_fab`` cycles and ``reg_ack`` within three ``clk_reg`` cycles, each from a
-  register in its own clock, so no handshake of another clock sees a change between its edges. For the same reason,
-  a register access whose request the core side had completed before the reset may still be acknowledged within
-  those three ``clk_reg`` cycles, with the read data from before the reset. A write acknowledged there took effect
-  before the reset. After those cycles no register access is acknowledged until the core reset has ended. A fetch
-  request already on the channel completes, and every response still owed by the fabric when the reset asserts is
-  taken and discarded after the reset. A register access that was not acknowledged is carried out after the reset
+  ``fab_rsp_ready`` and ``reg_ack`` fall at the latest at the fourth rising edge of their own clocks after
+  ``rst_core_n`` falls, each from a register in its own clock, so no handshake of another clock sees a change between
+  its edges. For the same reason, a register access whose request the core side had completed before the reset may
+  still be acknowledged within those four ``clk_reg`` cycles, with the read data from before the reset. A write
+  acknowledged there took effect before the reset. After those cycles no register access is acknowledged until the
+  core reset has ended. A fetch request already on the channel completes, and one more may be raised in the first
+  ``clk_fab`` cycles of the reset. Every response still owed by the fabric when the reset asserts is taken and
+  discarded after the reset. A register access that was not acknowledged is carried out after the reset
   ends, on the reset state. Jobs, slots and setups are lost: the host writes the setups again.
-- ``rst_fab_n``: ``fab_req_valid`` and ``fab_rsp_ready`` fall at once. The job in progress restarts its current pass
-  from its first request once the reset ends, and the requests of the next job are issued again after it. Results and
+- ``rst_fab_n``: ``fab_req_valid`` and ``fab_rsp_ready`` fall at once. The job being fed to the lanes restarts the
+  pass that it is feeding, from that pass's first request, once the reset ends, and the requests of the next job are
+  issued again after it. Results and
   reads are not affected, apart from time.
 - ``rst_reg_n``: ``reg_ack`` and ``reg_rdata`` fall at once. An access whose request the block had already taken may
   or may not take effect. Nothing else is affected.
 
-The 50 ns of ``rst_core_n`` cover the three ``clk_reg`` cycles that the register side needs to see it, and those of
+The 50 ns of ``rst_core_n`` cover the four ``clk_reg`` cycles that the register side needs to see it, and those of
 ``rst_reg_n`` let the core side see the request fall.
 
 Modes

@@ -91,7 +91,8 @@ Sizes
   frames a second that is 8160 regions, about 1.1 GB/s, and about 35 million ``clk_core`` cycles of projection per
   second, 3% of the clock.
 - The banks hold 8 x 256 entries: four cores, eight slots of 64 entries each.
-- Sixteen outstanding requests cover a fabric round trip of 16 ``clk_fab`` cycles at the full fetch rate.
+- Sixteen outstanding requests cover a fabric round trip of 14 ``clk_fab`` cycles at the full fetch rate, with jobs of
+  two or three sources.
 - The crossbar's skid buffer holds nine groups, one per cycle of the credit round trip from the feed through the
   scale table, the lanes and the crossbar's input register and back.
 
@@ -639,7 +640,7 @@ synchronizer registers are not on scan chains.
 A ready or acknowledge output is forced low at once by its own domain's reset. A reset of another domain reaches it
 only through registers of its own clock. Forcing it asynchronously from another domain would change it between that
 clock's edges while a handshake is live, so the fabric or the register host could take a beat or an acknowledge that
-the block does not count. The minimum reset lengths in the interface note include the three cycles that these
+the block does not count. The minimum reset lengths in the interface note include the four cycles that these
 registers need.
 
 Responses carry no tag and return in request order. ``fetch_fab`` therefore counts outstanding requests, and only
