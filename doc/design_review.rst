@@ -488,3 +488,60 @@ placement, with 1.7% from the spares; routed occupancy of release 1.2 at the gro
 59% on M4; the power of the spare flops and their clock, below 0.6 mW against 4.76 mW of margin; SLVT, halos, the
 notch and the clock-pin keep-outs. Routing, the ECO stages and sign-off of the trial were not part of the reading;
 they are run records signoff-13 and spare-eco-1, and for the release signoff-14 and spare-eco-2.
+
+Read pause and reset-opened gates for release 1.4
+-------------------------------------------------
+
+Release 1.4 gives the banks to a waiting projection write or scrub for one cycle after four reads in a row, and
+opens every regional gate from the first edge of a core reset (specification, sections Read pipeline and Clock
+gating). The changed plan was read against the requirements alone, with cases worked cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The plan did not say when a job is done relative to a write held in a bank's hold register. With done at
+       the crossbar's retirement, a held write waits behind up to four reads (40 cycles behind a wrap scrub), and a
+       read of the region chosen three edges after retirement reaches the SRAM before it.
+     - high
+     - The plan states the rule that the crossbar keeps: done is raised only once every write of the job has left
+       the hold registers.
+     - bench run ``read_flood`` (every returned row against the reference model while three cores read in every
+       cycle) and the existing runs
+   * - V2
+     - The synchronized reset asserts asynchronously, so it now reaches each gate's enable pin at an instant
+       unrelated to ``clk_core``, and a gate may pass a short pulse at the assertion.
+     - medium
+     - None in the design: every register with a synchronous reset sees its reset input change at that instant
+       too, and each is reset at the following edges of the 50 ns reset. The release is synchronous and timed. The
+       plan says so.
+     - bench run ``power_up``; reset simulation
+   * - V3
+     - "A read returns in seven cycles when a cycle went to a write while it waited" cannot be checked at the ports,
+       and is false for a request transferred at the freed cycle's edge behind the same core's delayed request.
+     - medium
+     - The interface note gives the two port patterns in which seven cycles are allowed, and says that which runs
+       of returns are followed by a freed cycle is not seen at the ports.
+     - the core model's latency check in every bench run
+   * - V4
+     - The plan named no owner of the freed cycle, so "a write waits behind at most four reads" was false with a
+       wrap scrub pending (eight rows, 40 cycles under reads in every cycle).
+     - medium
+     - A pending scrub goes before writes, and the interface note gives the wait of a scrub row and a write round.
+     - bench run ``read_flood``
+   * - V5
+     - The specification scrubbed "before any port becomes ready", while the interface note serves register
+       accesses during the scrub.
+     - low
+     - The specification says ``rd_req_ready`` and that register accesses are served during the scrub.
+     - bench run ``register_resets``
+
+Also read and found without fault: four cores reading in every cycle (one bank cycle in five), the gate enables of a
+paused read, the scrub after reset and the first read after it, the enable budget for the reset path (about 690 ps
+at SS, against an estimated 350 to 450 ps of path), scan shift and the gated share.

@@ -323,16 +323,20 @@ A core reads one block row of one region per request. ``rd_req_ready[k]`` comes 
 core ``k``'s two-entry request buffer has room. A request is served when its region is done in core ``k``'s current
 frame. Requests of one core are served in order, and a waiting request holds back the one behind it.
 
-- Latency: when the region is done and no other core's request is served in the same cycles, ``rd_rsp_valid`` is
-  high in the sixth cycle after the transfer, or in the seventh when a cycle was given to a projection write or a
-  scrub while the request waited. If the transfer is at rising edge ``t``, the core samples the return at edge
-  ``t+6`` or ``t+7``. This holds whether the block was idle, projecting or scrubbing.
+- Latency: when the region is done and no other core's request is served in the same cycles, a request transferred
+  at rising edge ``t`` is sampled at edge ``t+6``. It is sampled at ``t+7`` instead only where a cycle without a read
+  (see below) delayed it, which shows at the return port in one of two patterns: ``rd_rsp_valid`` is high at edges
+  ``t+2`` to ``t+5`` and low at ``t+6``, or it is high at ``t+1`` to ``t+4`` and low at ``t+5``, and the same core's
+  previous request returns at ``t+6``. This holds whether the block was idle, projecting or scrubbing.
 - One request is served per cycle. When requests of several cores are ready in one cycle, the cores are served
   round-robin.
-- Projection writes and scrubs use the banks in cycles without a read. After four requests served in consecutive
-  cycles, while a projection write or a scrub waits, the next cycle serves no request. At the return port that cycle
-  is an edge without ``rd_rsp_valid`` after four edges with it. A write or scrub therefore waits behind at most four
-  reads, and a request for a released region is answered however often the cores read.
+- Projection writes and scrubs use the banks in cycles without a read, and a pending scrub goes before writes.
+  After four requests served in consecutive cycles, while a projection write or a scrub waits, the next cycle serves
+  no request, and the count starts again after it. At the return port that cycle is an edge without
+  ``rd_rsp_valid`` after four or more edges with it. Which runs of returns are followed by such a cycle depends on
+  writes and scrubs, which the ports do not show. With reads in every cycle a scrub row or a write round waits behind
+  at most four reads, and a write round also behind a pending scrub (eight rows), so a request for a released region
+  is answered however often the cores read.
 - A core reads only the eight regions in decode order from the first region whose superblock its reported progress
   does not count.
 - ``rd_rsp_data[32i+31:32i]`` is entry ``i`` (block column ``i``) of the requested row. An entry is valid when a pass

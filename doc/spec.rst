@@ -359,7 +359,8 @@ and done and in-flight flags.
 - A slot is freed when its job is no longer in flight and the consumer has passed the region's superblock or
   changed frame. Freeing a slot while its job still runs would let the next region take the slot, be marked done
   by the old job and return its entries, or let the old job's late writes survive a generation wrap.
-- After a ``clk_core`` reset all 256 entries of every bank are scrubbed before any port becomes ready.
+- After a ``clk_core`` reset all 256 entries of every bank are scrubbed before ``rd_req_ready`` rises. Register
+  accesses are served during the scrub, and no job is released before it ends.
 
 Read pipeline
 -------------
@@ -370,7 +371,9 @@ at the bank waits in the bank's hold register until a cycle without a bank opera
 next writes while a bank operation is scheduled. Reads in every cycle would hold writes and scrubs off for good, and
 with them the job and every read of its region. After four reads in consecutive cycles, while the crossbar holds a
 group or a held write, or a scrub is pending, the scoreboard therefore serves no read in the next cycle, and the write
-or scrub takes the banks. The count restarts after every cycle without a read.
+or scrub takes the banks, a pending scrub before a write. The count restarts after every cycle without a read. The
+crossbar raises a job's done only once every write of the job has left the hold registers, so a read scheduled on
+the strength of done reaches the banks after the job's last write, however long a held write waited.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +603,10 @@ Each enable is a register placed beside its gate and clocked as a leaf of the un
 Its input is computed in the previous cycle from registered state and ORed with the core reset. The register powers
 up at random and takes the reset only at the first edge, so the synchronized core reset also opens the gate directly:
 one cell beside the gate drives its enable pin from the register and the reset. Every gate therefore runs from the
-first edge of a core reset, and each gated register sees every edge of its synchronous reset. The register's only load
+first edge of a core reset, and each gated register sees every edge of its synchronous reset. The reset asserts
+asynchronously, so at the assertion a gate may pass a short clock pulse. Every register behind it is then reset at
+the following edges, as every register with a synchronous reset is, whose reset input changes at that instant too.
+The release is synchronous and is timed to each enable pin like the register. The register's only load
 is that cell, which for ``gate_fetch`` and ``gate_xbar`` also drives the enable pin of the gate's copy at the centre of
 the other area, up to about 120 um away. The gate's clock pin is ahead of the leaves by the
 stages below it, so the enable path gets a full period less that difference, about 700 ps at SS (the copies' enables
