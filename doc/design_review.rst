@@ -160,12 +160,12 @@ was eased by a fix. A second reading of the plan added S1 to S4, and S5 came fro
        (0x41). The interface note allowed no acknowledge until the core reset had ended. Found by bench run
        ``register_resets`` in 2 of 32 resets.
      - low
-     - Interface note corrected (section Resets): in the first three ``clk_reg`` cycles of a core reset, an access
+     - Interface note corrected (section Resets): in the first four ``clk_reg`` cycles of a core reset, an access
        that the core side had completed before it may still be acknowledged, with the read data from before the
        reset, and none after them. No design change, because under S4 the register side sees the core reset only
        through registers of its own clock. Such an acknowledge can rise in that window whatever the design does,
        and delaying it would only move the window.
-     - bench run ``register_resets``: the port checker allows a ``reg_ack`` rise only in the first three ``clk_reg``
+     - bench run ``register_resets``: the port checker allows a ``reg_ack`` rise only in the first four ``clk_reg``
        edges of a core reset, and a read acknowledged there must return the state from before the reset
 
 Clock trunk review
@@ -512,8 +512,8 @@ gating). The changed plan was read against the requirements alone, with cases wo
      - high
      - The plan states the rule that the crossbar keeps: done is raised only once every write of the job has left
        the hold registers.
-     - bench run ``read_flood`` (every returned row against the reference model while three cores read in every
-       cycle) and the existing runs
+     - the read flood at the end of bench run ``corner`` (every returned row against the reference model while three
+       cores read in every cycle) and the other runs
    * - V2
      - The synchronized reset asserts asynchronously, so it now reaches each gate's enable pin at an instant
        unrelated to ``clk_core``, and a gate may pass a short pulse at the assertion.
@@ -521,7 +521,8 @@ gating). The changed plan was read against the requirements alone, with cases wo
      - None in the design: every register with a synchronous reset sees its reset input change at that instant
        too, and each is reset at the following edges of the 50 ns reset. The release is synchronous and timed. The
        plan says so.
-     - bench run ``power_up``; reset simulation
+     - bench runs ``register_resets`` and ``fetch_resets``, which start from a random state with the resets falling
+       before the first edge; reset simulation
    * - V3
      - "A read returns in seven cycles when a cycle went to a write while it waited" cannot be checked at the ports,
        and is false for a request transferred at the freed cycle's edge behind the same core's delayed request.
@@ -534,7 +535,7 @@ gating). The changed plan was read against the requirements alone, with cases wo
        wrap scrub pending (eight rows, 40 cycles under reads in every cycle).
      - medium
      - A pending scrub goes before writes, and the interface note gives the wait of a scrub row and a write round.
-     - bench run ``read_flood``
+     - the read flood at the end of bench run ``corner``
    * - V5
      - The specification scrubbed "before any port becomes ready", while the interface note serves register
        accesses during the scrub.

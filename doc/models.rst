@@ -153,5 +153,6 @@ also leaves out:
 The pipeline model with three slots passed in 244 seconds, too close to the limit, so it keeps two. It has
 one core, no resets and no source readiness. Reads may take the banks in every cycle,
 so a read load that starves projection is not reported, because Rumur's liveness asks only that the
-pipeline can drain, not that it must. Lanes never stall inside a stage. The skid buffer is sized here as
+pipeline can drain, not that it must. The model also leaves out the cycle that the design gives to a waiting write
+or scrub after four reads in a row, which bounds that wait, and the read flood at the end of the bench's ``corner`` run covers it instead. Lanes never stall inside a stage. The skid buffer is sized here as
 the lane depth, while the RTL sizes it from the registered stall round trip.

@@ -141,6 +141,22 @@ files = [
 ]
 plusargs = ["+test=gates"]
 
+# The design's bench holds the twelve runs that sign-off allows. Its two runs
+# from a random start state are repeated here from start states in which the
+# regional gates' enable registers power up closed, which their own start
+# states do not give. Like the gate bench, this counts for coverage and
+# mutants, but not at a release.
+[[extra_bench]]
+top = "bojnurd_tb"
+files = [
+    "tb/ref_model.sv", "tb/fabric_model.sv", "tb/core_model.sv", "tb/host_model.sv", "tb/port_checker.sv",
+    "tb/fetch_checker.sv", "tb/bojnurd_tb.sv"
+]
+plusargs = [
+    "+test=register_resets +verilator+rand+reset+2 +verilator+seed+5",
+    "+test=fetch_resets +verilator+rand+reset+2 +verilator+seed+9"
+]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x34"

@@ -427,6 +427,11 @@ module bojnurd_tb;
 
   // Writes a core's next setup, NEXT_FRAME last.
   task automatic write_setup(int core, setup_t setup);
+    write_setup_fields(core, setup);
+    write_next_frame(core, setup);
+  endtask
+
+  task automatic write_setup_fields(int core, setup_t setup);
     set_setup(core, setup);
     host_write(setup_index(core, 1), size_value(setup));
     for (int s = 0; s < int'(setup.sources); s++) begin
@@ -435,6 +440,9 @@ module bojnurd_tb;
       host_write(setup_index(core, 6 + 4 * s), distance_a(setup.source[s]));
       host_write(setup_index(core, 7 + 4 * s), {27'b0, setup.source[s].distance[7]});
     end
+  endtask
+
+  task automatic write_next_frame(int core, setup_t setup);
     host_write(setup_index(core, 0), frame_value(setup));
     written[core * 256 + int'(setup.frame)] = 1;
   endtask
@@ -956,7 +964,7 @@ module bojnurd_tb;
     end
   endtask
 
-  // After a core reset, core 3's only report is its repeated one at the third edge after the release. Without it no
+  // After a core reset, core 3's only report is its repeated one at the fourth edge after the release. Without it no
   // job of the session can start, which is checked before core 3 reports again.
   task automatic session_restart(bit core3_too);
     longint requests;
@@ -1825,17 +1833,28 @@ module bojnurd_tb;
     return kind == CORE_RESET || kind == ALL_RESETS;
   endfunction
 
-  // The resets are low from time 0 and rise at their minimum times. Checks start once every clock has had an edge,
-  // since the outputs are random until then.
+  // Power-up: the resets fall together before the first clock edge, so that the simulator runs their asynchronous
+  // assertion on the random start state, and rise at their minimum times. The port checker judges the read return
+  // from the first clk_core edge of the reset. Its other checks start once every clock has had an edge, since the
+  // outputs are random until then.
+  localparam realtime POWER_UP_NS = 0.2;
+
   task automatic minimum_initial_reset();
-    #5.0;
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
+    rst_reg_n = 1'b1;
+    #(POWER_UP_NS);
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(5.0 - POWER_UP_NS);
     set_checking(1'b1);
-    #(FAB_RESET_NS - 5.0);
+    #(FAB_RESET_NS - 5.0 + POWER_UP_NS);
     rst_fab_n = 1'b1;
     #(CORE_RESET_NS - FAB_RESET_NS);
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
-    wait_scrub(CORE_RESET_NS);
+    wait_scrub(CORE_RESET_NS + POWER_UP_NS);
     read_expect(16'h0001, 32'h1);
   endtask
 
@@ -2158,6 +2177,129 @@ module bojnurd_tb;
     $display("FIGURE fetch_resets %0d", reset_count);
   endtask
 
+  // READ FLOOD
+  // Cores 1 to 3 each keep one done region and read it at one request a cycle, while core 0 waits for a region that
+  // is released as the reads start. Reads take the banks ahead of projection writes, so core 0's answer time shows
+  // whether the writes still get the banks. It runs at the end of the corner run, after that run's last core reset.
+  // The bound is counted from core 0's request and includes the NEXT_FRAME write. Core 0 is answered in 1419 cycles
+  // with one flooding core and 1456 with three in the corner run, in at most 1530 when the flood ran alone from
+  // nine other seeds, and in about 330 without reads.
+  localparam int FLOOD_BOUND = 2000;
+
+  bit flooding = 1'b0;
+  bit flood_exact = 1'b0;
+
+  task automatic flood(int core, int frame);
+    while (flooding) begin
+      if (pending_returns(core) < 16)
+        request(core, 0, $urandom_range(7), frame, flood_exact);
+      cycles(1);
+    end
+  endtask
+
+  task automatic flood_phase(int flooders, int frame);
+    setup_t      setup;
+    logic [31:0] base;
+    int          requested;
+    int          returned;
+    int          accepted [4];
+    int          answer;
+    realtime     start_time;
+
+    // core 0's frame, from frames that cores 1 to 3 have passed
+    setup = make_setup(frame, 1'b0, 3, 64, 8);
+    for (int s = 0; s < 3; s++) begin
+      base = new_base();
+      fill_frame(base, 64, 8, RANDOM);
+      setup.source[s] = make_source(s + 1, 60 + s, base, 0, 1'($urandom), 1'b0);
+    end
+    report(0, frame, 0);
+    write_setup_fields(0, setup);
+    wait_fetch_quiet();
+
+    // reads from the cycle that NEXT_FRAME is written
+    requested = core0.requested;
+    returned = core0.returned;
+    for (int core = 1; core < 4; core++)
+      accepted[core] = core_requested(core);
+    flooding = 1'b1;
+    flood_exact = 1'b0;
+    for (int core = 1; core <= flooders; core++)
+      fork
+        automatic int flooder = core;
+        flood(flooder, 60 + flooder);
+      join_none
+    request(0, 3, 5, frame);
+    fork
+      write_next_frame(0, setup);
+    join_none
+    while (core0.requested == requested)
+      cycles(1);
+    start_time = $realtime;
+    answer = 0;
+    while (core0.returned == returned && answer < FLOOD_BOUND) begin
+      cycles(1);
+      answer++;
+    end
+    if (core0.returned == returned)
+      fail($sformatf("core 0's read of region 3 not answered within %0d cycles while cores 1 to %0d read", FLOOD_BOUND,
+                     flooders));
+    else
+      $display("FIGURE flood_answer_cycles_%0d %0d", flooders, int'((core0.last_return_time - start_time) / period));
+    for (int core = 1; core <= flooders; core++)
+      $display("flood: core %0d had %0d reads accepted in %0d cycles", core, core_requested(core) - accepted[core],
+               answer);
+
+    // Once core 0 has its answer, a single flooding core meets no other core's read, so its reads must return in 6
+    // cycles, or in 7 after a read pause.
+    if (flooders == 1) begin
+      flood_exact = 1'b1;
+      cycles(400);
+      $display("FIGURE flood_paused_reads %0d", core1.paused_reads);
+      if (core1.paused_reads == 0)
+        fail("no read pause while core 1 read alone and core 0's jobs waited for the banks");
+    end
+    flooding = 1'b0;
+    for (int core = 0; core <= flooders; core++)
+      wait_returns_within(core, 400, "reads after the flood");
+    wait_fetch_quiet();
+  endtask
+
+  function automatic int core_requested(int core);
+    case (core)
+      0: return core0.requested;
+      1: return core1.requested;
+      2: return core2.requested;
+      default: return core3.requested;
+    endcase
+  endfunction
+
+  task automatic test_read_flood();
+    setup_t      setup;
+    logic [31:0] base;
+    core_settings(0, 0, 0);
+    fabric.latency = 4;
+
+    // region 0 of cores 1 to 3, each from a frame that its producer has passed
+    for (int core = 1; core < 4; core++) begin
+      base = new_base();
+      fill_frame(base, 8, 8, RANDOM);
+      setup = make_setup(60 + core, 1'b0, 1, 8, 8);
+      setup.source[0] = make_source(core % 3 + 1, 56 + core, base, 0, 1'($urandom), 1'b0);
+      write_setup(core, setup);
+    end
+    for (int core = 1; core < 4; core++)
+      report(core, 60 + core, 0);
+    cycles(3);
+    for (int core = 1; core < 4; core++)
+      request(core, 0, 0, 60 + core);
+    for (int core = 1; core < 4; core++)
+      wait_returns_within(core, 2000, "first read of region 0");
+
+    flood_phase(1, 64);
+    flood_phase(3, 68);
+  endtask
+
   // CLOCK GATES
   // Work of each kind with idle stretches between, for the gate bench, which checks every regional gate against its
   // enable: idle, a register access, a job, reads from idle, a read held in its buffer, and a core reset.
@@ -2255,7 +2397,10 @@ module bojnurd_tb;
       "slots": test_slots();
       "frames": test_frames();
       "fabric": test_fabric();
-      "corner": test_corner();
+      "corner": begin
+        test_corner();
+        test_read_flood();
+      end
       "register_resets": test_register_resets();
       "fetch_resets": test_fetch_resets();
       "gates": test_gates();

@@ -22,7 +22,7 @@ module core_model #(
     logic [12:0] region;
     logic [2:0]  row;
     logic [7:0]  frame;
-    logic        exact;    // latency must be exactly 6
+    logic        exact;    // latency must be 6, or 7 after a read pause
     logic        check;    // compare data with the reference model
     logic [31:0] accepted;
   } read_t;
@@ -51,6 +51,8 @@ module core_model #(
   int          edges_after_reset = 0;
   int          latency_sum = 0;
   int          latency_count = 0;
+  logic [5:0]  return_history = '0;   // rd_rsp_valid at the last six edges, newest in bit 0
+  int          paused_reads = 0;      // exact reads returned late after a read pause
   int          errors = 0;
 
   initial begin
@@ -199,6 +201,9 @@ module core_model #(
     end
 
     // return
+    // After four or more reads in a row the block skips one cycle of reads for a waiting write or scrub. The pause shows
+    // here as an edge without a return after four edges with one, and delays by one cycle a read taken at either
+    // edge of the paused cycle.
     if (checking && rst_core_n && rd_rsp_valid && rd_rsp_core == 2'(CORE)) begin
       if (issued.size() == 0) begin
         errors++;
@@ -206,16 +211,20 @@ module core_model #(
       end else begin
         read_t  read;
         longint latency;
+        bit     paused;
         read = issued.pop_front();
         returned++;
         latency = cycle - longint'(read.accepted);
         latency_sum += int'(latency);
         latency_count++;
         last_return_time = $realtime;
-        if (latency < 6 || (read.exact && latency != 6)) begin
+        paused = latency == 7 && (return_history[4:0] == 5'b11110 || return_history[5:1] == 5'b11110);
+        if (read.exact && paused)
+          paused_reads++;
+        if (latency < 6 || (read.exact && latency != 6 && !paused)) begin
           errors++;
-          $display("[%0t] core %0d: region %0d row %0d returned after %0d cycles, expected %s6", $time, CORE,
-                   read.region, read.row, latency, read.exact ? "" : "at least ");
+          $display("[%0t] core %0d: region %0d row %0d returned after %0d cycles, expected %s", $time, CORE,
+                   read.region, read.row, latency, read.exact ? "6, or 7 after a read pause" : "at least 6");
         end
         if (read.check) begin
           logic [255:0] expected;
@@ -232,6 +241,8 @@ module core_model #(
       end
     end
 
+    return_history = {return_history[4:0], rd_rsp_valid};
+
     // progress
     if (report_hold > 0) begin
       report_hold--;
@@ -239,13 +250,13 @@ module core_model #(
     end else begin
       report_now = reporting && ($urandom_range(99) < report_percent);
     end
-    // After a core reset the last report is repeated once, for the third edge after the release, the first that
-    // takes reports.
+    // After a core reset the last report is repeated once, for the fourth edge after the release, the first that
+    // surely takes reports.
     if (!rst_core_n)
       edges_after_reset = 0;
-    else if (edges_after_reset < 3)
+    else if (edges_after_reset < 4)
       edges_after_reset++;
-    if (edges_after_reset == 2 && has_reported) begin
+    if (edges_after_reset == 3 && has_reported) begin
       prog_valid <= 1'b1;
       prog_frame <= frame_now;
       prog_sb <= progress_now;

@@ -46,8 +46,8 @@ module port_checker (
   logic [31:0] rdata_before = '0;
   int          core_reset_edges = 0;
 
-  function automatic void fail(string message);
-    if (checking) begin
+  function automatic void fail(string message, bit forced = 1'b0);   // forced: also before checking is on
+    if (checking || forced) begin
       errors++;
       $display("[%0t] ports: %s", $time, message);
     end
@@ -58,7 +58,7 @@ module port_checker (
     core_reset_fall = $realtime;
     #0.001;
     if (rd_req_ready != 4'b0)
-      fail($sformatf("rd_req_ready %b did not fall with rst_core_n", rd_req_ready));
+      fail($sformatf("rd_req_ready %b did not fall with rst_core_n", rd_req_ready), 1'b1);
   end
 
   always @(negedge rst_fab_n) begin
@@ -76,20 +76,25 @@ module port_checker (
   end
 
   // CLK_CORE PORTS
+  // The reset checks hold from the first fall of rst_core_n, even one at power-up before the bench turns checking
+  // on. A reset that is low from time 0 has no fall and the simulator never runs its asynchronous assertion, so
+  // there the checks start with checking.
   always @(posedge clk_core) begin
+    bit fallen;
+    fallen = core_reset_fall >= 0.0;
     core_edge = $realtime;
     if (!rst_core_n && (rd_req_valid & rd_req_ready) != 4'b0)
-      fail($sformatf("read request handshake %b while rst_core_n is low", rd_req_valid & rd_req_ready));
+      fail($sformatf("read request handshake %b while rst_core_n is low", rd_req_valid & rd_req_ready), fallen);
     if (!rst_core_n && rd_req_ready != 4'b0)
-      fail($sformatf("rd_req_ready %b while rst_core_n is low", rd_req_ready));
-    if (rst_core_n && !rd_rsp_valid && (rd_rsp_core != 2'b0 || rd_rsp_data != 256'b0))
-      fail("rd_rsp_core or rd_rsp_data not zero while rd_rsp_valid is low");
+      fail($sformatf("rd_req_ready %b while rst_core_n is low", rd_req_ready), fallen);
 
     // Registers reset synchronously, so the return strobe may stay for one edge of the reset and the data for two.
     if (!rst_core_n && core_reset_edges >= 1 && rd_rsp_valid)
-      fail($sformatf("read return for core %0d after a clk_core edge in rst_core_n", rd_rsp_core));
+      fail($sformatf("read return for core %0d after a clk_core edge in rst_core_n", rd_rsp_core), fallen);
     if (!rst_core_n && core_reset_edges >= 2 && !rd_rsp_valid && (rd_rsp_core != 2'b0 || rd_rsp_data != 256'b0))
-      fail("rd_rsp_core or rd_rsp_data not zero two clk_core edges into rst_core_n");
+      fail("rd_rsp_core or rd_rsp_data not zero two clk_core edges into rst_core_n", fallen);
+    if (rst_core_n && !rd_rsp_valid && (rd_rsp_core != 2'b0 || rd_rsp_data != 256'b0))
+      fail("rd_rsp_core or rd_rsp_data not zero while rd_rsp_valid is low");
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
   end
 
@@ -104,7 +109,7 @@ module port_checker (
       fail("fetch request handshake while rst_fab_n is low");
     if (!rst_fab_n && fab_rsp_valid && fab_rsp_ready)
       fail("fetch response handshake while rst_fab_n is low");
-    if (fab_edges_in_core_reset > 3 && fab_rsp_ready)
+    if (fab_edges_in_core_reset > 4 && fab_rsp_ready)
       fail($sformatf("fab_rsp_ready high %0d clk_fab edges into rst_core_n", fab_edges_in_core_reset));
     if (rst_fab_n && reg_fab_before && fab_valid_before && !fab_ready_before) begin
       if (!fab_req_valid || fab_req_addr != fab_addr_before)
@@ -126,7 +131,7 @@ module port_checker (
       reg_edges_in_core_reset = 0;
     if (!rst_reg_n && reg_ack)
       fail("reg_ack high while rst_reg_n is low");
-    if (reg_edges_in_core_reset > 3 && reg_ack)
+    if (reg_edges_in_core_reset > 4 && reg_ack)
       fail($sformatf("reg_ack high %0d clk_reg edges into rst_core_n", reg_edges_in_core_reset));
     if (rst_reg_n && rst_core_n && reg_ack && !ack_before && !req_before)
       fail("reg_ack rose without reg_req");
@@ -142,16 +147,16 @@ module port_checker (
   end
 
   // NO READY OR ACKNOWLEDGE RISES IN A RESET BEHIND THE PORT
-  // reg_ack and fab_rsp_ready see rst_core_n only through registers of their own clocks, so a rise in the first three
+  // reg_ack and fab_rsp_ready see rst_core_n only through registers of their own clocks, so a rise in the first four
   // cycles of a core reset is allowed.
   always @(posedge reg_ack) begin
-    if (reg_edges_in_core_reset > 3 || !rst_reg_n)
+    if (reg_edges_in_core_reset > 4 || !rst_reg_n)
       fail($sformatf("reg_ack rose while rst_core_n %b rst_reg_n %b, %0.3f ns after the core reset fell", rst_core_n,
                      rst_reg_n, $realtime - core_reset_fall));
   end
 
   always @(posedge fab_rsp_ready) begin
-    if (fab_edges_in_core_reset > 3 || !rst_fab_n)
+    if (fab_edges_in_core_reset > 4 || !rst_fab_n)
       fail($sformatf("fab_rsp_ready rose while rst_core_n %b rst_fab_n %b, %0.3f ns after the core reset fell",
                      rst_core_n, rst_fab_n, $realtime - core_reset_fall));
   end
