@@ -2204,6 +2204,7 @@ module bojnurd_tb;
     int          returned;
     int          accepted [4];
     int          answer;
+    int          paused;
     realtime     start_time;
 
     // core 0's frame, from frames that cores 1 to 3 have passed
@@ -2258,6 +2259,19 @@ module bojnurd_tb;
       $display("FIGURE flood_paused_reads %0d", core1.paused_reads);
       if (core1.paused_reads == 0)
         fail("no read pause while core 1 read alone and core 0's jobs waited for the banks");
+
+      // Once core 0's last region is done, no write or scrub waits for the banks, so no read is paused. Core 0's
+      // read meets core 1's, so core 1's reads around it are not held to the fixed latency.
+      flood_exact = 1'b0;
+      cycles(40);
+      request(0, 7, 0, frame);
+      wait_returns_within(0, FLOOD_BOUND, "core 0's last region during the flood");
+      flood_exact = 1'b1;
+      cycles(40);
+      paused = core1.paused_reads;
+      cycles(300);
+      if (core1.paused_reads != paused)
+        fail($sformatf("%0d of core 1's reads paused with no write or scrub waiting", core1.paused_reads - paused));
     end
     flooding = 1'b0;
     for (int core = 0; core <= flooders; core++)
