@@ -42,9 +42,11 @@ root.
 
 The top balances its tree to the insertion below, the delay of the rising edge from the pin to the register and
 SRAM clock pins, earliest and latest over all of them. The figures are taken with extracted parasitics, without
-on-chip-variation derate and without a driving cell at the pin, as the timing models give them. The three
-functional clocks are read from the SS and FF timing models. ``scan_clk`` is not in those models, which cover the
-functional mode, so its row comes from the shift-mode clock report of the same final database.
+on-chip-variation derate and without a driving cell at the pin, as the timing models give them. The block's own
+variation on these clock paths is carried instead by every setup, hold and clock-to-output arc of the models
+(section Timing models), so the top balances to the nominal figures. The three functional clocks are read from the
+SS and FF timing models. ``scan_clk`` is not in those models, which cover the functional mode, so its row comes
+from the shift-mode clock report of the same final database.
 
 .. list-table:: Clock insertion (ps), release 1.1 (run signoff-9), 1.2 (run signoff-11) and 1.3 (run signoff-14)
    :header-rows: 1
@@ -412,10 +414,22 @@ its extracted parasitics. Shift mode is given by its own constraints only. The S
 typical timing view, which the block's constraints derate by 10% on its own delays. Every timing figure of the block
 and of its models is therefore an estimate.
 
-The models hold no derate, since write_timing_model leaves the constraints' 5% OCV derates out. The top applies its
-own derate to the model's arcs as to any cell's, which gives the block's own derated timing back. The model's
-clock-to-output is the late figure only, so a hold check at the top on the block's outputs must use the early
-arrival from the block's flat timing instead.
+The models carry the block's own on-chip variation as its constraints set it, 5% on cells and nets and 10% on the
+SRAM's delays. write_timing_model sets those derates aside, so after writing each model the flow times every input
+and output of the flat block with the derates and without them, by the same path search as the model check, and
+adds the difference to that pin's setup, hold and clock-to-output arcs. The difference covers both the data path
+and the clock insertion behind the arc. An output's difference is measured at no load and at the load of the
+constraints, and follows the load axis of its tables in a straight line. An arc that an exception from a clock
+removes from the block's own timing is measured with those exceptions set aside, as write_timing_model times it.
+The model check compares the arcs with the derated flat timing, within 2% or 2 ps.
+
+The top must not derate the models again. A derate on the model scales an arc's value as a whole. On a setup or
+hold arc, which is the data delay less the clock insertion plus the register's setup or hold, that does not give
+back the variation of the paths inside the block, and on a clock-to-output arc it would count the block's variation
+twice. The top sets the derate of the model's cell to 1.0 (``set_timing_derate -early -cell_delay 1.0`` and
+``-late``, on the cell ``bojnurd``) and derates only its own cells and nets. The model's clock-to-output is the
+late figure only, so a hold check at the top on the block's outputs must use the early arrival from the block's
+flat timing instead.
 
 The models are written from the functional constraints without their driving cells and output loads. The top
 times the drivers and loads at its own pins, and write_timing_model counts an output's load from the constraints

@@ -142,107 +142,6 @@ proc table_value {table load} {
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# A time of the timer in ps, which must be a finite figure
-proc ps {seconds what} {
-    set value [sta::time_sta_ui $seconds]
-    if {![string is double -strict $value] || abs($value) > 1e6} {
-        error "no figure for $what: '$value'"
-    }
-    return $value
-}
-
-# FLAT TIMING
-# The latest and the earliest arrival at an output from each clock edge,
-# counted from that edge at the clock pin, as {late early} by "clock type"
-proc output_arcs {port} {
-    set name [get_full_name $port]
-    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-    set arcs {}
-    foreach transition {rise fall} {
-        foreach side {max min} {
-            set paths [$vertex path_iterator $transition $side]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                set tag [$path tag]
-                if {![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) ([\^v]) } $tag -> clock edge]} {
-                    error "arrival at $name not understood: $tag"
-                }
-                set clock_object [sta::find_clock $clock]
-                if {$clock_object eq "NULL"} {
-                    error "$name has an arrival from no clock: $tag"
-                }
-                set edge_name [expr {$edge eq "^" ? "rise" : "fall"}]
-                set key "$clock [expr {$edge eq "^" ? "rising_edge" : "falling_edge"}]"
-                set value [expr {[ps [$path arrival] "arrival at $name"] - [ps [$clock_object time $edge_name] "$clock edge"]}]
-                if {![dict exists $arcs $key]} {
-                    dict set arcs $key [list "" ""]
-                }
-                lassign [dict get $arcs $key] late early
-                if {$side eq "max" && ($late eq "" || $value > $late)} {
-                    set late $value
-                } elseif {$side eq "min" && ($early eq "" || $value < $early)} {
-                    set early $value
-                }
-                dict set arcs $key [list $late $early]
-            }
-            $paths finish
-        }
-    }
-    dict for {key figures} $arcs {
-        if {"" in $figures} {
-            error "$name has no early or no late arrival from [lindex $key 0]"
-        }
-    }
-    return $arcs
-}
-
-# Setup and hold of an input by "clock type", as write_timing_model counts
-# them: for setup the data delay from the
-# pin, less the capture clock's insertion, plus the register's setup time,
-# and for hold the reverse. The worst path to each capture clock gives the
-# largest figure. A path to an output port gives a combinational delay.
-proc input_arcs {port} {
-    set name [get_full_name $port]
-    set arcs {}
-    foreach path_end [find_timing_paths -from $port -path_delay min_max -group_path_count 5 -endpoint_path_count 1] {
-        if {[$path_end is_unconstrained]} {
-            continue
-        }
-        set path [$path_end path]
-        set data [expr {[ps [$path arrival] "arrival from $name"] - [ps [[$path start_path] arrival] "$name"]}]
-        if {[$path_end is_output_delay]} {
-            set key "[get_full_name [$path_end pin]] combinational"
-            set value $data
-        } else {
-            set clock [get_name [$path_end target_clk]]
-            set edge [[$path_end target_clk_edge] transition]
-            if {$edge in {^ rise}} {
-                set edge rising
-            } elseif {$edge in {v fall}} {
-                set edge falling
-            } else {
-                error "capture edge '$edge' from $name not understood"
-            }
-            set insertion [ps [$path_end target_clk_delay] "clock insertion from $name"]
-            set check [ps [$path_end margin] "check at [get_full_name [$path_end pin]]"]
-            set side [$path_end min_max]
-            if {$side eq "max"} {
-                set key "$clock setup_$edge"
-                set value [expr {$data - $insertion + $check}]
-            } elseif {$side eq "min"} {
-                set key "$clock hold_$edge"
-                set value [expr {$insertion - $data + $check}]
-            } else {
-                error "path end from $name is neither min nor max: $side"
-            }
-        }
-        if {![dict exists $arcs $key] || $value > [dict get $arcs $key]} {
-            dict set arcs $key $value
-        }
-    }
-    return $arcs
-}
-
 set failed [catch {
     # INPUTS
     set corners {slow {SS ss} fast {FF ff}}
@@ -260,13 +159,27 @@ set failed [catch {
     }
     set model $views/bojnurd_$suffix.lib
     set spef $views/bojnurd.spef
-    foreach file [list $model $database $spef constraints/func.sdc] {
+    set parasitics spef
+    if {[info exists ::env(PARASITICS)]} {
+        set parasitics $::env(PARASITICS)
+    }
+    set inputs [list $model $database constraints/func.sdc]
+    if {$parasitics eq "spef"} {
+        lappend inputs $spef
+        set source_of_parasitics $spef
+    } elseif {$parasitics eq "placement"} {
+        set source_of_parasitics "parasitics estimated from placement"
+    } else {
+        error "PARASITICS must be spef or placement"
+    }
+    foreach file $inputs {
         if {![file isfile $file] || [file size $file] == 0} {
             error "missing input $file"
         }
     }
-    say "timing model check, $corner corner: $model against $database with $spef"
+    say "timing model check, $corner corner: $model against $database with $source_of_parasitics"
     say "limit: 2% of the flat figure or 2 ps, whichever is larger"
+    say "flat timing with the derates of the constraints, which the models carry"
 
     # MODEL
     set source [open $model]
@@ -411,7 +324,6 @@ set failed [catch {
     }
 
     # PARASITICS
-    set parasitics spef
     set spef_corners {}
     source flow/read_parasitics.tcl
 
@@ -419,11 +331,6 @@ set failed [catch {
     set model_sdc [file dirname $report_path]/check_timing_model_$suffix.sdc
     set keep_loads 1
     source flow/model_constraints.tcl
-
-    # write_timing_model leaves out the derates, and the top applies its own
-    # 5% OCV derate to the model's arcs as to any cell's, so the block is timed
-    # here without them too.
-    unset_timing_derate
 
     # PORTS
     # scan_clk clocks only in shift mode, and the functional constraints hold
@@ -476,7 +383,7 @@ set failed [catch {
         if {$name in $supplies} {
             continue
         }
-        dict set loads $name [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]] + [sta::capacitance_sta_ui [sta::port_ext_wire_cap $port max]]}]
+        dict set loads $name [port_load $port]
         dict for {key figures} [output_arcs $port] {
             dict set flat $name $key [lindex $figures 0]
             dict set early $name $key [lindex $figures 1]
