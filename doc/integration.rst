@@ -48,7 +48,8 @@ variation on these clock paths is carried instead by every setup, hold and clock
 SS and FF timing models. ``scan_clk`` is not in those models, which cover the functional mode, so its row comes
 from the shift-mode clock report of the same final database.
 
-.. list-table:: Clock insertion (ps), release 1.1 (run signoff-9), 1.2 (run signoff-11) and 1.3 (run signoff-14)
+.. list-table:: Clock insertion (ps), release 1.1 (run signoff-9), 1.2 (run signoff-11), 1.3 (run signoff-14) and 1.4
+   (run signoff-16)
    :header-rows: 1
 
    * - pin
@@ -71,6 +72,11 @@ from the shift-mode clock report of the same final database.
      - 301.4
      - 152.0
      - 214.9
+   * - ``clk_core``, release 1.4
+     - 230.1
+     - 310.0
+     - 157.8
+     - 220.6
    * - ``clk_fab``, release 1.1
      - 237.7
      - 270.3
@@ -86,6 +92,11 @@ from the shift-mode clock report of the same final database.
      - 261.9
      - 155.3
      - 177.1
+   * - ``clk_fab``, release 1.4
+     - 246.5
+     - 277.4
+     - 165.8
+     - 187.0
    * - ``clk_reg``, release 1.1
      - 269.7
      - 301.8
@@ -101,6 +112,11 @@ from the shift-mode clock report of the same final database.
      - 289.6
      - 187.1
      - 206.6
+   * - ``clk_reg``, release 1.4
+     - 258.1
+     - 290.8
+     - 181.8
+     - 206.7
    * - ``scan_clk`` (shift mode, ``clk_core`` registers and SRAMs), release 1.1
      - 272.3
      - 330.2
@@ -116,6 +132,11 @@ from the shift-mode clock report of the same final database.
      - 334.2
      - 177.9
      - 236.6
+   * - ``scan_clk`` (shift mode, ``clk_core`` registers and SRAMs), release 1.4
+     - 275.4
+     - 343.0
+     - 183.9
+     - 242.4
 
 The ``scan_clk`` row is read from the shift-mode clock report (``make clock-report``), which keeps the constraints'
 5% derate and the port's driving cell, so it is wider than the other rows would be on the same terms. On those
@@ -123,7 +144,8 @@ terms the latest ``clk_core`` arrival at SS is 313.9 ps in functional mode and 3
 1.1 (310.0 and 325.9 ps in release 1.2), within the specification's 350 ps. ``clk_fab`` meets ``clk_core`` at the
 crossing registers within 29.3 ps at SS and 35.5 ps at FF in release 1.1 (21.9 ps at both in release 1.2), against
 40 ps. In release 1.3 the spare flops are sinks too, and the latest ``clk_core`` arrival at SS is 318.4 ps
-in functional mode and 334.2 ps in shift mode, with ``clk_fab`` within 24.8 ps at SS and 25.1 ps at FF. The SRAM
+in functional mode and 334.2 ps in shift mode, with ``clk_fab`` within 24.8 ps at SS and 25.1 ps at FF. In release
+1.4 they are 327.6 and 343.0 ps, with ``clk_fab`` within 19.2 ps at SS and 20.6 ps at FF. The SRAM
 clock pins of release 1.2 are the earliest ``clk_core`` sinks, since each passes its bank's own
 gate. Release 1.0 (run signoff-7) gave 261.2 to 350.5 ps for ``clk_core`` at SS in the model and 369.8 ps
 with the derate, so a top that budgeted to 1.0 must take the new figures.

@@ -54,3 +54,4 @@ skew-1,tree stage without spare flops (clock report only),,,,,,16771,
 signoff-14,finished layout (release 1.3),5.7,0,6.0,0,0,13789,64.29
 spare-eco-2,metal-only ECO on signoff-14,5.69,0,6.0,0,0,13789,64.29
 ci-14,CI check,,,,,,,
+run15,finished layout (release 1.4 trial),,,,0,0,,
