@@ -50,9 +50,11 @@ was eased by a fix. A second reading of the plan added S1 to S4, and S5 came fro
        took eight cycles.
      - high
      - Registered ready with a two-entry buffer per core, capture and look-up on the free clock, gate enables from
-       the capture, SRAM row beside the read-out strip. Fixed latency of six.
-     - timing: no path from ``rd_req_*`` to ``rd_req_ready``; bench run ``slots``: latency exactly six from idle and
-       during 64 projections with generation wraps (a read inside a wrap scrub is likely, not confirmed); gate bench
+       the capture, SRAM row beside the read-out strip. Fixed latency of six, or seven behind a cycle given to a
+       waiting write or scrub after four reads in a row (V3).
+     - timing: no path from ``rd_req_*`` to ``rd_req_ready``; bench run ``slots``: latency six from idle and
+       during 64 projections with generation wraps, seven only in a read pause's port pattern (a read inside a wrap
+       scrub is likely, not confirmed); gate bench
        run ``gates``
    * - R6
      - Every 3-bit tag is a live generation, so scrubbed entries read back as valid in one of every eight
