@@ -55,3 +55,4 @@ signoff-14,finished layout (release 1.3),5.7,0,6.0,0,0,13789,64.29
 spare-eco-2,metal-only ECO on signoff-14,5.69,0,6.0,0,0,13789,64.29
 ci-14,CI check,,,,,,,
 run15,finished layout (release 1.4 trial),,,,0,0,,
+ci-16,CI check,,,,,,,
