@@ -215,9 +215,8 @@ outside the frame. A job with no source makes no request.
   rate from a round trip of about 6. A longer round trip is served correctly but more slowly, because the block keeps
   at most 16 requests outstanding.
 
-.. list-table:: Fetch rate of one-source jobs, beats per ``clk_fab`` cycle, measured at the ports of the release 1.3
-   RTL with a fabric of fixed round trip that never holds a request or a response, and 32 jobs of three region
-   columns released at once
+.. list-table:: Fetch rate of one-source jobs, beats per ``clk_fab`` cycle, measured at the ports with a fabric of
+   fixed round trip that never holds a request or a response, and 32 jobs of three region columns released at once
    :header-rows: 1
 
    * - round trip (``clk_fab`` cycles)
