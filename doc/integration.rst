@@ -329,7 +329,8 @@ Static IR drop adds up over the levels of the hierarchy. The block takes 3% of t
 pins to its cells (specification, section Power), so the top holds its own drop to those pins to the rest of the
 chip's budget. The grid was sized for 2 mW per SRAM.
 
-.. list-table:: Static IR drop and power, release 1.1 (run signoff-9), 1.2 (run signoff-11) and 1.3 (run signoff-14)
+.. list-table:: Static IR drop and power, release 1.1 (run signoff-9), 1.2 (run signoff-11), 1.3 (run signoff-14) and 1.4
+   (run signoff-16)
    :header-rows: 1
 
    * - figure
@@ -337,21 +338,25 @@ chip's budget. The grid was sized for 2 mW per SRAM.
      - release 1.1
      - release 1.2
      - release 1.3
+     - release 1.4
    * - static drop, VDD
      - 3%
      - 1.15% (8.1 mV)
      - 1.22% (8.5 mV)
      - 0.96% (6.7 mV)
+     - 0.61% (4.3 mV)
    * - static drop, VSS
      - 3%
      - 0.80% (5.6 mV)
      - 0.86% (6.0 mV)
      - 0.84% (5.9 mV)
+     - 1.32% (9.2 mV)
    * - power at the sustained workload
      -
      - 76.76 mW (estimate)
      - 64.24 mW (estimate)
      - 64.29 mW (estimate)
+     - 63.56 mW (estimate)
 
 Power is sign-off's, at TT on the design's workload, and includes the 2 mW per SRAM that the limits add. In
 release 1.2 each SRAM's clock is gated by its chip enable, which takes 13.2 mW off the SRAMs' model (specification,

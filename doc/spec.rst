@@ -763,8 +763,9 @@ placed by the tree stage after the spares, at the points that it computes, and l
 way, spares among them.
 
 The stage measures the largest distance from a register or logic cell to the centre of its nearest group and stops
-above 25 um. In release 1.3 (run signoff-14) it was 16.7 um at global placement and 16.8 um on the finished layout, with 54 groups
-and 1,350 cells, 1.51% of the 89,390 placed cells.
+above 25 um. In release 1.4 (run signoff-16) it was 16.7 um at global placement and 16.8 um on the finished layout, with 54
+groups and 1,350 cells, 1.52% of the 88,908 placed cells (release 1.3, run signoff-14: 16.7 and 16.8 um, 1.51% of
+89,390).
 
 Ties, repair and clocks
 ~~~~~~~~~~~~~~~~~~~~~~~

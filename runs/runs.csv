@@ -56,3 +56,4 @@ spare-eco-2,metal-only ECO on signoff-14,5.69,0,6.0,0,0,13789,64.29
 ci-14,CI check,,,,,,,
 run15,finished layout (release 1.4 trial),,,,0,0,,
 ci-16,CI check,,,,,,,
+signoff-16,finished layout (release 1.4),12.2,0,0.76,0,0,13735,63.56
