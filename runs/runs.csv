@@ -57,3 +57,4 @@ ci-14,CI check,,,,,,,
 run15,finished layout (release 1.4 trial),,,,0,0,,
 ci-16,CI check,,,,,,,
 signoff-16,finished layout (release 1.4),12.2,0,0.76,0,0,13735,63.56
+ci-17,CI check,,,,,,,
